@@ -11,6 +11,8 @@
     "rtl/cor_unload.sv",
     "rtl/cor_chan.sv",
     "rtl/cor_code_ram.sv",
+    "rtl/cor_nco.sv",
+    "rtl/cor_prefetch.sv",
     "rtl/cor_replica.sv",
     "rtl/cor_fifo_ram.sv",
     "rtl/cor_result_buffer.sv",
@@ -21,24 +23,61 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 8.695, "target_ns": 8.695},
-    {"port": "clk_pt", "period_ns": 8.0, "target_ns": 8.0}
+    {
+      "port": "clk_core",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    },
+    {
+      "port": "clk_pt",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_pt_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_pt_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "cor_tb",
-    "files": ["tb/cor_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/cor_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/cor_model.py",
   "macros": [],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/cor_top/config.mk", "sdc": ["flow/cor_top/func.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/cor_top/config.mk",
+    "sdc": [
+      "flow/cor_top/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
