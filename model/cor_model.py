@@ -436,6 +436,7 @@ class MapResult:
 
 def run_case(seed, intervals, mode, pattern, first_packets, second_packets, lags_per_pass=4):
     # The second packet list arrives while map 0 runs, so it applies from map 1 on.
+    # A generator map start marks its code in use whether or not the map then runs.
     size = sizes(lags_per_pass)
     if intervals < 2 and second_packets:
         raise ValueError("packets of the second list need a second interval")
@@ -446,7 +447,7 @@ def run_case(seed, intervals, mode, pattern, first_packets, second_packets, lags
     for interval in range(intervals):
         if interval == 1:
             first = maps[0]
-            decoder.code_busy = (1 << first.code) if first.ran else 0
+            decoder.code_busy = 1 << first.code
             decoder.map_running = first.ran
             decoder.feed(second_packets)
 
