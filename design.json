@@ -59,12 +59,25 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=edges",
+      "+test=neg128",
+      "+test=prefetch",
+      "+test=reconfig",
+      "+test=backpressure",
+      "+test=config",
+      "+test=errors",
+      "+test=resets +seed=11"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/cor_model.py",
-  "macros": [],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x16_c2_bm_bist",
+    "RM_IHPSG13_1P_256x48_c2_bm_bist",
+    "cor_chan"
+  ],
   "platform": "ihp-sg13g2",
   "flow": {
     "config": "flow/cor_top/config.mk",
