@@ -1,0 +1,172 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan.
+They worked concrete cases through it and reported only faults that they could show, each with its failing case.
+Every finding was worked through again against the plan before it was accepted, and the plan was then fixed.
+A second review of the fixed plan, made the same way, gave the cases S-1 to S-4.
+
+Each row names the testbench run or flow run that covers it, and the checks of that run that catch the fault.
+The testbench runs are those of the bench step of sign-off (``signoff run signoff/cor_top.toml --only design,bench``), where all nine pass.
+A row stays open until its run exists and passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 25 24 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-1
+     - The FIFO's two single-port banks are interleaved by address bit 0. One beat lost to ``res_ready`` low during an unload leaves an even count, and from then on every write and read fall in the same bank.
+     - serious
+     - On a same-bank meeting the write wins and the read waits one cycle, which makes the count odd again.
+     - backpressure: one-cycle ``res_ready`` drop in an unload, then long back-pressure that drops four passes whole. Every beat is checked in order and value.
+     - closed
+   * - DR-2
+     - Testing the straddle on the half-open span zeroes one sample per chip whatever the phase. At rate 0.5 and phase 0 half of all samples were zeroed, though none straddles.
+     - serious
+     - Weight 0 only when an edge lies strictly inside the span.
+     - edges: edges exactly on, one LSB inside and one LSB outside a sample's start and end, every beat against the model.
+     - closed
+   * - DR-3
+     - At N = 3 neither the repetitions nor the passes are whole. With 21 repetitions the capture overwrites a bank still being read, and with 22 the map is too slow and computes a 129th lag.
+     - serious
+     - ``cor_chan`` stops elaboration with ``$fatal`` for any N other than 2 or 4.
+     - A make target that elaborates at N = 3 and expects the failure does not exist yet. Trial synthesis gives 7,998 cells at N = 2 and 14,882 at N = 4.
+     - open
+   * - DR-4
+     - Three top SRAMs facing each other across the strip left a 42 um gap for about 320 horizontal wires on about 200 tracks, with the first pass-through stage inside it.
+     - serious
+     - No two top SRAMs share an x range, so at least 160 um of the strip stays clear beside each.
+     - global route, floorplan check (run pending)
+     - open
+   * - DR-5
+     - The upper channel was to carry 142 ports in 40 um against 99 to 133 tracks.
+     - serious
+     - Scan ports moved to the west edge of the strip and the channels widened to 50 um, giving 102 wires on 208 tracks.
+     - global route, floorplan check (run pending)
+     - open
+   * - DR-6
+     - The partition's eastern part reached about 68% while the partition averaged 52%, because the band between the banks held only the capture datapath. The flip-flop count was also low.
+     - serious
+     - Units spread over the band and the eastern part, density checked by region, outline sized from trial synthesis with 15 to 20% growth.
+     - floorplan check (run pending)
+     - open
+   * - DR-7
+     - A register-write packet in flight at a map start gave two velocities new settings and two the old ones. A code write to the code selected for the next map was accepted, and the map started on a half-written code.
+     - serious
+     - Writes are staged and committed after the packet's last word. The codes of the running and of the next map are refused.
+     - config: a settings packet across a map start, whole map on one side. errors: writes to the running and the next map's codes refused, both maps checked. reconfig.
+     - closed
+   * - DR-8
+     - After a truncated packet, or a core reset in the middle of one, the decoder parsed payload as headers, and a random count swallowed up to 255 later words.
+     - serious
+     - Headers carry a sync field and parity, and words are dropped and counted until a valid header.
+     - errors: malformed and truncated packets, each followed by a good one, counters and registers read back. resets: core reset with a packet half sent.
+     - closed
+   * - DR-9
+     - Clock gates enabled by "interval or pass running" stopped the pipelines before they drained. At the end of a burst the last word's write and the last pass were lost.
+     - serious
+     - Each enable is its pipeline's busy state.
+     - every run: ``smp_valid`` stays low after the last interval and the last map must come out whole.
+     - closed
+   * - DR-10
+     - Reply beats ahead of results pushed a pass's first result past edge 13 (an 8-beat reply gave edge 19).
+     - minor
+     - Results have priority, and replies use beats with no result ready.
+     - config: read-backs while a pass unloads, latency limit and no reply inside a pass. ``pass_latency`` is 11.
+     - closed
+   * - DR-11
+     - An 8-bit weight select turns -128 negated back into -128, an error of 256 in the sum.
+     - minor
+     - The select is 9 bits wide.
+     - neg128: all samples -8 against an all-ones code, every beat against the model.
+     - closed
+   * - DR-12
+     - A 0.8 ns SRAM clock lead left the data hold at the slow corner at -0.07 to 0 ns.
+     - minor
+     - Lead of 0.9 to 1.0 ns at the slow corner.
+     - sign-off timing (run pending)
+     - open
+   * - DR-13
+     - Port registers behind a clock gate fall outside the port-register skew window, because gated branches carry 270 to 330 ps of extra skew.
+     - minor
+     - Port registers stay on ungated branches.
+     - sign-off timing (run pending)
+     - open
+   * - DR-14
+     - At a pass boundary the replica needs the code word before the one it holds, since the next pass starts N chips further back.
+     - minor
+     - Each buffer preloads the next pass's first five words ahead of the boundary.
+     - prefetch: pass starts across a code word, a wrap past chip 1023, rates at both ends of the range.
+     - closed
+   * - DR-15
+     - Settings changed at the correlator's first read reach the first words late, since the generator runs ahead of the bank read.
+     - minor
+     - A map's settings are taken at the generator's map start.
+     - reconfig: map 1 on new NCO settings and a new code, sent while map 0 runs.
+     - closed
+   * - DR-16
+     - A ``smp_valid`` drop on the last pair comes after word 511 was read, and an abort near a hand-over could flush the previous interval's last write.
+     - minor
+     - The drop cancels the map, and an abort flushes only its own interval's partial word.
+     - errors: a drop on the last pair, and an abort after the first pair of an interval that follows a completed one. ``ABORT_COUNT`` is read back.
+     - closed
+   * - DR-17
+     - An asynchronous core reset during a code write can move the SRAM's address or write enable inside its setup or hold window.
+     - minor
+     - Codes are undefined after a core reset, their flags clear and they must be written again.
+     - resets: a map without codes is refused after a core reset and runs after the code is written again.
+     - closed
+   * - DR-18
+     - A ``smp_start`` or pass-through word in the first two cycles after a reset is lost in the synchronizer.
+     - minor
+     - The specification gives the first cycle after each reset in which each port takes a transfer.
+     - resets: an interval, a packet word and a pass-through word in the first accepting cycle after each reset, both resets at the minimum length.
+     - closed
+   * - DR-19
+     - The utilization target was stated in one definition while sign-off reports another, in which 52% reads about 67%.
+     - minor
+     - 52% binds standard-cell area over core area less macros, and sign-off's figure is reported beside it.
+     - floorplan check (run pending)
+     - open
+   * - DR-20
+     - Cell counts that include ABC's buffers reach the ceiling, at about one buffer per logic cell.
+     - minor
+     - Sizes are compared as ``logic_cells``, with placed cells reported beside them.
+     - sign-off cell count (run pending)
+     - open
+   * - DR-21
+     - Three figures were wrong: 2,300 flip-flops (about 2,800), a 7.8 ns pass-through middle budget (7.76 ns) and a one-cycle hand-over gap (two).
+     - minor
+     - Corrected in the plan and the specification. Trial synthesis gives 2,982 flip-flops.
+     - specification
+     - closed
+   * - S-1
+     - A packet that completes between the code prefetch and the map start mixes two codes in one map, because the buffers already hold the old code's first words.
+     - serious
+     - The next map's settings are copied once, at the generator's map start, before its first prefetch read. The copy serves the prefetch, the map and the code-write check.
+     - config: packets ending in s_last - 19 and s_last - 18 go wholly to the current and the next map. reconfig.
+     - closed
+   * - S-2
+     - While results are back-pressured and the FIFO never empties, a reply waits forever, and the decoder then holds ``pkt_ready`` low behind the full reply queue.
+     - serious
+     - Once 64 result beats have been accepted while a reply waits, the reply takes the next beat.
+     - config: replies behind back-pressured results wait 64 result beats at most.
+     - closed
+   * - S-3
+     - A truncated or damaged packet can swallow several good packets and commit wrong settings, because a payload word can look like a header.
+     - serious
+     - Bit 31 is 1 in every header and 0 in every payload word, and no register is wider than 31 bits. A header in a payload position ends the unfinished packet and starts a new one.
+     - errors: stray payload, truncated packet, header in a payload position, each followed by a good packet.
+     - closed
+   * - S-4
+     - A code write that spans a map start can be refused in part and written in part.
+     - serious
+     - The decision is made once, at the packet's header, for the whole packet.
+     - errors and reconfig: writes that span two codes, one of them in use, are refused whole.
+     - closed
