@@ -1,0 +1,61 @@
+export DESIGN_NAME = cor_top
+export DESIGN_NICKNAME = cor_top
+
+TOP_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# MACROS
+# The partition is hardened once and placed four times from its abstract. Until the partition flow
+# has written one, CHAN_ABSTRACT can name a folder that standin_chan.py filled.
+export SRAM_MACROS = RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+CHAN_ABSTRACT ?= $(abspath $(TOP_FLOW)/../..)/build/cor_chan/results/ihp-sg13g2/cor_chan/base
+export ADDITIONAL_LEFS = $(CHAN_ABSTRACT)/cor_chan.lef
+export ADDITIONAL_SLOW_LIBS = $(CHAN_ABSTRACT)/cor_chan_slow.lib
+export ADDITIONAL_FAST_LIBS = $(CHAN_ABSTRACT)/cor_chan_fast.lib
+export ADDITIONAL_TYP_LIBS = $(CHAN_ABSTRACT)/cor_chan_typ.lib
+export ADDITIONAL_GDS = $(wildcard $(CHAN_ABSTRACT)/6_final.gds)
+
+include $(TOP_FLOW)/../common/config.mk
+
+# SYNTHESIS
+# The partition's own files stay out, since its Liberty view stands for it.
+CHAN_FILES = rtl/cor_chan.sv rtl/cor_bank.sv rtl/cor_capture.sv rtl/cor_fanout.sv rtl/cor_unit.sv rtl/cor_unload.sv
+DESIGN_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(COR_ROOT)/design.json)
+export VERILOG_FILES = $(addprefix $(COR_ROOT)/,$(filter-out $(CHAN_FILES),$(DESIGN_FILES)))
+export SDC_FILE = $(TOP_FLOW)/func.sdc
+export SYNTH_BLACKBOXES = cor_chan
+
+# SCAN
+# Chains 0 to 15 pass straight to the partitions, so the top stitches only its own three.
+export SCAN_CHAINS = clk_core scan_in[16] scan_out[16] clk_core scan_in[17] scan_out[17] clk_pt scan_in[18] scan_out[18]
+export SCAN_NOT_LAST = u_core_reset/meta_n* u_pt_reset/meta_n*
+
+# FLOORPLAN
+# The strip is sized for the standard-cell area of the top's own logic after synthesis and scan
+# insertion, without ABC's buffers (um2).
+export TOP_CELL_AREA = 451000
+CODE_RAM_LEF = $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x16_c2_bm_bist.lef
+FIFO_RAM_LEF = $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
+GEOMETRY = tclsh $(TOP_FLOW)/geometry.tcl
+GEOMETRY_ARGS = $(TOP_CELL_AREA) $(CHAN_ABSTRACT)/cor_chan.lef $(CODE_RAM_LEF) $(FIFO_RAM_LEF) $(FIFO_RAM_LEF)
+export DIE_AREA := $(shell $(GEOMETRY) die $(GEOMETRY_ARGS))
+export CORE_AREA := $(shell $(GEOMETRY) core $(GEOMETRY_ARGS))
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/floorplan.tcl
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW)/power_sources.tcl
+
+# PLACEMENT
+export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
+export IO_PLACER_H = Metal3 Metal5
+export IO_PLACER_V = Metal2 Metal4
+# The 102 ports at the north mouth of the upper channel need every track of both layers.
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+export PLACE_DENSITY = 0.50
+# Routability-driven placement is off. Its estimate put over half the tiles in overflow and raised
+# the target density to 1.54, which packed the strip, while global routing found the strip routable
+# with a few hundred overflows.
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/release_fences.tcl
+
+# ROUTING
+# TopMetal2 carries the supply alone.
+export MAX_ROUTING_LAYER = TopMetal1
