@@ -1,0 +1,243 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := help
+
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD := $(ROOT)/build
+NUM_CORES ?= 8
+CPUS ?= 0-$(shell echo $$(($(NUM_CORES) - 1)))
+PINNED := taskset -c $(CPUS)
+
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+CELLS := $(BUILD)/cells
+APPROVED := $(CELLS)/approved.txt
+AUDIT := python3 $(ROOT)/scripts/approved_cells.py audit --approved $(APPROVED) --macro 'RM_IHPSG13_*' --macro cor_chan
+
+# One ORFS call for a level and its targets: $(call orfs,LEVEL,TARGETS)
+orfs = $(PINNED) $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
+  WORK_HOME=$(BUILD)/$(1) NUM_CORES=$(NUM_CORES) $(2)
+orfs_value = $$($(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
+  WORK_HOME=$(BUILD)/$(1) print-$(2) | sed -n 's/^$(2): //p')
+results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
+reports = $(BUILD)/$(1)/reports/ihp-sg13g2/$(1)/base
+
+# Constraints, macros and supplies of a placed level: $(call check_placed,LEVEL,SDC)
+check_placed = ODB=$(call results,$(1))/3_place.odb SDC=$(2) SLOW_LIBS="$(call orfs_value,$(1),SLOW_LIB_FILES)" \
+  FAST_LIBS="$(call orfs_value,$(1),FAST_LIB_FILES)" $(PINNED) openroad -no_init -exit $(ROOT)/flow/common/check_placed.tcl
+
+.PHONY: help
+help:
+	@echo "cells audit-test check-test synth-cor_chan floorplan-cor_chan place-cor_chan cts-cor_chan route-cor_chan"
+	@echo "final-cor_chan views-cor_chan synth-cor_top floorplan-cor_top place-cor_top bench early audit ci clean"
+
+# APPROVED CELLS
+
+.PHONY: cells
+cells: $(CELLS)/cells.mk
+
+$(CELLS)/cells.mk: $(ROOT)/scripts/approved_cells.py
+	python3 $< derive --out $(CELLS) --lef $(KIT)/lef/sg13g2_stdcell.lef \
+	  --liberty $(KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  $(KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+
+# The audit must reject a netlist that holds a delay cell and a four-input mux.
+.PHONY: audit-test
+audit-test: cells
+	@report=$$($(AUDIT) $(ROOT)/tests/cases/audit_forbidden.v); status=$$?; echo "$$report"; \
+	if [ $$status -ne 1 ] || ! grep -q "sg13g2_mux4_1 x1" <<<"$$report" || ! grep -q "sg13g2_dlygate4sd3_1 x1" <<<"$$report"; then \
+	  echo "audit-test: the audit did not reject both forbidden cells"; exit 1; \
+	fi
+
+# PARTITION
+
+.PHONY: synth-cor_chan floorplan-cor_chan place-cor_chan cts-cor_chan route-cor_chan final-cor_chan views-cor_chan
+synth-cor_chan: cells
+	$(call orfs,cor_chan,synth)
+	$(AUDIT) $(call results,cor_chan)/1_2_yosys.v
+	grep "Chip area for top module" $(call reports,cor_chan)/synth_stat.txt
+
+floorplan-cor_chan: cells
+	$(call orfs,cor_chan,floorplan)
+
+place-cor_chan: cells
+	$(call orfs,cor_chan,place)
+	$(call check_placed,cor_chan,$(ROOT)/flow/cor_chan/func.sdc)
+	$(call check_placed,cor_chan,$(ROOT)/flow/cor_chan/shift.sdc)
+
+# The check must reject an SDC that names a missing port and leaves the inputs without delays.
+.PHONY: check-test
+check-test:
+	@report=$$($(call check_placed,cor_chan,$(ROOT)/tests/cases/unconstrained.sdc) 2>&1); status=$$?; \
+	echo "$$report" | grep "FAIL\|check_placed"; \
+	if [ $$status -ne 1 ] || ! grep -q "cap_valid_missing" <<<"$$report" || ! grep -q "unconstrained endpoints" <<<"$$report"; then \
+	  echo "check-test: the placement check did not reject the bad SDC"; exit 1; \
+	fi
+
+cts-cor_chan: cells
+	$(call orfs,cor_chan,cts)
+
+route-cor_chan: cells
+	$(call orfs,cor_chan,route)
+
+final-cor_chan: cells
+	$(call orfs,cor_chan,finish)
+
+# One timing view a session, since a session with several corners gives every view the slow clock-to-output.
+views-cor_chan: final-cor_chan
+	$(call orfs,cor_chan,generate_abstract CORNERS=fast)
+	$(call orfs,cor_chan,do-generate_abstract CORNERS=slow)
+	$(call orfs,cor_chan,do-generate_abstract CORNERS=typ)
+
+# TOP
+
+.PHONY: synth-cor_top floorplan-cor_top place-cor_top
+synth-cor_top: cells
+	$(call orfs,cor_top,synth)
+	$(AUDIT) $(call results,cor_top)/1_2_yosys.v
+
+floorplan-cor_top: cells
+	$(call orfs,cor_top,floorplan)
+
+place-cor_top: cells
+	$(call orfs,cor_top,place)
+
+# SIGN-OFF
+
+.PHONY: bench early audit ci clean
+bench:
+	signoff run signoff/cor_top.toml --only design,bench
+
+# Until the partition's own views exist, the top reads a stand-in of the partition's outline and pins.
+STANDIN := $(BUILD)/cor_top/standin
+CHAN_DIE = $(shell sed -n 's/^export DIE_AREA *= *//p' $(ROOT)/flow/cor_chan/config.mk)
+
+.PHONY: standin-cor_chan early-cor_top
+standin-cor_chan:
+	python3 $(ROOT)/flow/cor_top/standin_chan.py $(STANDIN) --width $(word 3,$(CHAN_DIE)) --height $(word 4,$(CHAN_DIE))
+
+early-cor_top: cells standin-cor_chan
+	$(call orfs,cor_top,synth CHAN_ABSTRACT=$(STANDIN))
+	signoff run signoff/cor_top.toml --early $(call results,cor_top)/1_2_yosys.v -D chan_views=build/cor_top/standin
+
+early: place-cor_chan
+	signoff run signoff/cor_chan.toml --early $(call results,cor_chan)/3_place.odb
+	$(MAKE) early-cor_top
+
+audit: cells
+	$(AUDIT) $(call results,cor_chan)/6_final.v $(call results,cor_chan)/6_final.def
+	$(AUDIT) $(call results,cor_top)/6_final.v $(call results,cor_top)/6_final.def
+
+ci: audit-test model-test lags-test xcheck
+	signoff run signoff/cor_top.toml --only lock,design,bench,coverage,mutants
+	$(MAKE) early
+	$(MAKE) floorplan-cor_chan-check
+	$(MAKE) check-test
+	$(MAKE) floorplan-check-test
+	$(MAKE) own-checks-quick-test
+
+clean:
+	rm -rf $(BUILD)/cells $(BUILD)/cor_chan $(BUILD)/cor_top $(BUILD)/signoff/cor_chan* $(BUILD)/signoff/cor_top*
+	rm -rf $(BUILD)/check $(BUILD)/xcheck $(BUILD)/scan_shift $(BUILD)/ir_map
+
+# MODEL
+
+.PHONY: model-test cases
+model-test:
+	python3 $(ROOT)/model/test_model.py
+
+cases:
+	python3 $(ROOT)/model/gen_cases.py
+
+# FLOORPLAN CHECKS
+
+TURNED := $(BUILD)/check/turned_bank.odb
+
+# Floorplan and scan targets of a placed level: $(call check_floorplan,CONFIG,DATABASE)
+check_floorplan = CONFIG=$(1) DESIGN=$(2) $(PINNED) openroad -no_init -exit $(ROOT)/scripts/check_floorplan.tcl
+
+.PHONY: floorplan-cor_chan-check floorplan-cor_top-check floorplan-check-test
+floorplan-cor_chan-check: cells
+	$(call check_floorplan,$(ROOT)/flow/cor_chan/config.mk,$(call results,cor_chan)/3_place.odb)
+
+floorplan-cor_top-check: cells
+	$(call check_floorplan,$(ROOT)/flow/cor_top/config.mk,$(call results,cor_top)/3_place.odb)
+
+# The check must reject a routing limit above TopMetal1 and a bank turned the wrong way.
+floorplan-check-test: cells
+	@report=$$($(call check_floorplan,$(ROOT)/tests/cases/floorplan_wrong_layer.mk,$(call results,cor_chan)/3_place.odb) 2>&1); \
+	status=$$?; echo "$$report" | grep "FAIL"; \
+	if [ $$status -ne 1 ] || ! grep -q "^layers *FAIL  MAX_ROUTING_LAYER is TopMetal2" <<<"$$report"; then \
+	  echo "floorplan-check-test: the check did not reject the routing limit"; exit 1; \
+	fi
+	mkdir -p $(dir $(TURNED))
+	ODB=$(call results,cor_chan)/3_place.odb INST=u_bank0/u_sram ORIENT=R0 OUT=$(TURNED) \
+	  $(PINNED) openroad -no_init -exit $(ROOT)/tests/cases/turn_macro.tcl
+	@report=$$(STAGE=placed $(call check_floorplan,$(ROOT)/flow/cor_chan/config.mk,$(TURNED)) 2>&1); \
+	status=$$?; echo "$$report" | grep "FAIL"; \
+	if [ $$status -ne 1 ] || ! grep -q "^macros *FAIL  u_bank0/u_sram R0" <<<"$$report"; then \
+	  echo "floorplan-check-test: the check did not reject the turned bank"; exit 1; \
+	fi
+
+# PROJECT CHECKS
+
+.PHONY: flat-timing hold-share ir-map scan-shift xcheck own-checks own-checks-test own-checks-quick-test
+flat-timing:
+	LEVEL=cor_chan tclsh $(ROOT)/scripts/flat_timing.tcl
+	LEVEL=cor_top tclsh $(ROOT)/scripts/flat_timing.tcl
+
+hold-share:
+	LEVEL=cor_chan openroad -no_init -no_splash -exit $(ROOT)/scripts/hold_share.tcl
+	LEVEL=cor_top openroad -no_init -no_splash -exit $(ROOT)/scripts/hold_share.tcl
+
+ir-map:
+	python3 $(ROOT)/scripts/ir_map.py map --level cor_chan
+	python3 $(ROOT)/scripts/ir_map.py map --level cor_top
+	python3 $(ROOT)/scripts/ir_map.py sum
+
+scan-shift:
+	python3 $(ROOT)/scripts/scan_shift/scan_shift.py --top cor_chan --out $(BUILD)/scan_shift/cor_chan $(BUILD)/signoff/cor_chan/layout/final.v
+	python3 $(ROOT)/scripts/scan_shift/scan_shift.py --top cor_top --out $(BUILD)/scan_shift/cor_top
+
+xcheck:
+	python3 $(ROOT)/scripts/xcheck/xcheck.py
+
+own-checks: flat-timing hold-share ir-map scan-shift xcheck audit
+
+# Each check must reject its bad input with its own message.
+own-checks-quick-test:
+	@out=$$(NETLIST=$(ROOT)/tests/cases/hold_share_heavy.v TOP=hold_share_heavy openroad -no_init -no_splash -exit $(ROOT)/scripts/hold_share.tcl 2>&1); s=$$?; echo "$$out" | grep -v ODB-0227; [ $$s -eq 1 ] && grep -q "FAIL: hold buffers take" <<<"$$out"
+	@out=$$(python3 $(ROOT)/scripts/ir_map.py map --ir $(ROOT)/tests/cases/ir_unparsed --png $(BUILD)/ir_map/unparsed.png); s=$$?; echo "$$out"; [ $$s -eq 1 ] && grep -q "not a number" <<<"$$out"
+	@out=$$(python3 $(ROOT)/scripts/ir_map.py sum --top $(ROOT)/tests/cases/ir_over_budget/top --partition $(ROOT)/tests/cases/ir_over_budget/partition); s=$$?; echo "$$out"; [ $$s -eq 1 ] && grep -q "VDD drops 3.200%" <<<"$$out"
+	@out=$$(python3 $(ROOT)/scripts/scan_shift/scan_shift.py --top scan_shift_unstitched --out $(BUILD)/scan_shift/unstitched $(ROOT)/tests/cases/scan_shift_unstitched.v); s=$$?; echo "$$out"; [ $$s -eq 1 ] && grep -q "scan_out\[1\] is tied" <<<"$$out"
+	@out=$$(python3 $(ROOT)/scripts/xcheck/xcheck.py --top xcheck_unreset --files tests/cases/xcheck_unreset.sv --out $(BUILD)/xcheck/unreset); s=$$?; echo "$$out"; [ $$s -eq 1 ] && grep -q "pkt_ready is unknown" <<<"$$out"
+
+own-checks-test: own-checks-quick-test
+	@out=$$(LEVEL=cor_chan NETLIST=$(call results,cor_chan)/6_final.v SPEF=$(call results,cor_chan)/6_final.spef SDC_DIR=$(ROOT)/tests/cases/flat_timing_unclocked MODES=func tclsh $(ROOT)/scripts/flat_timing.tcl 2>&1); s=$$?; echo "$$out"; [ $$s -eq 1 ] && grep -q "no setup slack" <<<"$$out"
+
+# The elaboration must stop at a size the design does not support, and go through at the two it does.
+CHAN_RTL := $(addprefix rtl/,cor_pkg.sv cor_clock_gate.sv cor_bank.sv cor_capture.sv cor_fanout.sv cor_unit.sv cor_unload.sv cor_chan.sv)
+elaborate_chan = cd $(ROOT) && yosys -p "read_liberty -lib $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib; \
+  read_liberty -lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib; \
+  read_slang -G LAGS_PER_PASS=$(1) --top cor_chan $(CHAN_RTL)" 2>&1
+
+.PHONY: lags-test
+lags-test:
+	$(call elaborate_chan,2) | grep -q "^End of script"
+	$(call elaborate_chan,4) | grep -q "^End of script"
+	@out=$$($(call elaborate_chan,3)); s=$$?; echo "$$out" | grep "fatal"; \
+	if [ $$s -eq 0 ] || ! grep -q "LAGS_PER_PASS must be 2 or 4" <<<"$$out"; then \
+	  echo "lags-test: LAGS_PER_PASS = 3 was not stopped"; exit 1; \
+	fi
+
+# FULL SIGN-OFF
+
+# Both levels from a clean checkout to GDS, then sign-off and the project's own checks; hours, outside CI.
+.PHONY: final-cor_top signoff
+final-cor_top: cells
+	$(call orfs,cor_top,finish)
+
+signoff: views-cor_chan
+	signoff run signoff/cor_chan.toml
+	$(MAKE) final-cor_top
+	signoff run signoff/cor_top.toml
+	$(MAKE) own-checks

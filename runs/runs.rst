@@ -1,0 +1,59 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner in ``func``, from the flow's own report
+unless the row says sign-off. Area is placed standard-cell area without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - GR overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - trial synthesis
+     - both
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 298,500 (cor_chan, ABC buffers removed)
+     - `Trial synthesis and sizing <trial_synthesis.rst>`_
+   * - cor_chan first pass
+     - cor_chan
+     - GDS
+     - +1.108 placed, +0.340 final
+     - 0
+     - +0.030 final
+     - 0
+     - 0
+     - 391,337
+     - `Partition first pass <cor_chan_first_pass.rst>`_
+   * - cor_chan sign-off timing
+     - cor_chan
+     - sign-off timing on the first pass
+     - +2.099 (sign-off, all modes and corners)
+     - 0
+     - +0.020 (sign-off)
+     - n/a
+     - n/a
+     - n/a
+     - `Partition first pass <cor_chan_first_pass.rst>`_
+   * - cor_top placed, stand-in partition
+     - cor_top
+     - global placement
+     - see record
+     - see record
+     - n/a
+     - not routed
+     - n/a
+     - 497,218
+     - `Top placement <cor_top_placement.rst>`_

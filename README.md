@@ -1,0 +1,64 @@
+# Dipladenia-COR
+
+Dipladenia-COR is the range correlator of a four-channel 77 GHz PMCW radar receiver. Each channel presums its samples
+over the repetitions of a 1,024-chip code into one 512x64 SRAM bank while the other bank is correlated against
+stretched replicas of the code, for 128 lags and four velocity hypotheses a map. It is built on IHP SG13G2 with the
+restricted cell list at 115 MHz, as a top level `cor_top` with four hardened partitions `cor_chan` and 11 SRAMs.
+
+![cor_chan after routing](runs/img/cor_chan_first_route.png)
+
+The design is **not signed off**. The partition has been taken to GDS once and passes sign-off timing; the top has been
+placed with a stand-in of the partition and not routed. The open items are listed below and in `signoff/pending`.
+
+## Targets and measured results
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock, setup at slow with OCV | 8.695 ns, slack >= 0 | cor_chan +2.099 ns (sign-off timing, every mode and corner); cor_top placed -1.43 ns in the replica NCOs (estimate, placement parasitics) | [partition first pass](runs/cor_chan_first_pass.rst), [top placement](runs/cor_top_placement.rst) |
+| Hold at slow and fast | slack >= 0 | cor_chan +0.020 ns (sign-off timing); top not timed after a tree | [partition first pass](runs/cor_chan_first_pass.rst) |
+| Pass-through clock | 8.0 ns | top placed, clk_pt paths met (estimate) | [top placement](runs/cor_top_placement.rst) |
+| Map rate | 16,384 cycles a map | 16,384 (`bench_map_cycles`) | bench, workload run |
+| Latency, last read to first result | 13 cycles at most | 11 (`bench_max_pass_latency`, every run) | bench |
+| Partition utilization | 52% | 50.6% final, 47.2% placed (standard cells over core less macros) | [partition first pass](runs/cor_chan_first_pass.rst) |
+| Hold buffers | under 8% of cell area | cor_chan 0.87% | [partition first pass](runs/cor_chan_first_pass.rst) |
+| Static IR drop | 3% a rail, 1.5% a level | cor_chan 0.22% (estimate: typical corner, assumed activity) | [partition first pass](runs/cor_chan_first_pass.rst) |
+| Approved cells only | every routed netlist | cor_chan synthesized and routed netlists pass the audit | `make audit` |
+| Outline | 2:1 | 3,500.16 x 1,750.14 um | [trial synthesis](runs/trial_synthesis.rst) |
+| Cells | about 17,500 a partition, 11,000 top | 18,383 cor_chan, about 23,300 top (`logic_cells`) | [trial synthesis](runs/trial_synthesis.rst) |
+
+## What is closed and what is open
+
+- Closed: RTL of every unit, reference model, self-checking bench (nine runs, all pass), coverage 99.75% of lines and
+  99.41% of branches, mutants 28 of 30 and 16 of 20 caught (six survivors, none observable at the ports: see
+  `doc/design_review.rst`), early sign-off of both levels, the partition through GDS with sign-off timing.
+- Open: the top's replica paths after placement (-1.43 ns), the top's densest placement bin (65.7%), the top's clock
+  tree, routing and GDS, the partition's timing views, the SRAM clock lead, and the whole sign-off run at both levels.
+
+## Layout of the repository
+
+- `rtl/`: SystemVerilog, one module per file. `LAGS_PER_PASS` is 4; 2 is also legal.
+- `tb/`: the self-checking top-level testbench. `model/`: the bit-exact reference model and the generator of
+  `tests/cases/`.
+- `flow/`: ORFS configurations and Tcl hooks for both levels, and the constraints by mode (`func.sdc`, `shift.sdc`).
+- `scripts/`: the approved cell list and audit, the floorplan check, and the project's own checks (flat timing, hold
+  share, IR maps, scan shift, four-state reset simulation).
+- `signoff/`: the sign-off configurations and the specification's limits. `doc/`: specification, interface, design
+  review. `runs/`: the run table and records.
+
+## Tools
+
+The project needs the installed `signoff` command (only its SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts
+at `$FLOW_HOME`, the IHP SG13G2 kit at `$PDK_ROOT`, Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog,
+KLayout and Python 3 with NumPy. `build/` holds every generated file and is not committed.
+
+## Tests
+
+The test command, run by CI:
+
+    make ci
+
+It runs the reference model's self-test, the elaboration check of `LAGS_PER_PASS`, the cell audit's and the own
+checks' expected failures, `signoff run signoff/cor_top.toml --only lock,design,bench,coverage,mutants`, the partition
+flow through global placement with the placed-design check, early sign-off of both levels and the floorplan check.
+`make signoff` rebuilds both levels to GDS and runs the whole sign-off with the own checks; it takes hours and runs
+outside CI.
