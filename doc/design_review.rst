@@ -36,26 +36,26 @@ A row stays open until its run exists and passes.
      - At N = 3 neither the repetitions nor the passes are whole. With 21 repetitions the capture overwrites a bank still being read, and with 22 the map is too slow and computes a 129th lag.
      - serious
      - ``cor_chan`` stops elaboration with ``$fatal`` for any N other than 2 or 4.
-     - A make target that elaborates at N = 3 and expects the failure does not exist yet. Trial synthesis gives 7,998 cells at N = 2 and 14,882 at N = 4.
-     - open
+     - ``make lags-test`` (in CI) elaborates at N = 2 and 4 and expects the stop at N = 3. Trial synthesis gives about 8,000 cells at N = 2 and 18,383 ``logic_cells`` at N = 4.
+     - closed
    * - DR-4
      - Three top SRAMs facing each other across the strip left a 42 um gap for about 320 horizontal wires on about 200 tracks, with the first pass-through stage inside it.
      - serious
      - No two top SRAMs share an x range, so at least 160 um of the strip stays clear beside each.
-     - global route, floorplan check (run pending)
+     - The floorplan check on the top's placement passes the macro places, with 240 um of the strip clear beside each SRAM. Global route of the top is pending.
      - open
    * - DR-5
      - The upper channel was to carry 142 ports in 40 um against 99 to 133 tracks.
      - serious
      - Scan ports moved to the west edge of the strip and the channels widened to 50 um, giving 102 wires on 208 tracks.
-     - global route, floorplan check (run pending)
+     - The floorplan check on the top's placement passes the pin sides. Global route of the top is pending.
      - open
    * - DR-6
      - The partition's eastern part reached about 68% while the partition averaged 52%, because the band between the banks held only the capture datapath. The flip-flop count was also low.
      - serious
      - Units spread over the band and the eastern part, density checked by region, outline sized from trial synthesis with 15 to 20% growth.
-     - floorplan check (run pending)
-     - open
+     - Floorplan check on the partition's placement (run record "Partition first pass"): 47.2% average, densest 100 um bin 58.2%.
+     - closed
    * - DR-7
      - A register-write packet in flight at a map start gave two velocities new settings and two the old ones. A code write to the code selected for the next map was accepted, and the map started on a half-written code.
      - serious
@@ -96,7 +96,7 @@ A row stays open until its run exists and passes.
      - Port registers behind a clock gate fall outside the port-register skew window, because gated branches carry 270 to 330 ps of extra skew.
      - minor
      - Port registers stay on ungated branches.
-     - sign-off timing (run pending)
+     - Sign-off timing of the partition passes its clocks check, port-register window included. The top is pending.
      - open
    * - DR-14
      - At a pass boundary the replica needs the code word before the one it holds, since the next pass starts N chips further back.
@@ -132,14 +132,14 @@ A row stays open until its run exists and passes.
      - The utilization target was stated in one definition while sign-off reports another, in which 52% reads about 67%.
      - minor
      - 52% binds standard-cell area over core area less macros, and sign-off's figure is reported beside it.
-     - floorplan check (run pending)
-     - open
+     - The floorplan check reports the partition at 50.6% by this definition beside the flow's 64.4% with macros (run record "Partition first pass").
+     - closed
    * - DR-20
      - Cell counts that include ABC's buffers reach the ceiling, at about one buffer per logic cell.
      - minor
      - Sizes are compared as ``logic_cells``, with placed cells reported beside them.
-     - sign-off cell count (run pending)
-     - open
+     - Sign-off's size check on the partition: ``logic_cells`` 18,383 beside ``synth_cells`` 18,920 (run record "Trial synthesis and sizing").
+     - closed
    * - DR-21
      - Three figures were wrong: 2,300 flip-flops (about 2,800), a 7.8 ns pass-through middle budget (7.76 ns) and a one-cycle hand-over gap (two).
      - minor
