@@ -132,7 +132,7 @@ A row stays open until its run exists and passes.
      - The utilization target was stated in one definition while sign-off reports another, in which 52% reads about 67%.
      - minor
      - 52% binds standard-cell area over core area less macros, and sign-off's figure is reported beside it.
-     - The floorplan check reports the partition at 50.6% by this definition beside the flow's 64.4% with macros (run record "Partition first pass").
+     - The floorplan check reports the partition at 50.2% by this definition beside the flow's 64.1% with macros (run record "Partition first pass").
      - closed
    * - DR-20
      - Cell counts that include ABC's buffers reach the ceiling, at about one buffer per logic cell.

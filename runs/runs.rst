@@ -30,19 +30,19 @@ unless the row says sign-off. Area is placed standard-cell area without fill.
    * - cor_chan first pass
      - cor_chan
      - GDS
-     - +1.108 placed, +0.340 final
+     - +1.108 placed, +0.384 final
      - 0
-     - +0.030 final
+     - +0.027 final
      - 0
      - 0
-     - 391,337
+     - 388,421
      - `Partition first pass <cor_chan_first_pass.rst>`_
    * - cor_chan sign-off timing
      - cor_chan
      - sign-off timing on the first pass
-     - +2.099 (sign-off, all modes and corners)
+     - +1.932 (sign-off, all modes and corners)
      - 0
-     - +0.020 (sign-off)
+     - +0.026 (sign-off)
      - n/a
      - n/a
      - n/a

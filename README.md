@@ -14,13 +14,13 @@ placed with a stand-in of the partition and not routed. The open items are liste
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow with OCV | 8.695 ns, slack >= 0 | cor_chan +2.099 ns (sign-off timing, every mode and corner); cor_top placed -1.43 ns in the replica NCOs (estimate, placement parasitics) | [partition first pass](runs/cor_chan_first_pass.rst), [top placement](runs/cor_top_placement.rst) |
-| Hold at slow and fast | slack >= 0 | cor_chan +0.020 ns (sign-off timing); top not timed after a tree | [partition first pass](runs/cor_chan_first_pass.rst) |
+| Core clock, setup at slow with OCV | 8.695 ns, slack >= 0 | cor_chan +1.932 ns (sign-off timing, every mode and corner); cor_top placed -1.43 ns in the replica NCOs (estimate, placement parasitics) | [partition first pass](runs/cor_chan_first_pass.rst), [top placement](runs/cor_top_placement.rst) |
+| Hold at slow and fast | slack >= 0 | cor_chan +0.026 ns (sign-off timing); top not timed after a tree | [partition first pass](runs/cor_chan_first_pass.rst) |
 | Pass-through clock | 8.0 ns | top placed, clk_pt paths met (estimate) | [top placement](runs/cor_top_placement.rst) |
 | Map rate | 16,384 cycles a map | 16,384 (`bench_map_cycles`) | bench, workload run |
 | Latency, last read to first result | 13 cycles at most | 11 (`bench_max_pass_latency`, every run) | bench |
-| Partition utilization | 52% | 50.6% final, 47.2% placed (standard cells over core less macros) | [partition first pass](runs/cor_chan_first_pass.rst) |
-| Hold buffers | under 8% of cell area | cor_chan 0.87% | [partition first pass](runs/cor_chan_first_pass.rst) |
+| Partition utilization | 52% | 50.2% final, 47.2% placed (standard cells over core less macros) | [partition first pass](runs/cor_chan_first_pass.rst) |
+| Hold buffers | under 8% of cell area | cor_chan about 0.9% | [partition first pass](runs/cor_chan_first_pass.rst) |
 | Static IR drop | 3% a rail, 1.5% a level | cor_chan 0.22% (estimate: typical corner, assumed activity) | [partition first pass](runs/cor_chan_first_pass.rst) |
 | Approved cells only | every routed netlist | cor_chan synthesized and routed netlists pass the audit | `make audit` |
 | Outline | 2:1 | 3,500.16 x 1,750.14 um | [trial synthesis](runs/trial_synthesis.rst) |
@@ -32,7 +32,7 @@ placed with a stand-in of the partition and not routed. The open items are liste
   99.41% of branches, mutants 28 of 30 and 16 of 20 caught (six survivors, none observable at the ports: see
   `doc/design_review.rst`), early sign-off of both levels, the partition through GDS with sign-off timing.
 - Open: the top's replica paths after placement (-1.43 ns), the top's densest placement bin (65.7%), the top's clock
-  tree, routing and GDS, the partition's timing views, the SRAM clock lead, and the whole sign-off run at both levels.
+  tree, routing and GDS, the partition's timing views, the top's SRAM clock lead, and the whole sign-off run at both levels.
 
 ## Layout of the repository
 
