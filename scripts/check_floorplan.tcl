@@ -474,8 +474,9 @@ if {$level eq "partition"} {
   }
 
   set overlapping 0
+  set banks_placed [macros]
   foreach inst $cells {
-    foreach macro [macros] {
+    foreach macro $banks_placed {
       if {[overlap [box_um [$inst getBBox]] [box_um [$macro getBBox]]] > 0} {
         incr overlapping
       }
