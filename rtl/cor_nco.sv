@@ -22,7 +22,9 @@ module cor_nco #(
 
   // The phase fraction (31 bits), rate (32 bits) and sample sums (33 bits) are split at bit 16.
   // Every high half runs one stage behind its low half, so no cycle holds a carry chain longer
-  // than 19 bits. The window base chip already contains the pass's largest lag.
+  // than 19 bits. The advances of samples 2 and 3 are summed a stage before the fraction is
+  // added to them, and the high-half zero tests read the sum's operands instead of its carry chain.
+  // The window base chip already contains the pass's largest lag.
 
   // MAP SETTINGS
   logic [30:0] rate_active;
@@ -59,10 +61,8 @@ module cor_nco #(
   logic [17:0] triple_active;
   logic [15:0] drift_0;
   logic [17:0] triple_0;
-  logic [15:0] drift_1;
-  logic [17:0] triple_1;
-  logic        drift_sign_2;
-  logic [1:0]  triple_top_2;
+  logic [15:14] drift_1;
+  logic [17:15] triple_1;
 
   assign triple_active = {{2{drift_active[15]}}, drift_active} + {drift_active[15], drift_active, 1'b0};
 
@@ -80,15 +80,26 @@ module cor_nco #(
     if (!rst_n) begin
       drift_1 <= '0;
       triple_1 <= '0;
-      drift_sign_2 <= 1'b0;
-      triple_top_2 <= '0;
     end else begin
-      drift_1 <= drift_0;
-      triple_1 <= triple_0;
-      drift_sign_2 <= drift_1[15];
-      triple_top_2 <= triple_1[17:16];
+      drift_1 <= drift_0[15:14];
+      triple_1 <= triple_0[17:15];
     end
   end
+
+  // ZERO TEST
+  // Tells whether a + b + c is 0 modulo 2^16 without a carry chain. The operands are reduced to
+  // a sum word and a carry word; the total is 0 exactly when each bit of their XOR equals the
+  // carry that all-zero lower bits would pass up. A 15-bit sum is tested shifted up one bit.
+  function automatic logic sum_is_zero(input logic [15:0] a, input logic [15:0] b, input logic [15:0] c);
+    logic [15:0] partial;
+    logic [15:0] majority;
+    logic [15:0] carry;
+
+    partial = a ^ b ^ c;
+    majority = (a & b) | (a & c) | (b & c);
+    carry = {majority[14:0], 1'b0};
+    return (partial ^ carry) == {partial[14:0] | carry[14:0], 1'b0};
+  endfunction
 
   // STAGE 0
   logic [15:0] rate_low;
@@ -98,6 +109,8 @@ module cor_nco #(
   logic [15:0] rate_low_delayed;
   logic [15:0] advance_low;      // 4 rate + 6 drift, low half
   logic [2:0]  advance_carry;
+  logic [17:0] sample_advance_low_2;
+  logic [17:0] sample_advance_low_3;
 
   assign rate_low_sum = {1'b0, rate_low} + {1'b0, drift_0[13:0], 2'b00};
   assign advance_low_sum = {1'b0, rate_low, 2'b00} + {3'b000, triple_0[14:0], 1'b0};
@@ -109,12 +122,16 @@ module cor_nco #(
       rate_low_delayed <= '0;
       advance_low <= '0;
       advance_carry <= '0;
+      sample_advance_low_2 <= '0;
+      sample_advance_low_3 <= '0;
     end else begin
       rate_low <= restart[0] ? rate_active[15:0] : rate_low_sum[15:0];
       rate_carry <= rate_low_sum[16];
       rate_low_delayed <= rate_low;
       advance_low <= advance_low_sum[15:0];
       advance_carry <= advance_low_sum[18:16];
+      sample_advance_low_2 <= {1'b0, rate_low, 1'b0} + {2'b00, drift_0};
+      sample_advance_low_3 <= {2'b00, rate_low} + {1'b0, rate_low, 1'b0} + {2'b00, triple_0[15:0]};
     end
   end
 
@@ -128,6 +145,8 @@ module cor_nco #(
   logic [17:0] sample_low_2;
   logic [18:0] sample_low_3;
   logic [15:0] rate_high_delayed;
+  logic [16:0] sample_advance_high_2;
+  logic [16:0] sample_advance_high_3;
   logic [16:0] advance_high;
   logic        fraction_carry;
   logic        fraction_low_zero;
@@ -140,13 +159,15 @@ module cor_nco #(
   assign advance_high_sum = {rate_high[14:0], 2'b00} + {{14{triple_1[17]}}, triple_1[17:15]} + {14'd0, advance_carry};
   assign fraction_low_sum = {1'b0, fraction_low} + {1'b0, advance_low};
   assign sample_low_1 = {1'b0, fraction_low} + {1'b0, rate_low_delayed};
-  assign sample_low_2 = {2'b00, fraction_low} + {1'b0, rate_low_delayed, 1'b0} + {2'b00, drift_1};
-  assign sample_low_3 = {3'b000, fraction_low} + {3'b000, rate_low_delayed} + {2'b00, rate_low_delayed, 1'b0} + {3'b000, triple_1[15:0]};
+  assign sample_low_2 = {2'b00, fraction_low} + sample_advance_low_2;
+  assign sample_low_3 = {3'b000, fraction_low} + {1'b0, sample_advance_low_3};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rate_high <= '0;
       rate_high_delayed <= '0;
+      sample_advance_high_2 <= '0;
+      sample_advance_high_3 <= '0;
       advance_high <= '0;
       fraction_low <= '0;
       fraction_carry <= 1'b0;
@@ -158,6 +179,8 @@ module cor_nco #(
     end else begin
       rate_high <= restart[1] ? {1'b0, rate_active[30:16]} : rate_high_sum;
       rate_high_delayed <= rate_high;
+      sample_advance_high_2 <= {rate_high, 1'b0} + {17{drift_1[15]}};
+      sample_advance_high_3 <= {1'b0, rate_high} + {rate_high, 1'b0} + {{15{triple_1[17]}}, triple_1[17:16]};
       advance_high <= advance_high_sum;
       fraction_low <= restart[1] ? {fraction_active[5:0], 10'd0} : fraction_low_sum[15:0];
       fraction_carry <= fraction_low_sum[16];
@@ -185,8 +208,8 @@ module cor_nco #(
 
   assign fraction_high_sum = {2'b00, fraction_high} + advance_high + {16'd0, fraction_carry};
   assign sample_high_1 = {2'b00, fraction_high} + {1'b0, rate_high_delayed} + {16'd0, low_carry_1};
-  assign sample_high_2 = {2'b00, fraction_high} + {rate_high_delayed, 1'b0} + {17{drift_sign_2}} + {15'd0, low_carry_2};
-  assign sample_high_3 = {2'b00, fraction_high} + {1'b0, rate_high_delayed} + {rate_high_delayed, 1'b0} + {{15{triple_top_2[1]}}, triple_top_2} + {14'd0, low_carry_3};
+  assign sample_high_2 = {2'b00, fraction_high} + sample_advance_high_2 + {15'd0, low_carry_2};
+  assign sample_high_3 = {2'b00, fraction_high} + sample_advance_high_3 + {14'd0, low_carry_3};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -202,10 +225,10 @@ module cor_nco #(
       step_2 <= sample_high_2[16:15];
       step_3 <= sample_high_3[16:15];
       step_4 <= fraction_high_sum[16:15];
-      zero[1] <= low_zero[1] & (sample_high_1[14:0] == '0);
-      zero[2] <= low_zero[2] & (sample_high_2[14:0] == '0);
-      zero[3] <= low_zero[3] & (sample_high_3[14:0] == '0);
-      zero[4] <= fraction_low_zero & (fraction_high_sum[14:0] == '0);
+      zero[1] <= low_zero[1] & sum_is_zero({fraction_high, 1'b0}, {rate_high_delayed[14:0], 1'b0}, {14'd0, low_carry_1, 1'b0});
+      zero[2] <= low_zero[2] & sum_is_zero({fraction_high, 1'b0}, {sample_advance_high_2[14:0], 1'b0}, {13'd0, low_carry_2, 1'b0});
+      zero[3] <= low_zero[3] & sum_is_zero({fraction_high, 1'b0}, {sample_advance_high_3[14:0], 1'b0}, {12'd0, low_carry_3, 1'b0});
+      zero[4] <= fraction_low_zero & sum_is_zero({fraction_high, 1'b0}, {advance_high[14:0], 1'b0}, {14'd0, fraction_carry, 1'b0});
     end
   end
 

@@ -39,14 +39,12 @@ module cor_prefetch #(
     logic       selected_grant;
     logic       selected_fill;
     logic       shift;
-    logic [2:0] fill_slot;
 
     assign selected_load = load & (load_buffer == 1'(buffer));
     assign selected_pop = pop & (active == 1'(buffer));
     assign selected_grant = grant & (request_buffer == 1'(buffer));
     assign selected_fill = fill & (fill_buffer == 1'(buffer));
     assign shift = selected_pop & (filled[buffer] != 3'd0);
-    assign fill_slot = filled[buffer] - {2'b00, shift};
     assign wanting[buffer] = wanted[buffer] != 3'd0;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -65,14 +63,19 @@ module cor_prefetch #(
       end
     end
 
+    // Both outcomes of a pop are formed ahead, so the late pop only picks one of them.
     for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
+      logic [15:0] held;
+      logic [15:0] shifted;
+
+      assign held = (selected_fill && filled[buffer] == 3'(slot)) ? fill_data : words[buffer][slot];
+      assign shifted = (selected_fill && filled[buffer] == 3'(slot + 1)) ? fill_data : words[buffer][slot < DEPTH - 1 ? slot + 1 : slot];
+
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           words[buffer][slot] <= '0;
-        end else if (selected_fill && fill_slot == 3'(slot)) begin
-          words[buffer][slot] <= fill_data;
-        end else if (shift && slot < DEPTH - 1) begin
-          words[buffer][slot] <= words[buffer][(slot + 1) % DEPTH];
+        end else begin
+          words[buffer][slot] <= shift ? shifted : held;
         end
       end
     end

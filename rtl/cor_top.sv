@@ -251,7 +251,7 @@ module cor_top
 
   // Every pop must find words in the partition's unload register.
   always @(posedge clk_core) begin
-    if (unload_valid)
+    if (rst_core_sync_n && unload_valid)
       assert (acc_valid[unload_channel]);
   end
 
