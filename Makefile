@@ -101,6 +101,11 @@ floorplan-cor_top: cells
 place-cor_top: cells
 	$(call orfs,cor_top,place)
 
+# The top placed against the stand-in partition, for floorplan and timing work before the partition's views exist.
+.PHONY: place-cor_top-standin
+place-cor_top-standin: cells standin-cor_chan
+	$(call orfs,cor_top,place CHAN_ABSTRACT=$(STANDIN))
+
 # SIGN-OFF
 
 .PHONY: bench early audit ci clean

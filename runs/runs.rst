@@ -50,10 +50,20 @@ unless the row says sign-off. Area is placed standard-cell area without fill.
    * - cor_top placed, stand-in partition
      - cor_top
      - global placement
-     - see record
-     - see record
+     - -1.43 (own placement timing)
+     - -3.27
      - n/a
      - not routed
      - n/a
      - 497,218
+     - `Top placement <cor_top_placement.rst>`_
+   * - cor_top placed after the NCO change
+     - cor_top
+     - global placement
+     - -0.42 (own placement timing)
+     - -0.90
+     - n/a
+     - not routed
+     - n/a
+     - 519,622
      - `Top placement <cor_top_placement.rst>`_

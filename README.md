@@ -14,7 +14,7 @@ placed with a stand-in of the partition and not routed. The open items are liste
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow with OCV | 8.695 ns, slack >= 0 | cor_chan +1.932 ns (sign-off timing, every mode and corner); cor_top placed -1.43 ns in the replica NCOs (estimate, placement parasitics) | [partition first pass](runs/cor_chan_first_pass.rst), [top placement](runs/cor_top_placement.rst) |
+| Core clock, setup at slow with OCV | 8.695 ns, slack >= 0 | cor_chan +1.932 ns (sign-off timing, every mode and corner); cor_chan placed +1.108 ns; cor_top placed -0.42 ns, TNS -0.90 ns, in the replica (estimate, placement parasitics) | [partition first pass](runs/cor_chan_first_pass.rst), [top placement](runs/cor_top_placement.rst) |
 | Hold at slow and fast | slack >= 0 | cor_chan +0.026 ns (sign-off timing); top not timed after a tree | [partition first pass](runs/cor_chan_first_pass.rst) |
 | Pass-through clock | 8.0 ns | top placed, clk_pt paths met (estimate) | [top placement](runs/cor_top_placement.rst) |
 | Map rate | 16,384 cycles a map | 16,384 (`bench_map_cycles`) | bench, workload run |
@@ -24,14 +24,14 @@ placed with a stand-in of the partition and not routed. The open items are liste
 | Static IR drop | 3% a rail, 1.5% a level | cor_chan 0.22% (estimate: typical corner, assumed activity) | [partition first pass](runs/cor_chan_first_pass.rst) |
 | Approved cells only | every routed netlist | cor_chan synthesized and routed netlists pass the audit | `make audit` |
 | Outline | 2:1 | 3,500.16 x 1,750.14 um | [trial synthesis](runs/trial_synthesis.rst) |
-| Cells | about 17,500 a partition, 11,000 top | 18,383 cor_chan, about 23,300 top (`logic_cells`) | [trial synthesis](runs/trial_synthesis.rst) |
+| Cells | about 17,500 a partition, 11,000 top | 18,383 cor_chan (`logic_cells`), about 24,860 top own logic (buffers and ties aside) | [trial synthesis](runs/trial_synthesis.rst) |
 
 ## What is closed and what is open
 
 - Closed: RTL of every unit, reference model, self-checking bench (nine runs, all pass), coverage 99.75% of lines and
   99.41% of branches, mutants 28 of 30 and 16 of 20 caught (six survivors, none observable at the ports: see
   `doc/design_review.rst`), early sign-off of both levels, the partition through GDS with sign-off timing.
-- Open: the top's replica paths after placement (-1.43 ns), the top's densest placement bin (65.7%), the top's clock
+- Open: four replica paths of the placed top (-0.42 ns before repair), the top's densest placement bin (64.1%), the top's clock
   tree, routing and GDS, the partition's timing views, the top's SRAM clock lead, and the whole sign-off run at both levels.
 
 ## Layout of the repository
