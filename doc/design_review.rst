@@ -90,7 +90,7 @@ A row stays open until its run exists and passes.
      - A 0.8 ns SRAM clock lead left the data hold at the slow corner at -0.07 to 0 ns.
      - minor
      - Lead of 0.9 to 1.0 ns at the slow corner.
-     - sign-off timing (run pending)
+     - The partition's clock tree leads its bank clock pins by 0.967 ns at slow, and sign-off timing of the routed partition meets hold at every corner (+0.026 ns, run record "Partition first pass"). The top's SRAMs are pending.
      - open
    * - DR-13
      - Port registers behind a clock gate fall outside the port-register skew window, because gated branches carry 270 to 330 ps of extra skew.
