@@ -28,21 +28,22 @@ proc clock_arrival_at {pin corner} {
 }
 
 # Hardened partitions are blocks too, but their clock pins stay on the balanced tree.
+# Cells are kept as timer objects, because names such as g_bank[0] are escaped differently in the database.
 set macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $::env(SRAM_MACROS)} {
-    lappend macros [$inst getName]
+foreach master $::env(SRAM_MACROS) {
+  foreach cell [get_cells -quiet -hierarchical -filter "ref_name == $master"] {
+    lappend macros $cell
   }
 }
 
 set lead_count 0
 foreach macro $macros {
-  foreach pin [get_pins -of_objects [get_cells $macro] -filter "is_register_clock==1"] {
+  foreach pin [get_pins -of_objects $macro -filter "is_register_clock==1"] {
     set clock [get_name [lindex [get_property $pin clocks] 0]]
     set target [expr {[mean_clock_arrival $clock $corner] - $::env(SRAM_CLOCK_LEAD_NS)}]
 
     # Walk from the pin up to the root, and take the net nearest the target with room for one more load
-    set iterm [$block findITerm [get_full_name $pin]]
+    set iterm [sta::sta_to_db_pin $pin]
     set leaf [$iterm getNet]
     set chosen ""
     set miss ""
@@ -120,7 +121,7 @@ foreach macro $macros {
 }
 estimate_parasitics -placement
 foreach macro $macros {
-  foreach pin [get_pins -of_objects [get_cells $macro] -filter "is_register_clock==1"] {
+  foreach pin [get_pins -of_objects $macro -filter "is_register_clock==1"] {
     set clock [get_name [lindex [get_property $pin clocks] 0]]
     set lead [expr {[mean_clock_arrival $clock $corner] - [clock_arrival_at $pin $corner]}]
     utl::info FLW 912 [format "%s leads the registers by %.3f ns at %s" [get_full_name $pin] $lead $corner]
