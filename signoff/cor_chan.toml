@@ -69,3 +69,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flip-flop for its scan twin and stitches four chains after the floorplan"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the partition has no reset synchronizer or test mux; scan_mode stays on its port list for the top's scan ports, and only scan_en acts inside"
