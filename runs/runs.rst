@@ -67,3 +67,13 @@ unless the row says sign-off. Area is placed standard-cell area without fill.
      - n/a
      - 519,622
      - `Top placement <cor_top_placement.rst>`_
+   * - cor_chan whole sign-off
+     - cor_chan
+     - sign-off
+     - +1.932 (sign-off)
+     - 0
+     - +0.026 (sign-off)
+     - 0
+     - 0
+     - 388,420
+     - `Partition sign-off, first whole run <cor_chan_signoff.rst>`_

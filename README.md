@@ -7,8 +7,9 @@ restricted cell list at 115 MHz, as a top level `cor_top` with four hardened par
 
 ![cor_chan after routing](runs/img/cor_chan_first_route.png)
 
-The design is **not signed off**. The partition has been taken to GDS once and passes sign-off timing; the top has been
-placed with a stand-in of the partition and not routed. The open items are listed below and in `signoff/pending`.
+The design is **not signed off**. The partition has been taken to GDS and through a whole sign-off run, in which 27
+checks passed and two failed on listing matters that are fixed since (see its run record); the top has been placed
+and is not routed yet. The open items are listed below and in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -21,8 +22,8 @@ placed with a stand-in of the partition and not routed. The open items are liste
 | Latency, last read to first result | 13 cycles at most | 11 (`bench_max_pass_latency`, every run) | bench |
 | Partition utilization | 52% | 50.2% final, 47.2% placed (standard cells over core less macros) | [partition first pass](runs/cor_chan_first_pass.rst) |
 | Hold buffers | under 8% of cell area | cor_chan about 0.9% | [partition first pass](runs/cor_chan_first_pass.rst) |
-| Static IR drop | 3% a rail, 1.5% a level | cor_chan 0.22% (estimate: typical corner, assumed activity) | [partition first pass](runs/cor_chan_first_pass.rst) |
-| Approved cells only | every routed netlist | cor_chan synthesized and routed netlists pass the audit | `make audit` |
+| Static IR drop | 3% a rail, 1.5% a level | cor_chan 0.061% (sign-off, workload activity, fed at its TopMetal1 pins); top not run | [partition sign-off](runs/cor_chan_signoff.rst) |
+| Approved cells only | every routed netlist | cor_chan synthesized and routed netlists pass the audit; DRC and LVS clean at sign-off | `make audit`, [partition sign-off](runs/cor_chan_signoff.rst) |
 | Outline | 2:1 | 3,500.16 x 1,750.14 um | [trial synthesis](runs/trial_synthesis.rst) |
 | Cells | about 17,500 a partition, 11,000 top | 18,383 cor_chan (`logic_cells`), about 24,860 top own logic (buffers and ties aside) | [trial synthesis](runs/trial_synthesis.rst) |
 
@@ -30,7 +31,7 @@ placed with a stand-in of the partition and not routed. The open items are liste
 
 - Closed: RTL of every unit, reference model, self-checking bench (nine runs, all pass), coverage 99.75% of lines and
   99.41% of branches, mutants 28 of 30 and 16 of 20 caught (six survivors, none observable at the ports: see
-  `doc/design_review.rst`), early sign-off of both levels, the partition through GDS with sign-off timing.
+  `doc/design_review.rst`), early sign-off of both levels, the partition through GDS and a whole sign-off run.
 - Open: four replica paths of the placed top (-0.42 ns before repair), the top's densest placement bin (64.1%), the top's clock
   tree, routing and GDS, the partition's timing views, the top's SRAM clock lead, and the whole sign-off run at both levels.
 
