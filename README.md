@@ -30,10 +30,11 @@ and is not routed yet. The open items are listed below and in `signoff/pending`.
 ## What is closed and what is open
 
 - Closed: RTL of every unit, reference model, self-checking bench (nine runs, all pass), coverage 99.75% of lines and
-  99.41% of branches, mutants 28 of 30 and 16 of 20 caught (six survivors, none observable at the ports: see
-  `doc/design_review.rst`), early sign-off of both levels, the partition through GDS and a whole sign-off run.
-- Open: four replica paths of the placed top (-0.42 ns before repair), the top's densest placement bin (64.1%), the top's clock
-  tree, routing and GDS, the partition's timing views, the top's SRAM clock lead, and the whole sign-off run at both levels.
+  99.41% of branches, mutants 27 of 30 and 15 of 20 caught (eight survivors, each argued unobservable at the ports in
+  [runs/mutants.rst](runs/mutants.rst)), early sign-off of both levels, the partition through GDS and a whole sign-off run.
+- Open: four replica paths of the placed top (-0.42 ns before repair), the top's densest placement bin (64.1%), the
+  top's clock tree balanced to the partitions' insertion delay, the top's routing, GDS and sign-off run, flat timing
+  across both levels, and RTL freeze.
 
 ## Layout of the repository
 
