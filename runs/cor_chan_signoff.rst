@@ -1,5 +1,5 @@
-Partition sign-off, first whole run
-===================================
+Partition sign-off
+==================
 
 We ran ``signoff run signoff/cor_chan.toml`` in full on the partition's routed database of the first pass (the run
 with the SRAM clock lead). It took 21 minutes on 7 cores. The verdict was FAIL on two checks and 27 passed:
@@ -43,3 +43,15 @@ Figures of this run:
 
 The IR figure counts the partition alone. The top's grid adds its own drop, and the sum per rail is checked by
 ``scripts/ir_map.py sum`` once the top is routed.
+
+Second whole run
+----------------
+
+With ``scan_mode`` listed and ``--record`` given, the same database gave:
+
+::
+
+    SIGNOFF PASS cor_chan: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+Its main figures are recorded in ``runs/signoff.csv`` (setup +1.932 ns, hold +0.026 ns, 35.8 mW), and the later
+runs' ``record`` check compares with them.

@@ -76,4 +76,14 @@ unless the row says sign-off. Area is placed standard-cell area without fill.
      - 0
      - 0
      - 388,420
-     - `Partition sign-off, first whole run <cor_chan_signoff.rst>`_
+     - `Partition sign-off <cor_chan_signoff.rst>`_
+   * - cor_chan whole sign-off with record
+     - cor_chan
+     - SIGNOFF PASS
+     - +1.932 (sign-off)
+     - 0
+     - +0.026 (sign-off)
+     - 0
+     - 0
+     - 388,420
+     - `Partition sign-off <cor_chan_signoff.rst>`_

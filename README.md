@@ -7,9 +7,8 @@ restricted cell list at 115 MHz, as a top level `cor_top` with four hardened par
 
 ![cor_chan after routing](runs/img/cor_chan_first_route.png)
 
-The design is **not signed off**. The partition has been taken to GDS and through a whole sign-off run, in which 27
-checks passed and two failed on listing matters that are fixed since (see its run record); the top has been placed
-and is not routed yet. The open items are listed below and in `signoff/pending`.
+The design is **not signed off**. The partition `cor_chan` gives SIGNOFF PASS on its routed layout
+([partition sign-off](runs/cor_chan_signoff.rst)); the top has been placed and is not routed yet. The open items are listed below and in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -31,7 +30,7 @@ and is not routed yet. The open items are listed below and in `signoff/pending`.
 
 - Closed: RTL of every unit, reference model, self-checking bench (nine runs, all pass), coverage 99.75% of lines and
   99.41% of branches, mutants 27 of 30 and 15 of 20 caught (eight survivors, each argued unobservable at the ports in
-  [runs/mutants.rst](runs/mutants.rst)), early sign-off of both levels, the partition through GDS and a whole sign-off run.
+  [runs/mutants.rst](runs/mutants.rst)), early sign-off of both levels, the partition through GDS with SIGNOFF PASS.
 - Open: four replica paths of the placed top (-0.42 ns before repair), the top's densest placement bin (64.1%), the
   top's clock tree balanced to the partitions' insertion delay, the top's routing, GDS and sign-off run, flat timing
   across both levels, and RTL freeze.
