@@ -11,12 +11,11 @@ export SDC_FILE = $(COR_LEVEL)/func.sdc
 export SRAM_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist
 
 # FLOORPLAN
-# Native frame, pin edge north. Synthesis gives 298,500 um2 of cells without ABC's buffers, scan adds 43,700
-# and the tree and repair another 17.5%, so 402,000 um2 at 52% needs 773,300 um2 beside the two banks. The core
-# keeps the width at twice the height plus 267 um, which makes the die 2:1 with its 280 um strip and 50 um
-# channels, and both sides are whole multiples of 9.12 um and 3.78 um.
-export DIE_AREA = 0 0 1623.36 684.18
-export CORE_AREA = 9.12 7.56 1614.24 676.62
+# Native frame, pin edge north. The first full pass placed 388,421 um2 of cells at 50.2% in a 181-row outline.
+# 177 rows (669.06 um) at the same width bring those cells to 51.8% of the core less the banks, and the die to
+# the 1,087,000 um2 that the specification allows. Both sides are whole multiples of 9.12 um and 3.78 um.
+export DIE_AREA = 0 0 1623.36 669.06
+export CORE_AREA = 9.12 7.56 1614.24 661.50
 export MACRO_PLACEMENT_TCL = $(COR_LEVEL)/macros.tcl
 export TAPCELL_TCL = $(COR_LEVEL)/tapcell.tcl
 export IO_CONSTRAINTS = $(COR_LEVEL)/pins.tcl
@@ -28,4 +27,4 @@ export SCAN_CHAINS = clk_core scan_in[0] scan_out[0] clk_core scan_in[1] scan_ou
   clk_core scan_in[2] scan_out[2] clk_core scan_in[3] scan_out[3]
 
 # PLACEMENT
-export PLACE_DENSITY = 0.52
+export PLACE_DENSITY = 0.50
