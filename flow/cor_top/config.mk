@@ -49,7 +49,12 @@ export IO_PLACER_H = Metal3 Metal5
 export IO_PLACER_V = Metal2 Metal4
 # The 102 ports at the north mouth of the upper channel need every track of both layers.
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
-export PLACE_DENSITY = 0.50
+# The floorplan gives each unit a rectangle that its cells fill to at most UNIT_DENSITY: the partition's 52%
+# plus a little, which the strip needs to hold every unit beside the one it talks to. The placer's own target lies
+# above that by the timing-driven placer's virtual growth (8.6% on the first area map, which otherwise diverged),
+# which it takes back once placement ends.
+export UNIT_DENSITY = 0.55
+export PLACE_DENSITY = 0.62
 # Routability-driven placement is off. Its estimate put over half the tiles in overflow and raised
 # the target density to 1.54, which packed the strip, while global routing found the strip routable
 # with a few hundred overflows.

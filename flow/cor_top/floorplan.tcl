@@ -119,6 +119,91 @@ foreach row [$block getRows] {
   }
 }
 
+# SRAMS
+# Each lies against a strip edge beside no partition pins, with its pins facing into the strip, and no two share an
+# x range. The code SRAM sits just west of u_chan0's pins, the west FIFO bank just west of the code SRAM and the
+# east one just east of u_chan3's pins, which keeps all three as near the centre as that rule allows.
+set gap 20.0
+set code_rams [instances_of RM_IHPSG13_1P_256x16_c2_bm_bist]
+set fifo_rams [instances_of RM_IHPSG13_1P_256x48_c2_bm_bist]
+if {[llength $code_rams] != 1 || [llength $fifo_rams] != 2} {
+  utl::error FLW 916 "expected one code SRAM and two FIFO SRAMs, found [llength $code_rams] and [llength $fifo_rams]"
+}
+set code_ram [lindex $code_rams 0]
+lassign $fifo_rams fifo_west fifo_east
+set fifo_width [microns [$fifo_master getWidth]]
+set fifo_height [microns [$fifo_master getHeight]]
+set code_width [microns [$code_master getWidth]]
+set code_height [microns [$code_master getHeight]]
+
+set code_x [snap_down [expr {[lindex [pin_span [$block findInst u_chan0]] 0] - $gap - $code_width}]]
+place_fixed $code_ram $code_x $strip_bottom MX
+set fifo_west_x [snap_down [expr {$code_x - $gap - $fifo_width}]]
+place_fixed $fifo_west $fifo_west_x [expr {$strip_top - $fifo_height}] R0
+set fifo_east_x [snap_up [expr {[lindex [pin_span [$block findInst u_chan3]] 1] + $gap}]]
+place_fixed $fifo_east $fifo_east_x [expr {$strip_top - $fifo_height}] R0
+if {$fifo_west_x < $core_west + 250 || $fifo_east_x + $fifo_width > $core_east - 250} {
+  utl::error FLW 917 "the FIFO SRAMs leave no room for the pass-through stages at the die's ends"
+}
+
+# Standard cells keep 10 um from every SRAM, so that its pins stay reachable.
+set halo 10.0
+foreach inst [concat $code_rams $fifo_rams] {
+  set box [$inst getBBox]
+  clear_rows [expr {[microns [$box xMin]] - $halo}] [expr {[microns [$box yMin]] - $halo}] \
+    [expr {[microns [$box xMax]] + $halo}] [expr {[microns [$box yMax]] + $halo}]
+}
+
+# UNITS
+# Units are the top's module instances, found from the cell names' first path component. Each is identified by
+# what it connects to: the packet port, the sample port, the result port and the code SRAM.
+set units [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![string match */* [$inst getName]]} {
+    continue
+  }
+  dict lappend units [lindex [split [$inst getName] /] 0] $inst
+}
+
+proc unit_at_port {port} {
+  global block
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 932 "no port $port"
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[string match */* $name]} {
+      return [lindex [split $name /] 0]
+    }
+  }
+  utl::error FLW 933 "no unit connects to $port"
+}
+
+set decoder [unit_at_port {pkt_data[0]}]
+set sequencer [unit_at_port smp_valid]
+set result [unit_at_port {res_data[0]}]
+set code_path [join [lrange [split [$code_ram getName] /] 0 end-1] /]
+set replica [lindex [split $code_path /] 0]
+utl::info FLW 934 "units: decoder $decoder, sequencer $sequencer, result buffer $result, replica $replica"
+
+# The replica splits into its code SRAM's wrapper, the slices (sub-units repeated by index, one per velocity),
+# and its own logic, which is left to the placer.
+set code_cells {}
+set slices_cells [dict create]
+foreach inst [dict get $units $replica] {
+  set name [$inst getName]
+  if {[string match "$code_path/*" $name]} {
+    lappend code_cells $inst
+  } elseif {[regexp {^[^/]+/([^/]*\\\[\d+\\\])\.[^/]+/} $name -> slice]} {
+    dict lappend slices_cells $slice $inst
+  }
+}
+set slice_names [lsort -dictionary [dict keys $slices_cells]]
+if {[llength $slice_names] != 4} {
+  utl::error FLW 935 "expected four replica slices, found $slice_names"
+}
+
 # PASS-THROUGH STAGES
 # The stage registers are found by their connections: stage 1 loads pt_in, stage 2 drives pt_out.
 set stage1 {}
@@ -142,68 +227,175 @@ if {[llength $stage1] != $bus_width || [llength $stage2] != $bus_width} {
   utl::error FLW 914 "found [llength $stage1] and [llength $stage2] stage registers for a $bus_width-bit bus"
 }
 
-# Each stage sits at mid-height of the strip, a quarter of the die in from its end.
-# Its fence is sized for a third occupancy. That leaves room for the bus repeaters and hold buffers,
-# and keeps the fence well below the placement density, where the global placer converges.
-set strip_middle [expr {($strip_bottom + $strip_top) / 2}]
-set fences {}
-foreach name {pt_stage1 pt_stage2} members [list $stage1 $stage2] centre [list [expr {$die_width / 4}] [expr {3 * $die_width / 4}]] {
+# AREA MAP
+# Every unit gets one rectangle of the strip, sized from its cell area at UNIT_DENSITY (the global placer treats a
+# region as its bounding box, so no unit gets two). The rectangles are laid out by the data flow: the decoder
+# across the centre range between the FIFO banks, beside the packet ports; the sequencer at the sample mouth below
+# it, the result buffer's own logic between the sequencer and the east FIFO bank, the replica's own logic and the
+# glue free beside the code SRAM; the SRAMs' pin registers at their pins; two replica slices on each side, the
+# nearer one under its FIFO bank; and the pass-through stages at the die's ends.
+set unit_density $::env(UNIT_DENSITY)
+set stage_density 0.33
+set strip_height [expr {$strip_top - $strip_bottom}]
+set centre [dict get $geometry centre]
+
+proc cell_area {insts} {
   set area 0.0
-  foreach inst $members {
+  foreach inst $insts {
     set master [$inst getMaster]
     set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
-  set side [snap [expr {sqrt($area / 0.33)}]]
-  set rows [expr {round($side / 3.78)}]
-  set x0 [snap [expr {$centre - $side / 2}]]
-  set y0 [expr {$strip_bottom + round(($strip_middle - $side / 2 - $strip_bottom) / 3.78) * 3.78}]
+  return $area
+}
+
+proc rows_for {height} {
+  return [expr {ceil($height / 3.78 - 1e-6) * 3.78}]
+}
+
+proc fence {name insts x0 y0 x1 y1 density} {
+  global block strip_bottom
+  set x0 [snap_up $x0]
+  set x1 [snap_down $x1]
+  set y0 [expr {$strip_bottom + round(($y0 - $strip_bottom) / 3.78) * 3.78}]
+  set y1 [expr {$strip_bottom + round(($y1 - $strip_bottom) / 3.78) * 3.78}]
+  set area [cell_area $insts]
+  set fill [expr {$area / (($x1 - $x0) * ($y1 - $y0))}]
+  utl::info FLW 931 [format "%-14s %5d cells %7.0f um2 in %7.2f to %7.2f x %7.2f to %7.2f, fill %.2f (at most %.2f)" \
+    $name [llength $insts] $area $x0 $x1 $y0 $y1 $fill $density]
+  if {$x1 <= $x0 || $y1 <= $y0 || $fill > $density + 0.005} {
+    utl::error FLW 930 "the area map has no room for $name"
+  }
   set region [odb::dbRegion_create $block $name]
   $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu [expr {$x0 + $side}]] [dbu [expr {$y0 + $rows * 3.78}]]
+  odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
   set group [odb::dbGroup_create $region $name]
-  foreach inst $members {
+  foreach inst $insts {
     $group addInst $inst
   }
-  lappend fences [list $x0 [expr {$x0 + $side}]]
-  utl::info FLW 915 [format "%s: %d registers in %.2f x %.2f at %.2f %.2f" $name [llength $members] $side $side $x0 $y0]
-}
-lassign $fences fence_west fence_east
-
-# SRAMS
-# Each lies against the strip edge where its neighbour partition has no pins, with its pins facing into the strip.
-# None shares an x range with another or with a pass-through fence.
-set gap 20.0
-set code_rams [instances_of RM_IHPSG13_1P_256x16_c2_bm_bist]
-set fifo_rams [instances_of RM_IHPSG13_1P_256x48_c2_bm_bist]
-if {[llength $code_rams] != 1 || [llength $fifo_rams] != 2} {
-  utl::error FLW 916 "expected one code SRAM and two FIFO SRAMs, found [llength $code_rams] and [llength $fifo_rams]"
-}
-lassign $fifo_rams fifo_west fifo_east
-set fifo_width [microns [$fifo_master getWidth]]
-set fifo_height [microns [$fifo_master getHeight]]
-set code_width [microns [$code_master getWidth]]
-
-set x [snap_down [expr {[lindex $fence_west 0] - $gap - $fifo_width}]]
-place_fixed $fifo_west $x [expr {$strip_top - $fifo_height}] R0
-if {$x < $core_west || $x + $fifo_width > [lindex [pin_span [$block findInst u_chan2]] 0] - $gap} {
-  utl::error FLW 917 "west FIFO SRAM does not fit between the core edge and the first fence"
+  return [list $x0 $y0 $x1 $y1]
 }
 
-set x [snap_down [expr {[lindex [pin_span [$block findInst u_chan0]] 0] - $gap - $code_width}]]
-place_fixed [lindex $code_rams 0] $x $strip_bottom MX
-if {$x < [lindex $fence_west 1] + $gap} {
-  utl::error FLW 918 "code SRAM does not fit between the first fence and the pins of u_chan0"
+# Pin registers: the flops that an SRAM's outputs reach through at most two gates, with those gates.
+proc pin_registers {sram} {
+  set found {}
+  set front {}
+  foreach iterm [$sram getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend front [$iterm getNet]
+    }
+  }
+  for {set depth 0} {$depth < 3} {incr depth} {
+    set gates {}
+    foreach net $front {
+      foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {$inst eq $sram || [$load isOutputSignal]} {
+          continue
+        }
+        if {[[$inst getMaster] findMTerm CLK] ne "NULL"} {
+          if {[[$load getMTerm] getName] ne "CLK"} {
+            lappend found $inst
+          }
+        } elseif {$depth < 2} {
+          lappend gates $inst
+        }
+      }
+    }
+    set front {}
+    lappend found {*}$gates
+    foreach inst [lsort -unique $gates] {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend front [$output getNet]
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
 }
 
-set x [snap_up [expr {[lindex $fence_east 1] + $gap}]]
-place_fixed $fifo_east $x [expr {$strip_top - $fifo_height}] R0
-if {$x + $fifo_width > $core_east || $x < [lindex [pin_span [$block findInst u_chan3]] 1] + $gap} {
-  utl::error FLW 919 "east FIFO SRAM does not fit between the second fence and the core edge"
-}
+# CENTRE RANGE
+set centre_west [expr {$fifo_west_x + $fifo_width + $halo}]
+set centre_east [expr {$fifo_east_x - $halo}]
+set centre_width [expr {$centre_east - $centre_west}]
+set decoder_cells [dict get $units $decoder]
+set decoder_bottom [expr {$strip_top - [rows_for [expr {[cell_area $decoder_cells] / $unit_density / $centre_width}]]}]
+fence decoder $decoder_cells $centre_west $decoder_bottom $centre_east $strip_top $unit_density
 
-# Standard cells keep 10 um from every SRAM, so that its pins stay reachable.
-foreach inst [concat $code_rams $fifo_rams] {
+set code_top [expr {$strip_bottom + $code_height + $halo}]
+fence code_ram $code_cells $code_x $code_top [expr {$code_x + $code_width}] [expr {$code_top + 4 * 3.78}] $unit_density
+
+set south_height [expr {$decoder_bottom - $strip_bottom}]
+set fifo_pins {}
+foreach inst $fifo_rams {
+  lappend fifo_pins {*}[pin_registers $inst]
+}
+set result_cells [lmap inst [dict get $units $result] {expr {$inst in $fifo_pins ? [continue] : $inst}}]
+set result_west [expr {$centre_east - [cell_area $result_cells] / $unit_density / $south_height}]
+fence result $result_cells $result_west $strip_bottom $centre_east $decoder_bottom $unit_density
+
+set sequencer_cells [dict get $units $sequencer]
+set sequencer_west [expr {$result_west - [cell_area $sequencer_cells] / $unit_density / $south_height}]
+if {$sequencer_west > $centre - 25 || $result_west < $centre + 25} {
+  utl::error FLW 938 "the sample mouth at [format %.0f $centre] lies outside the sequencer's range"
+}
+fence sequencer $sequencer_cells $sequencer_west $strip_bottom $result_west $decoder_bottom $unit_density
+
+# The replica's own logic and the glue are placed freely; the room they are left is reported.
+set free_cells {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [$inst getGroup] eq "NULL" && $inst ni $stage1 && $inst ni $stage2 && \
+    $inst ni $fifo_pins && ![regexp {^[^/]+/[^/]*\\\[\d+\\\]\.} [$inst getName]]} {
+    lappend free_cells $inst
+  }
+}
+set free_room [expr {($sequencer_west - $code_x - $code_width - $halo) * $south_height}]
+utl::info FLW 936 [format "free cells %d, %.0f um2, in %.0f um2 beside the code SRAM (fill %.2f)" \
+  [llength $free_cells] [cell_area $free_cells] $free_room [expr {[cell_area $free_cells] / $free_room}]]
+
+# FIFO PIN REGISTERS AND REPLICA SLICES
+# Each FIFO bank's output registers sit in a band along its pins; the nearer slice of each side lies under the
+# bank, and the farther one outside it at full height.
+set side_slices [list [lrange $slice_names 0 1] [lrange $slice_names 2 3]]
+foreach inst $fifo_rams side {west east} slices $side_slices {
   set box [$inst getBBox]
-  clear_rows [expr {[microns [$box xMin]] - 10}] [expr {[microns [$box yMin]] - 10}] \
-    [expr {[microns [$box xMax]] + 10}] [expr {[microns [$box yMax]] + 10}]
+  set x0 [expr {[microns [$box xMin]] - $halo}]
+  set x1 [expr {[microns [$box xMax]] + $halo}]
+  set pin_top [expr {[microns [$box yMin]] - $halo}]
+  set pins [pin_registers $inst]
+  set pin_bottom [expr {$pin_top - [rows_for [expr {[cell_area $pins] / $unit_density / ($x1 - $x0 - 2 * $halo)}]]}]
+  fence ${side}_pins $pins [expr {$x0 + $halo}] $pin_bottom [expr {$x1 - $halo}] $pin_top $unit_density
+
+  lassign $slices near far
+  set cells [dict get $slices_cells $near]
+  fence [string map {\\ ""} $near] $cells $x0 $strip_bottom $x1 $pin_bottom $unit_density
+
+  set cells [dict get $slices_cells $far]
+  set width [expr {[cell_area $cells] / $unit_density / $strip_height}]
+  if {$side eq "west"} {
+    fence [string map {\\ ""} $far] $cells [expr {$x0 - $width}] $strip_bottom $x0 $strip_top $unit_density
+    set far_edge [expr {$x0 - $width}]
+  } else {
+    fence [string map {\\ ""} $far] $cells $x1 $strip_bottom [expr {$x1 + $width}] $strip_top $unit_density
+    set far_edge [expr {$x1 + $width}]
+  }
+
+  # Pass-through stage, at the die's end beyond the far slice
+  set members [expr {$side eq "west" ? $stage1 : $stage2}]
+  set width [expr {[cell_area $members] / $stage_density / $strip_height}]
+  if {$side eq "west"} {
+    set stage_x0 [expr {$core_west + 10}]
+    set stage_x1 [expr {$stage_x0 + $width}]
+    if {$stage_x1 > $far_edge} {
+      utl::error FLW 937 "pass-through stage 1 does not fit west of [string map {\\ ""} $far]"
+    }
+    fence pt_stage1 $members $stage_x0 $strip_bottom $stage_x1 $strip_top $stage_density
+  } else {
+    set stage_x1 [expr {$core_east - 10}]
+    set stage_x0 [expr {$stage_x1 - $width}]
+    if {$stage_x0 < $far_edge} {
+      utl::error FLW 937 "pass-through stage 2 does not fit east of [string map {\\ ""} $far]"
+    }
+    fence pt_stage2 $members $stage_x0 $strip_bottom $stage_x1 $strip_top $stage_density
+  }
 }
