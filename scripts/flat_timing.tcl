@@ -192,3 +192,14 @@ if {$failures} {
   exit 1
 }
 puts [format "ROW %s %s %.3f %.3f %.3f" $mode $corner $setup $total $hold]
+
+# PATHS
+# With REPORT_DIR set, each session also writes its worst setup and hold paths there.
+set report_dir [setting REPORT_DIR ""]
+if {$report_dir ne ""} {
+  file mkdir $report_dir
+  foreach {side name} {max setup min hold} {
+    report_checks -path_delay $side -group_path_count 20 -endpoint_path_count 1 -fields {slew cap input_pins} \
+      -digits 3 > $report_dir/${mode}_${corner}_$name.rpt
+  }
+}

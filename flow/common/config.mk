@@ -41,6 +41,12 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COR_COMMON)/post_global_place_skip_io.t
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 
+# Long wires are buffered by length after the placement's own repair (derived in the README's closure notes).
+export POST_RESIZE_TCL = $(COR_COMMON)/post_resize.tcl
+export MAX_WIRE_LENGTH_UM ?= 1000
+export SLEW_MARGIN ?= 20
+export CAP_MARGIN ?= 20
+
 # CLOCK TREE
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
@@ -56,11 +62,12 @@ export SRAM_CLOCK_LEAD_MAX_NS = 1.0
 
 # TIMING REPAIR
 export HOLD_SLACK_MARGIN = 0.05
-export SETUP_SLACK_MARGIN = 0.0
+export SETUP_SLACK_MARGIN ?= 0.2
 export TNS_END_PERCENT = 100
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(COR_COMMON)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(COR_COMMON)/post_global_route.tcl
 export GRT_METAL3_ADJUSTMENT ?= 0.5
 export GRT_METAL5_ADJUSTMENT ?= 0.15
 

@@ -1,0 +1,105 @@
+# Compares the flow's global-route setup slack at its worst endpoints with sign-off's slack at the same endpoints.
+set script [file normalize [info script]]
+cd [file dirname [file dirname $script]]
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# INPUTS
+set results build/cor_top/results/ihp-sg13g2/cor_top/base
+set endpoints [setting ENDPOINTS build/cor_top/reports/ihp-sg13g2/cor_top/base/5_1_grt_endpoints.rpt]
+set netlist [setting NETLIST build/signoff/cor_top/layout/final.v]
+set spef [setting SPEF build/signoff/cor_top/parasitics/slow_1p08V_125C.spef]
+set chan_views [setting CHAN_VIEWS build/cor_chan/results/ihp-sg13g2/cor_chan/base]
+set limit [setting LIMIT 0.2]
+foreach file [list $endpoints $netlist $spef $chan_views/cor_chan_slow.lib] {
+  if {![file readable $file]} {
+    puts "FAIL: $file is missing"
+    exit 1
+  }
+}
+
+# FLOW ENDPOINTS
+set flow {}
+set in [open $endpoints]
+set table 0
+foreach line [split [read $in] "\n"] {
+  if {[string match ---* $line]} {
+    set table 1
+    continue
+  }
+  if {!$table || [string trim $line] eq ""} {
+    continue
+  }
+  if {![regexp {^\s*(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s*(\(VIOLATED\)|\(MET\))?\s*$} $line -> pin - - slack]} {
+    puts "FAIL: unparsed line in $endpoints: $line"
+    exit 1
+  }
+  lappend flow $pin $slack
+}
+close $in
+if {[llength $flow] < 2} {
+  puts "FAIL: no endpoints in $endpoints"
+  exit 1
+}
+
+# SIGN-OFF SESSION
+set stdcell_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+read_liberty $stdcell_lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach sram {RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
+  read_liberty $sram_lib/${sram}_slow_1p08V_125C.lib
+}
+read_liberty $chan_views/cor_chan_slow.lib
+read_verilog $netlist
+if {![link_design cor_top]} {
+  puts "FAIL: cor_top does not link"
+  exit 1
+}
+read_spef $spef
+unset -nocomplain ::env(SCAN_EN_FREE)
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+read_sdc flow/cor_top/func.sdc
+foreach clock [all_clocks] {
+  set_propagated_clock $clock
+}
+sta::set_analysis_type_cmd on_chip_variation
+read_spef $spef
+
+# COMPARISON
+set rows {}
+set worst 0.0
+set sum 0.0
+foreach {name slack} $flow {
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    set pin [get_ports -quiet $name]
+  }
+  if {![llength $pin]} {
+    puts "FAIL: endpoint $name is not in the sign-off netlist"
+    exit 1
+  }
+  set signed [get_property $pin slack_max]
+  if {![string is double -strict $signed]} {
+    puts "FAIL: no sign-off slack at $name"
+    exit 1
+  }
+  set difference [expr {$slack - $signed}]
+  set sum [expr {$sum + $difference}]
+  set worst [expr {max($worst, abs($difference))}]
+  lappend rows [format "%-70s %8.3f %8.3f %8.3f" $name $slack $signed $difference]
+}
+puts [format "%-70s %8s %8s %8s" endpoint flow signoff difference]
+puts [join $rows "\n"]
+set count [expr {[llength $flow] / 2}]
+puts [format "%d endpoints: mean difference %.3f ns, largest %.3f ns, limit %.2f ns" $count [expr {$sum / $count}] \
+  $worst $limit]
+if {$worst > $limit} {
+  puts "FAIL: the flow's global-route slack differs from sign-off's by more than $limit ns"
+  exit 1
+}
