@@ -269,3 +269,24 @@ signoff: views-cor_chan
 	  echo "== $$step"; if $$step; then status=pass; else status=FAIL; failed=1; fi; \
 	  echo "$$status  $$step" >> $(BUILD)/signoff_steps.txt; \
 	done; cat $(BUILD)/signoff_steps.txt; exit $$failed
+
+# LAYER PARASITICS
+
+# Fits the flow's layer and via R and C (flow/common/layer_rc.tcl) to sign-off's extraction of both routed levels.
+# The top's extraction is the one the timing ECO reads, of the base variant.
+RC_FIT := python3 $(ROOT)/scripts/rc_fit.py --lef $(KIT)/lef/sg13g2_tech.lef
+spefs = $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(1)/$(corner).spef)
+.PHONY: rc-fit rc-fit-test
+rc-fit:
+	$(PINNED) $(RC_FIT) --tcl $(ROOT)/flow/common/layer_rc.tcl \
+	  --level cor_top $(call results,cor_top)/6_final.def $(call spefs,$(ECO_PARASITICS_RUN)/parasitics) \
+	  --level cor_chan $(call results,cor_chan)/6_final.def $(call spefs,$(BUILD)/signoff/cor_chan/parasitics)
+
+# The fit must stop on a SPEF line that it cannot read.
+rc-fit-test:
+	@bad=$(ROOT)/tests/cases/rc_fit_bad.spef; \
+	report=$$($(RC_FIT) --level cor_chan $(ROOT)/tests/cases/rc_fit_small.def $$bad $$bad $$bad 2>&1); status=$$?; \
+	echo "$$report"; \
+	if [ $$status -ne 1 ] || ! grep -q "rc_fit_bad.spef:33: unparsed line" <<<"$$report"; then \
+	  echo "rc-fit-test: the fit did not reject the bad SPEF"; exit 1; \
+	fi
