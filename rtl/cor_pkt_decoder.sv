@@ -419,13 +419,32 @@ module cor_pkt_decoder
 
   assign beat = (state == STATUS) ? {KIND_STATUS, status_body} : {KIND_READBACK, address, 8'h00, 1'b0, read_value};
 
+  // SELECTED BEAT
+  // The beat is registered before the reply queue, because the register select from the
+  // address is too long to reach the queue in the same cycle. It carries the values of
+  // the cycle in which it was selected.
+  logic        selected_valid;
+  logic [49:0] selected_beat;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      selected_valid <= 1'b0;
+      selected_beat <= '0;
+    end else begin
+      selected_valid <= emit;
+      if (emit)
+        selected_beat <= beat;
+    end
+  end
+
   // REPLY QUEUE
   logic [49:0] queue [4];
   logic [1:0]  queue_head;
   logic [1:0]  queue_tail;
   logic [2:0]  queue_count;
 
-  assign queue_room = ~queue_count[2];
+  // The beat in flight holds a place, so the queue never takes a fifth beat.
+  assign queue_room = queue_count + 3'(selected_valid) < 3'd4;
   assign reply_valid = queue_count != 3'd0;
   assign reply_beat = queue[queue_head];
 
@@ -437,13 +456,13 @@ module cor_pkt_decoder
       queue_tail <= '0;
       queue_count <= '0;
     end else begin
-      if (emit) begin
-        queue[queue_tail] <= beat;
+      if (selected_valid) begin
+        queue[queue_tail] <= selected_beat;
         queue_tail <= queue_tail + 1'b1;
       end
       if (reply_pop)
         queue_head <= queue_head + 1'b1;
-      queue_count <= queue_count + 3'(emit) - 3'(reply_pop);
+      queue_count <= queue_count + 3'(selected_valid) - 3'(reply_pop);
     end
   end
 
