@@ -257,7 +257,7 @@ When no earlier word waits in the buffer, a word that transfers in cycle t is ha
 
 * A header is checked against the codes in use in cycle t + 1.
 * A ``REG_WRITE`` whose last word transfers in cycle t is visible in the shadow registers from cycle t + 3.
-* The first beat of a ``STATUS`` or ``REG_READ`` reply is on ``res_*`` in cycle t + 4 when nothing else waits for the stream.
+* The first beat of a ``STATUS`` or ``REG_READ`` reply is on ``res_*`` in cycle t + 5 when nothing else waits for the stream.
 
 A word that waits in the buffer takes effect later by the cycles it waited.
 After a core reset the decoder waits for a header.
@@ -386,7 +386,8 @@ An unmapped address reads 0.
 
 Velocity v runs from 0 to 3.
 Counters wrap at 16 bits.
-A read-back or status beat carries the values of the cycle in which the beat enters the reply queue.
+A read-back or status beat carries the values of the cycle in which the decoder generates it, and it is on ``res_*`` three cycles later at the earliest.
+Beat k (from 0) of a reply whose header transfers in cycle t is generated in cycle t + 2 + k when no word waits ahead of the header and the reply queue has room.
 For a read-write register that is the shadow value, not the copy that a running map uses.
 A packet word that counts in ``WORD_DROP_COUNT``, ``TRUNC_COUNT`` or ``CODE_REFUSE_COUNT`` is always seen by a ``REG_READ`` or ``STATUS`` that follows it on the stream.
 Other events (aborts, drops and refused maps) can meet a read-back in the same cycle, and the beat may then carry the value before or after that count.

@@ -75,7 +75,7 @@ The sequencer in the top counts intervals, repetitions and passes and drives the
 * **Results.** The top pops each partition's 4N words after every pass (partition 0 first, one word a cycle), adds an 8-bit tag and writes them into a FIFO of two 256x48 banks.
   The FIFO drains onto the 64-bit result stream with a 16-bit header per beat.
   Read-back and status replies share the stream and give way to results.
-* **Configuration.** The packet decoder takes the 32-bit stream through a two-word input buffer, stages register writes and commits each packet whole, passes code words to the replica generator and queues replies in a four-beat queue.
+* **Configuration.** The packet decoder takes the 32-bit stream through a two-word input buffer, stages register writes and commits each packet whole, passes code words to the replica generator and queues replies in a four-beat queue behind a registered read-back select.
 * **Pass-through.** ``pt_in`` reaches ``pt_out`` through exactly two register stages on ``clk_pt``, with no connection to the core logic.
 
 Pipeline and latency
@@ -497,7 +497,7 @@ Cycles are counted as in *Dipladenia-COR interface*, cycle n lying between edges
      - ``pkt_ready`` is low until cycle e1 + 2, and the first word can transfer in cycle e1 + 2.
    * -
      - ``res_*``
-     - ``res_valid`` stays low until the first beat, and ``res_ready`` is ignored while ``res_valid`` is low. The earliest beat is the reply to a ``STATUS`` header sent in cycle e1 + 2, on ``res_*`` in cycle e1 + 6.
+     - ``res_valid`` stays low until the first beat, and ``res_ready`` is ignored while ``res_valid`` is low. The earliest beat is the reply to a ``STATUS`` header sent in cycle e1 + 2, on ``res_*`` in cycle e1 + 7.
    * - ``rst_pt_n``
      - ``pt_in``, ``pt_out``
      - ``pt_in`` of cycle e1 + 1 is the first word carried, and it appears on ``pt_out`` in cycle e1 + 3. ``pt_out`` is 0 through cycle e1 + 2.
