@@ -41,9 +41,15 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COR_COMMON)/post_global_place_skip_io.t
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 
-# Long wires are buffered by length after the placement's own repair (derived in the README's closure notes).
+# PARASITICS
+# Layer and via R and C fitted to sign-off's extraction of the routed levels (scripts/rc_fit.py).
+export LAYER_PARASITICS_FILE = $(COR_COMMON)/layer_rc.tcl
+
+# Long wires are buffered by length after the placement's own repair. The 300 fF limit binds before the 2.51 ns
+# slew limit (sg13g2_buf_2 reaches 0.96 ns at 300 fF, slow). With 20% kept for the fit's per-net scatter and
+# 40 fF of pins, a strip net may carry 200 fF of wire, 800 um at the fitted 0.25 fF/um of Metal3 and Metal5.
 export POST_RESIZE_TCL = $(COR_COMMON)/post_resize.tcl
-export MAX_WIRE_LENGTH_UM ?= 1000
+export MAX_WIRE_LENGTH_UM ?= 800
 export SLEW_MARGIN ?= 20
 export CAP_MARGIN ?= 20
 
@@ -62,7 +68,11 @@ export SRAM_CLOCK_LEAD_MAX_NS = 1.0
 
 # TIMING REPAIR
 export HOLD_SLACK_MARGIN = 0.05
-export SETUP_SLACK_MARGIN ?= 0.2
+# After the fit, the flow's estimate still reads the worst hundred sign-off paths of the first routed top 0.39 ns
+# optimistic at the 95th percentile at global route, and 0.52 ns on average at placement, which sets the two
+# repairs' margins.
+export SETUP_SLACK_MARGIN ?= 0.4
+export CTS_SETUP_SLACK_MARGIN ?= 0.5
 export TNS_END_PERCENT = 100
 
 # ROUTING

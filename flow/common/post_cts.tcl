@@ -273,7 +273,11 @@ foreach branch $lead_branches {
 }
 
 # TIMING REPAIR
+# Placement's wire estimate is more optimistic than global routing's, so this repair keeps its own margin.
+set route_margin $::env(SETUP_SLACK_MARGIN)
+set ::env(SETUP_SLACK_MARGIN) $::env(CTS_SETUP_SLACK_MARGIN)
 repair_timing_helper
+set ::env(SETUP_SLACK_MARGIN) $route_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
