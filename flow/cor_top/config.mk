@@ -71,6 +71,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/boundary_antennas.tcl
 # TopMetal2 carries the supply alone.
 export MAX_ROUTING_LAYER = TopMetal1
 
+# TIMING REPAIR
+# Input ports keep 0.1 ns of hold beyond their budget (flow/cor_top/func.sdc).
+export FLOW_INPUT_HOLD_MARGIN = 0.1
+
 # TIMING ECO
 # The ECO repairs setup to this margin on the extracted routed wires, so that its own rerouting keeps it met.
 export ECO_SETUP_MARGIN = 0.1

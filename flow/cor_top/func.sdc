@@ -27,29 +27,33 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.015 [all_outputs]
 
 # PORT BUDGETS
+# The flow repairs input hold FLOW_INPUT_HOLD_MARGIN beyond the budget. Flat timing of both levels counts the
+# budgets from the mean arrival of every register, the partitions' too, which put the input ports' hold up to
+# 0.07 ns below the top's own sign-off on the first pass.
+set input_min [expr {[info exists ::env(FLOW_INPUT_HOLD_MARGIN)] ? -$::env(FLOW_INPUT_HOLD_MARGIN) : 0.0}]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 set pass [at_mean_arrival clk_pt]
 
 # Samples
 set_input_delay {*}$core -max 3.5 [get_ports {smp_valid smp_start smp_data[*]}]
-set_input_delay {*}$core -min 0.0 [get_ports {smp_valid smp_start smp_data[*]}]
+set_input_delay {*}$core -min $input_min [get_ports {smp_valid smp_start smp_data[*]}]
 
 # Packets
 set_input_delay {*}$core -max 4.8 [get_ports {pkt_valid pkt_data[*]}]
-set_input_delay {*}$core -min 0.0 [get_ports {pkt_valid pkt_data[*]}]
+set_input_delay {*}$core -min $input_min [get_ports {pkt_valid pkt_data[*]}]
 set_output_delay {*}$core -max 4.8 [get_ports pkt_ready]
 set_output_delay {*}$core -min 0.0 [get_ports pkt_ready]
 
 # Results
 set_input_delay {*}$core -max 4.35 [get_ports res_ready]
-set_input_delay {*}$core -min 0.0 [get_ports res_ready]
+set_input_delay {*}$core -min $input_min [get_ports res_ready]
 set_output_delay {*}$core -max 4.35 [get_ports {res_valid res_data[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {res_valid res_data[*]}]
 
 # Pass-through
 set_input_delay {*}$pass -max 3.6 [get_ports {pt_in[*]}]
-set_input_delay {*}$pass -min 0.0 [get_ports {pt_in[*]}]
+set_input_delay {*}$pass -min $input_min [get_ports {pt_in[*]}]
 set_output_delay {*}$pass -max 3.6 [get_ports {pt_out[*]}]
 set_output_delay {*}$pass -min 0.0 [get_ports {pt_out[*]}]
 
@@ -60,7 +64,7 @@ foreach clock {clk_core clk_pt} period {8.695 8.0} {
   set outside [at_mean_arrival $clock]
   set half [expr {$period / 2}]
   set_input_delay {*}$outside -max $half -add_delay [get_ports {scan_en scan_mode}]
-  set_input_delay {*}$outside -min 0.0 -add_delay [get_ports {scan_en scan_mode}]
+  set_input_delay {*}$outside -min $input_min -add_delay [get_ports {scan_en scan_mode}]
 }
 # With scan_en left free for the flow, a register sees the enable's delay against both clocks, and the timer pairs
 # a clk_pt launch with a clk_core capture and the reverse at whatever edges lie closest. Only the pairing with the
@@ -79,11 +83,11 @@ for {set chain 0} {$chain < 18} {incr chain} {
 set core_scan_in [get_ports [lmap chain $core_chains {format "scan_in\[%d\]" $chain}]]
 set core_scan_out [get_ports [lmap chain $core_chains {format "scan_out\[%d\]" $chain}]]
 set_input_delay {*}$core -max 4.35 $core_scan_in
-set_input_delay {*}$core -min 0.0 $core_scan_in
+set_input_delay {*}$core -min $input_min $core_scan_in
 set_output_delay {*}$core -max 4.35 $core_scan_out
 set_output_delay {*}$core -min 0.0 $core_scan_out
 set_input_delay {*}$pass -max 4.0 [get_ports {scan_in[18]}]
-set_input_delay {*}$pass -min 0.0 [get_ports {scan_in[18]}]
+set_input_delay {*}$pass -min $input_min [get_ports {scan_in[18]}]
 set_output_delay {*}$pass -max 4.0 [get_ports {scan_out[18]}]
 set_output_delay {*}$pass -min 0.0 [get_ports {scan_out[18]}]
 

@@ -28,6 +28,10 @@ set_load 0.015 [all_outputs]
 # PORT BUDGETS
 # Every port takes half the shift period, against the clock of its domain.
 source /opt/signoff/sdc.tcl
+# The flow repairs input hold FLOW_INPUT_HOLD_MARGIN beyond the budget. Flat timing of both levels counts the
+# budgets from the mean arrival of every register, the partitions' too, which put the input ports' hold up to
+# 0.07 ns below the top's own sign-off on the first pass.
+set input_min [expr {[info exists ::env(FLOW_INPUT_HOLD_MARGIN)] ? -$::env(FLOW_INPUT_HOLD_MARGIN) : 0.0}]
 set core [at_mean_arrival clk_core]
 set pass [at_mean_arrival clk_pt]
 
@@ -40,13 +44,13 @@ set core_inputs [get_ports [concat {smp_* pkt_valid pkt_data[*] res_ready scan_e
 set core_outputs [get_ports [concat {pkt_ready res_valid res_data[*]} \
   [lmap chain $core_chains {format "scan_out\[%d\]" $chain}]]]
 set_input_delay {*}$core -max 20.0 $core_inputs
-set_input_delay {*}$core -min 0.0 $core_inputs
+set_input_delay {*}$core -min $input_min $core_inputs
 set_output_delay {*}$core -max 20.0 $core_outputs
 set_output_delay {*}$core -min 0.0 $core_outputs
 
 set pass_inputs [get_ports {pt_in[*] scan_in[18] rst_pt_n}]
 set pass_outputs [get_ports {pt_out[*] scan_out[18]}]
 set_input_delay {*}$pass -max 20.0 $pass_inputs
-set_input_delay {*}$pass -min 0.0 $pass_inputs
+set_input_delay {*}$pass -min $input_min $pass_inputs
 set_output_delay {*}$pass -max 20.0 $pass_outputs
 set_output_delay {*}$pass -min 0.0 $pass_outputs
