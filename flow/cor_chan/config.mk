@@ -27,4 +27,8 @@ export SCAN_CHAINS = clk_core scan_in[0] scan_out[0] clk_core scan_in[1] scan_ou
   clk_core scan_in[2] scan_out[2] clk_core scan_in[3] scan_out[3]
 
 # PLACEMENT
+# On the 177-row outline the fanout's word copies crowded the band's east end to 63% of a 100 um bin at the
+# stock overflow target, over the 59.1% that the floorplan check allows at placement. A target of 0.03 (and a
+# density just above the 48.9% average) spreads them to 58.6%.
 export PLACE_DENSITY = 0.50
+export GLOBAL_PLACEMENT_ARGS = -overflow 0.03
