@@ -232,7 +232,7 @@ if {[llength $stage1] != $bus_width || [llength $stage2] != $bus_width} {
 # region as its bounding box, so no unit gets two). The rectangles are laid out by the data flow: the decoder
 # across the centre range between the FIFO banks, beside the packet ports; the sequencer at the sample mouth below
 # it, the result buffer's own logic between the sequencer and the east FIFO bank, the replica's own logic and the
-# glue free beside the code SRAM; the SRAMs' pin registers at their pins; two replica slices on each side, the
+# glue beside the code SRAM; the SRAMs' pin registers at their pins; two replica slices on each side, the
 # nearer one under its FIFO bank; and the pass-through stages at the die's ends.
 set unit_density $::env(UNIT_DENSITY)
 set stage_density 0.33
@@ -341,17 +341,17 @@ if {$sequencer_west > $centre - 25 || $result_west < $centre + 25} {
 }
 fence sequencer $sequencer_cells $sequencer_west $strip_bottom $result_west $decoder_bottom $unit_density
 
-# The replica's own logic and the glue are placed freely; the room they are left is reported.
-set free_cells {}
+# The replica's own logic and the glue (reset synchronizers, clock gates, ties) take the rest of the south centre,
+# beside the code SRAM. The placer would otherwise leave them to the gaps between the rectangles, where it
+# did not converge.
+set glue_cells {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] && [$inst getGroup] eq "NULL" && $inst ni $stage1 && $inst ni $stage2 && \
     $inst ni $fifo_pins && ![regexp {^[^/]+/[^/]*\\\[\d+\\\]\.} [$inst getName]]} {
-    lappend free_cells $inst
+    lappend glue_cells $inst
   }
 }
-set free_room [expr {($sequencer_west - $code_x - $code_width - $halo) * $south_height}]
-utl::info FLW 936 [format "free cells %d, %.0f um2, in %.0f um2 beside the code SRAM (fill %.2f)" \
-  [llength $free_cells] [cell_area $free_cells] $free_room [expr {[cell_area $free_cells] / $free_room}]]
+fence glue $glue_cells [expr {$code_x + $code_width + $halo}] $strip_bottom $sequencer_west $decoder_bottom $unit_density
 
 # FIFO PIN REGISTERS AND REPLICA SLICES
 # Each FIFO bank's output registers sit in a band along its pins; the nearer slice of each side lies under the
