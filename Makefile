@@ -29,6 +29,7 @@ check_placed = ODB=$(call results,$(1))/3_place.odb SDC=$(2) SLOW_LIBS="$(call o
 help:
 	@echo "cells audit-test check-test synth-cor_chan floorplan-cor_chan place-cor_chan cts-cor_chan route-cor_chan"
 	@echo "final-cor_chan views-cor_chan synth-cor_top floorplan-cor_top place-cor_top bench early audit ci clean"
+	@echo "views views-test"
 
 # APPROVED CELLS
 
@@ -143,6 +144,7 @@ ci: audit-test model-test lags-test xcheck
 clean:
 	rm -rf $(BUILD)/cells $(BUILD)/cor_chan $(BUILD)/cor_top $(BUILD)/signoff/cor_chan* $(BUILD)/signoff/cor_top*
 	rm -rf $(BUILD)/check $(BUILD)/xcheck $(BUILD)/scan_shift $(BUILD)/ir_map
+	rm -rf $(BUILD)/views $(BUILD)/views_test
 
 # MODEL
 
@@ -234,6 +236,42 @@ lags-test:
 	  echo "lags-test: LAGS_PER_PASS = 3 was not stopped"; exit 1; \
 	fi
 
+# HAND-OFF VIEWS
+
+# Each level's views come from its sign-off run: the layout of the database that the run read, and the run's own
+# netlist and parasitics, so that names in the netlist and the SPEF agree.
+VIEWS_DIR ?= $(BUILD)/views
+TOP_RESULTS ?= $(call results,cor_top)
+CHAN_SIGNOFF ?= $(BUILD)/signoff/cor_chan
+TOP_SIGNOFF ?= $(BUILD)/signoff/cor_top
+
+# Kit and macro views of a level: $(call views_kit,LEVEL)
+views_kit = --tech-lef "$(call orfs_value,$(1),TECH_LEF)" --slow-libs "$(call orfs_value,$(1),SLOW_LIB_FILES)" \
+  --typ-libs "$(call orfs_value,$(1),TYP_LIB_FILES)" --fast-libs "$(call orfs_value,$(1),FAST_LIB_FILES)"
+# Views of a level: $(call views_write,LEVEL,RESULTS,SIGN-OFF RUN,OPTIONS)
+views_write = $(PINNED) python3 $(ROOT)/scripts/views/views.py write --level $(1) --results $(2) --signoff-run $(3) \
+  --out $(VIEWS_DIR) --audit "$(AUDIT)" $(call views_kit,$(1)) $(4) \
+  --lefs "$(call orfs_value,$(1),TECH_LEF) $(call orfs_value,$(1),SC_LEF) $(call orfs_value,$(1),ADDITIONAL_LEFS)"
+
+.PHONY: views views-test
+views:
+	status=0; \
+	$(call views_write,cor_chan,$(call results,cor_chan),$(CHAN_SIGNOFF),--abstract) || status=1; \
+	$(call views_write,cor_top,$(TOP_RESULTS),$(TOP_SIGNOFF)) || status=1; \
+	exit $$status
+
+# The read-back must reject a missing GDS, an empty Liberty file, a truncated LEF and a truncated SPEF.
+VIEWS_CASE := $(ROOT)/tests/cases/views_broken
+VIEWS_TEST_LOGS ?= $(BUILD)/views_test
+views-test:
+	@report=$$($(PINNED) python3 $(ROOT)/scripts/views/views.py check --level views_broken --folder $(VIEWS_CASE) \
+	  --logs $(VIEWS_TEST_LOGS) --modes func $(call views_kit,cor_chan) 2>&1); status=$$?; echo "$$report" | grep "^FAIL"; \
+	missed=0; for message in "views_broken.gds: missing" "views_broken_typ.lib: empty" \
+	  "views_broken.lef: read_lef: ODB-0292" "views_broken_slow.spef: read_spef views_broken_slow.spef"; do \
+	  grep -qF "FAIL: $$message" <<<"$$report" || { echo "views-test: no '$$message'"; missed=1; }; \
+	done; \
+	if [ $$status -ne 1 ] || [ $$missed -ne 0 ]; then echo "views-test: the read-back did not reject the broken views"; exit 1; fi
+
 # FULL SIGN-OFF
 
 # Both levels from a clean checkout to GDS, then sign-off and the project's own checks; hours, outside CI.
@@ -262,7 +300,8 @@ eco-cor_top: final-cor_top
 # if any step failed, and build/signoff_steps.txt lists each step's status. Both sign-off runs write their figures
 # to runs/signoff.csv.
 SIGNOFF_STEPS := "signoff run signoff/cor_chan.toml --record" "$(MAKE) final-cor_top" "signoff run signoff/cor_top.toml --record" \
-  "$(MAKE) flat-timing" "$(MAKE) hold-share" "$(MAKE) ir-map" "$(MAKE) scan-shift" "$(MAKE) xcheck" "$(MAKE) audit"
+  "$(MAKE) flat-timing" "$(MAKE) hold-share" "$(MAKE) ir-map" "$(MAKE) scan-shift" "$(MAKE) xcheck" "$(MAKE) audit" \
+  "$(MAKE) views"
 signoff: views-cor_chan
 	@failed=0; : > $(BUILD)/signoff_steps.txt; \
 	for step in $(SIGNOFF_STEPS); do \
