@@ -29,7 +29,7 @@ check_placed = ODB=$(call results,$(1))/3_place.odb SDC=$(2) SLOW_LIBS="$(call o
 help:
 	@echo "cells audit-test check-test synth-cor_chan floorplan-cor_chan place-cor_chan cts-cor_chan route-cor_chan"
 	@echo "final-cor_chan views-cor_chan synth-cor_top floorplan-cor_top place-cor_top bench early audit ci clean"
-	@echo "views views-test"
+	@echo "views views-test integration-tables"
 
 # APPROVED CELLS
 
@@ -144,7 +144,7 @@ ci: audit-test model-test lags-test xcheck
 clean:
 	rm -rf $(BUILD)/cells $(BUILD)/cor_chan $(BUILD)/cor_top $(BUILD)/signoff/cor_chan* $(BUILD)/signoff/cor_top*
 	rm -rf $(BUILD)/check $(BUILD)/xcheck $(BUILD)/scan_shift $(BUILD)/ir_map
-	rm -rf $(BUILD)/views $(BUILD)/views_test
+	rm -rf $(BUILD)/views $(BUILD)/views_test $(BUILD)/integration
 
 # MODEL
 
@@ -271,6 +271,31 @@ views-test:
 	  grep -qF "FAIL: $$message" <<<"$$report" || { echo "views-test: no '$$message'"; missed=1; }; \
 	done; \
 	if [ $$status -ne 1 ] || [ $$missed -ne 0 ]; then echo "views-test: the read-back did not reject the broken views"; exit 1; fi
+
+# INTEGRATION NOTES
+
+# The tables of doc/integration.rst come from the views, the layouts and a clock report of each level at each
+# corner. RUN names the run that made the databases, as the run records name it.
+INTEGRATION_DIR ?= $(BUILD)/integration
+RUN ?=
+
+# Clock arrival at a level's registers, one corner a session: $(call clock_report,LEVEL,CORNER,LIBRARY LIST)
+clock_report = LEVEL=$(1) LIBS="$(call orfs_value,$(1),$(3))" NETLIST=$(VIEWS_DIR)/$(1)/$(1).v \
+  SPEF=$(VIEWS_DIR)/$(1)/$(1)_$(2).spef SDC=$(VIEWS_DIR)/$(1)/$(1)_func.sdc \
+  $(PINNED) sta -no_init -no_splash -threads 1 -exit $(ROOT)/scripts/clock_report.tcl > $(INTEGRATION_DIR)/clock_$(1)_$(2).txt
+
+.PHONY: integration-tables
+integration-tables:
+	mkdir -p $(INTEGRATION_DIR)
+	$(call clock_report,cor_chan,slow,SLOW_LIB_FILES)
+	$(call clock_report,cor_chan,typ,TYP_LIB_FILES)
+	$(call clock_report,cor_chan,fast,FAST_LIB_FILES)
+	$(call clock_report,cor_top,slow,SLOW_LIB_FILES)
+	$(call clock_report,cor_top,typ,TYP_LIB_FILES)
+	$(call clock_report,cor_top,fast,FAST_LIB_FILES)
+	$(PINNED) python3 $(ROOT)/scripts/integration_tables.py --views $(VIEWS_DIR) --clocks $(INTEGRATION_DIR) \
+	  --chan-results $(call results,cor_chan) --top-results $(TOP_RESULTS) --run "$(RUN)" \
+	  --out $(ROOT)/doc/integration_tables.rst
 
 # FULL SIGN-OFF
 
