@@ -494,9 +494,8 @@ def main():
             result = values[group, corner]
             inner = indent
             lines.append(f"{indent}# {corner.upper()}")
-            if corner == "typ":
-                lines.append(f'{indent}if {{"typ" in $::env(CORNERS)}} {{')
-                inner = indent + "  "
+            lines.append(f'{indent}if {{"{corner}" in $::env(CORNERS)}} {{')
+            inner = indent + "  "
             for index, layer in enumerate(WIRE_LAYERS):
                 lines.append(f"{inner}set_layer_rc -corner {corner} -layer {layer} -resistance {result['r'][index]:.5e}"
                              f" -capacitance {max(result['c'][index], 1e-10):.5e}")
@@ -506,8 +505,7 @@ def main():
                 share = weights[use] / weights[use].sum()
                 lines.append(f"{inner}set_wire_rc -corner {corner} {option} -resistance {share @ result['r']:.5e}"
                              f" -capacitance {share @ result['c']:.5e}")
-            if corner == "typ":
-                lines.append(f"{indent}}}")
+            lines.append(f"{indent}}}")
             if corner != "typ":
                 lines.append("")
     if len(groups) > 1:

@@ -2,36 +2,40 @@
 
 if {$::env(DESIGN_NAME) eq "cor_top"} {
   # SLOW
-  set_layer_rc -corner slow -layer Metal1 -resistance 8.43750e-04 -capacitance 6.87840e-05
-  set_layer_rc -corner slow -layer Metal2 -resistance 4.38099e-04 -capacitance 1.56468e-04
-  set_layer_rc -corner slow -layer Metal3 -resistance 4.41907e-04 -capacitance 2.44980e-04
-  set_layer_rc -corner slow -layer Metal4 -resistance 4.39519e-04 -capacitance 2.07082e-04
-  set_layer_rc -corner slow -layer Metal5 -resistance 4.41044e-04 -capacitance 2.55413e-04
-  set_layer_rc -corner slow -layer TopMetal1 -resistance 1.28049e-05 -capacitance 1.10850e-04
-  set_layer_rc -corner slow -via Via1 -resistance 2.00939e-02
-  set_layer_rc -corner slow -via Via2 -resistance 1.99966e-02
-  set_layer_rc -corner slow -via Via3 -resistance 2.00464e-02
-  set_layer_rc -corner slow -via Via4 -resistance 2.00738e-02
-  set_layer_rc -corner slow -via TopVia1 -resistance 4.00000e-03
-  set_layer_rc -corner slow -via TopVia2 -resistance 2.20000e-03
-  set_wire_rc -corner slow -signal -resistance 4.40569e-04 -capacitance 2.30609e-04
-  set_wire_rc -corner slow -clock -resistance 4.41000e-04 -capacitance 2.26312e-04
+  if {"slow" in $::env(CORNERS)} {
+    set_layer_rc -corner slow -layer Metal1 -resistance 8.43750e-04 -capacitance 6.87840e-05
+    set_layer_rc -corner slow -layer Metal2 -resistance 4.38099e-04 -capacitance 1.56468e-04
+    set_layer_rc -corner slow -layer Metal3 -resistance 4.41907e-04 -capacitance 2.44980e-04
+    set_layer_rc -corner slow -layer Metal4 -resistance 4.39519e-04 -capacitance 2.07082e-04
+    set_layer_rc -corner slow -layer Metal5 -resistance 4.41044e-04 -capacitance 2.55413e-04
+    set_layer_rc -corner slow -layer TopMetal1 -resistance 1.28049e-05 -capacitance 1.10850e-04
+    set_layer_rc -corner slow -via Via1 -resistance 2.00939e-02
+    set_layer_rc -corner slow -via Via2 -resistance 1.99966e-02
+    set_layer_rc -corner slow -via Via3 -resistance 2.00464e-02
+    set_layer_rc -corner slow -via Via4 -resistance 2.00738e-02
+    set_layer_rc -corner slow -via TopVia1 -resistance 4.00000e-03
+    set_layer_rc -corner slow -via TopVia2 -resistance 2.20000e-03
+    set_wire_rc -corner slow -signal -resistance 4.40569e-04 -capacitance 2.30609e-04
+    set_wire_rc -corner slow -clock -resistance 4.41000e-04 -capacitance 2.26312e-04
+  }
 
   # FAST
-  set_layer_rc -corner fast -layer Metal1 -resistance 8.43750e-04 -capacitance 6.87840e-05
-  set_layer_rc -corner fast -layer Metal2 -resistance 4.38099e-04 -capacitance 1.22940e-04
-  set_layer_rc -corner fast -layer Metal3 -resistance 4.41907e-04 -capacitance 1.92489e-04
-  set_layer_rc -corner fast -layer Metal4 -resistance 4.39519e-04 -capacitance 1.62689e-04
-  set_layer_rc -corner fast -layer Metal5 -resistance 4.41044e-04 -capacitance 2.00679e-04
-  set_layer_rc -corner fast -layer TopMetal1 -resistance 1.28049e-05 -capacitance 1.10850e-04
-  set_layer_rc -corner fast -via Via1 -resistance 2.00939e-02
-  set_layer_rc -corner fast -via Via2 -resistance 1.99966e-02
-  set_layer_rc -corner fast -via Via3 -resistance 2.00464e-02
-  set_layer_rc -corner fast -via Via4 -resistance 2.00738e-02
-  set_layer_rc -corner fast -via TopVia1 -resistance 4.00000e-03
-  set_layer_rc -corner fast -via TopVia2 -resistance 2.20000e-03
-  set_wire_rc -corner fast -signal -resistance 4.40569e-04 -capacitance 1.81200e-04
-  set_wire_rc -corner fast -clock -resistance 4.41000e-04 -capacitance 1.77820e-04
+  if {"fast" in $::env(CORNERS)} {
+    set_layer_rc -corner fast -layer Metal1 -resistance 8.43750e-04 -capacitance 6.87840e-05
+    set_layer_rc -corner fast -layer Metal2 -resistance 4.38099e-04 -capacitance 1.22940e-04
+    set_layer_rc -corner fast -layer Metal3 -resistance 4.41907e-04 -capacitance 1.92489e-04
+    set_layer_rc -corner fast -layer Metal4 -resistance 4.39519e-04 -capacitance 1.62689e-04
+    set_layer_rc -corner fast -layer Metal5 -resistance 4.41044e-04 -capacitance 2.00679e-04
+    set_layer_rc -corner fast -layer TopMetal1 -resistance 1.28049e-05 -capacitance 1.10850e-04
+    set_layer_rc -corner fast -via Via1 -resistance 2.00939e-02
+    set_layer_rc -corner fast -via Via2 -resistance 1.99966e-02
+    set_layer_rc -corner fast -via Via3 -resistance 2.00464e-02
+    set_layer_rc -corner fast -via Via4 -resistance 2.00738e-02
+    set_layer_rc -corner fast -via TopVia1 -resistance 4.00000e-03
+    set_layer_rc -corner fast -via TopVia2 -resistance 2.20000e-03
+    set_wire_rc -corner fast -signal -resistance 4.40569e-04 -capacitance 1.81200e-04
+    set_wire_rc -corner fast -clock -resistance 4.41000e-04 -capacitance 1.77820e-04
+  }
 
   # TYP
   if {"typ" in $::env(CORNERS)} {
@@ -52,36 +56,40 @@ if {$::env(DESIGN_NAME) eq "cor_top"} {
   }
 } elseif {$::env(DESIGN_NAME) eq "cor_chan"} {
   # SLOW
-  set_layer_rc -corner slow -layer Metal1 -resistance 8.43750e-04 -capacitance 6.87840e-05
-  set_layer_rc -corner slow -layer Metal2 -resistance 4.35288e-04 -capacitance 1.36757e-04
-  set_layer_rc -corner slow -layer Metal3 -resistance 4.29026e-04 -capacitance 1.76789e-04
-  set_layer_rc -corner slow -layer Metal4 -resistance 4.22368e-04 -capacitance 1.17378e-04
-  set_layer_rc -corner slow -layer Metal5 -resistance 4.42996e-04 -capacitance 2.10605e-04
-  set_layer_rc -corner slow -layer TopMetal1 -resistance 1.28049e-05 -capacitance 1.10850e-04
-  set_layer_rc -corner slow -via Via1 -resistance 1.99668e-02
-  set_layer_rc -corner slow -via Via2 -resistance 2.03813e-02
-  set_layer_rc -corner slow -via Via3 -resistance 2.00517e-02
-  set_layer_rc -corner slow -via Via4 -resistance 1.99638e-02
-  set_layer_rc -corner slow -via TopVia1 -resistance 4.00000e-03
-  set_layer_rc -corner slow -via TopVia2 -resistance 2.20000e-03
-  set_wire_rc -corner slow -signal -resistance 4.32449e-04 -capacitance 1.64327e-04
-  set_wire_rc -corner slow -clock -resistance 4.31351e-04 -capacitance 1.62646e-04
+  if {"slow" in $::env(CORNERS)} {
+    set_layer_rc -corner slow -layer Metal1 -resistance 8.43750e-04 -capacitance 6.87840e-05
+    set_layer_rc -corner slow -layer Metal2 -resistance 4.35288e-04 -capacitance 1.36757e-04
+    set_layer_rc -corner slow -layer Metal3 -resistance 4.29026e-04 -capacitance 1.76789e-04
+    set_layer_rc -corner slow -layer Metal4 -resistance 4.22368e-04 -capacitance 1.17378e-04
+    set_layer_rc -corner slow -layer Metal5 -resistance 4.42996e-04 -capacitance 2.10605e-04
+    set_layer_rc -corner slow -layer TopMetal1 -resistance 1.28049e-05 -capacitance 1.10850e-04
+    set_layer_rc -corner slow -via Via1 -resistance 1.99668e-02
+    set_layer_rc -corner slow -via Via2 -resistance 2.03813e-02
+    set_layer_rc -corner slow -via Via3 -resistance 2.00517e-02
+    set_layer_rc -corner slow -via Via4 -resistance 1.99638e-02
+    set_layer_rc -corner slow -via TopVia1 -resistance 4.00000e-03
+    set_layer_rc -corner slow -via TopVia2 -resistance 2.20000e-03
+    set_wire_rc -corner slow -signal -resistance 4.32449e-04 -capacitance 1.64327e-04
+    set_wire_rc -corner slow -clock -resistance 4.31351e-04 -capacitance 1.62646e-04
+  }
 
   # FAST
-  set_layer_rc -corner fast -layer Metal1 -resistance 8.43750e-04 -capacitance 6.87840e-05
-  set_layer_rc -corner fast -layer Metal2 -resistance 4.35288e-04 -capacitance 1.07452e-04
-  set_layer_rc -corner fast -layer Metal3 -resistance 4.29026e-04 -capacitance 1.38905e-04
-  set_layer_rc -corner fast -layer Metal4 -resistance 4.22368e-04 -capacitance 9.22253e-05
-  set_layer_rc -corner fast -layer Metal5 -resistance 4.42996e-04 -capacitance 1.65475e-04
-  set_layer_rc -corner fast -layer TopMetal1 -resistance 1.28049e-05 -capacitance 1.10850e-04
-  set_layer_rc -corner fast -via Via1 -resistance 1.99668e-02
-  set_layer_rc -corner fast -via Via2 -resistance 2.03813e-02
-  set_layer_rc -corner fast -via Via3 -resistance 2.00517e-02
-  set_layer_rc -corner fast -via Via4 -resistance 1.99638e-02
-  set_layer_rc -corner fast -via TopVia1 -resistance 4.00000e-03
-  set_layer_rc -corner fast -via TopVia2 -resistance 2.20000e-03
-  set_wire_rc -corner fast -signal -resistance 4.32449e-04 -capacitance 1.29115e-04
-  set_wire_rc -corner fast -clock -resistance 4.31351e-04 -capacitance 1.27793e-04
+  if {"fast" in $::env(CORNERS)} {
+    set_layer_rc -corner fast -layer Metal1 -resistance 8.43750e-04 -capacitance 6.87840e-05
+    set_layer_rc -corner fast -layer Metal2 -resistance 4.35288e-04 -capacitance 1.07452e-04
+    set_layer_rc -corner fast -layer Metal3 -resistance 4.29026e-04 -capacitance 1.38905e-04
+    set_layer_rc -corner fast -layer Metal4 -resistance 4.22368e-04 -capacitance 9.22253e-05
+    set_layer_rc -corner fast -layer Metal5 -resistance 4.42996e-04 -capacitance 1.65475e-04
+    set_layer_rc -corner fast -layer TopMetal1 -resistance 1.28049e-05 -capacitance 1.10850e-04
+    set_layer_rc -corner fast -via Via1 -resistance 1.99668e-02
+    set_layer_rc -corner fast -via Via2 -resistance 2.03813e-02
+    set_layer_rc -corner fast -via Via3 -resistance 2.00517e-02
+    set_layer_rc -corner fast -via Via4 -resistance 1.99638e-02
+    set_layer_rc -corner fast -via TopVia1 -resistance 4.00000e-03
+    set_layer_rc -corner fast -via TopVia2 -resistance 2.20000e-03
+    set_wire_rc -corner fast -signal -resistance 4.32449e-04 -capacitance 1.29115e-04
+    set_wire_rc -corner fast -clock -resistance 4.31351e-04 -capacitance 1.27793e-04
+  }
 
   # TYP
   if {"typ" in $::env(CORNERS)} {

@@ -31,8 +31,8 @@ export SCAN_NOT_LAST = u_core_reset/meta_n* u_pt_reset/meta_n*
 
 # FLOORPLAN
 # The strip is sized for the standard-cell area of the top's own logic after synthesis and scan
-# insertion, without ABC's buffers (um2).
-export TOP_CELL_AREA = 451000
+# insertion, without ABC's buffers (um2, measured on the floorplan of the area map's first trial).
+export TOP_CELL_AREA = 460000
 CODE_RAM_LEF = $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x16_c2_bm_bist.lef
 FIFO_RAM_LEF = $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
 GEOMETRY = tclsh $(TOP_FLOW)/geometry.tcl
@@ -51,10 +51,12 @@ export IO_PLACER_V = Metal2 Metal4
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 # The floorplan gives each unit a rectangle that its cells fill to at most UNIT_DENSITY: the partition's 52%
 # plus a little, which the strip needs to hold every unit beside the one it talks to. The placer's own target lies
-# above that by the timing-driven placer's virtual growth (8.6% on the first area map, which otherwise diverged),
-# which it takes back once placement ends.
-export UNIT_DENSITY = 0.55
-export PLACE_DENSITY = 0.62
+# just above that, and below the 59.1% that the floorplan check allows any 100 um bin at placement.
+export UNIT_DENSITY = 0.52
+export PLACE_DENSITY = 0.55
+# Timing-driven placement is off. Inside the area map's regions its rebuffering stopped with RSZ-2008 (no wire
+# step for a sequencer net), and with virtual sizing it had grown the cells 8.6% past their regions' room.
+export GPL_TIMING_DRIVEN = 0
 # Routability-driven placement is off. Its estimate put over half the tiles in overflow and raised
 # the target density to 1.54, which packed the strip, while global routing found the strip routable
 # with a few hundred overflows.
@@ -82,5 +84,5 @@ export ECO_SETUP_MARGIN = 0.1
 # 300 fF limit (up to 466 fF) where the flow's own extraction found 36.
 export ECO_ELECTRICAL_MARGIN = 25
 # Rounds of antenna repair after the ECO's route, and the router's iteration limit for each route.
-export ECO_ANTENNA_ROUNDS = 0
+export ECO_ANTENNA_ROUNDS = 2
 export ECO_ROUTE_ITERATIONS = 30

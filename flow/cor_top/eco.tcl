@@ -8,6 +8,8 @@
 # 6_final.odb and .sdc).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_in.odb 5_eco_in.sdc
+# The approved list holds here too: without it, hold repair took sg13g2_dlygate4sd3_1 (54 on the first ECO).
+set_dont_use $::env(DONT_USE_CELLS)
 
 # CONSTRAINTS AND PARASITICS
 # The flow's own constraints on the built tree, and sign-off's extraction of the routed base database, one file

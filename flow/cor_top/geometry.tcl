@@ -25,16 +25,17 @@ proc floorplan_geometry {chan_width chan_height srams cell_area} {
   set strip_rows [expr {int(ceil(($sram_height * 1000 + 160000.0) / $row))}]
 
   # DIE
-  # The die is 2:1. The strip grows until the top's logic, with 20% added for the clock tree,
-  # scan and repair, fills 52% of the rows beside the SRAMs and their halos, and until the
-  # partitions leave the ring its margin.
+  # The die is 2:1. The strip grows until the top's logic, with 26% added for buffering, the clock tree
+  # and repair, fills 52% of the rows beside the SRAMs and their halos, and until the partitions leave
+  # the ring its margin. The 26% is this flow's measure: 18% to placement on the area map with the fitted
+  # parasitics, and the first pass's 6% from placement to routing.
   while 1 {
     set strip [expr {$strip_rows * $row}]
     set die_h [expr {2 * $chan_h + $strip + 2 * $ring_y}]
     set margin_x [expr {round(($die_h - $chan_w - $channel / 2.0) / $site) * $site}]
     set die_w [expr {2 * $chan_w + $channel + 2 * $margin_x}]
     set free [expr {($die_w - 2 * $ring_x) / 1000.0 * $strip / 1000.0 - $sram_area}]
-    if {$margin_x >= $ring_x && 0.52 * $free >= 1.2 * $cell_area} {
+    if {$margin_x >= $ring_x && 0.52 * $free >= 1.26 * $cell_area} {
       break
     }
     incr strip_rows

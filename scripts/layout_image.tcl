@@ -1,0 +1,22 @@
+# Placement (or, with ROUTING set, routing) picture of a database for the run records: ODB in, PNG out,
+# WIDTH pixels across.
+read_db $::env(ODB)
+
+proc save_layout_image {} {
+  gui::fit
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Misc/Scale bar" visible true
+  if {[info exists ::env(ROUTING)]} {
+    gui::set_display_controls "Layers/*" visible true
+    gui::set_display_controls "Nets/*" visible true
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Shape Types/Routing/*" visible true
+  }
+  set width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
+  save_image -resolution [expr {$width / $::env(WIDTH)}] $::env(PNG)
+}
+
+gui::show save_layout_image false
