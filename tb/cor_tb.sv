@@ -354,13 +354,16 @@ module cor_tb;
     return last_pair + FIRST_READ + PASS_CYCLES * pass + PASS_CYCLES - 1 + PLANNED_LATENCY;
   endfunction
 
+  // The map loops run to a variable, because a loop with constant bounds is unrolled at every
+  // call site, and over a whole map that multiplies the build time of the bench.
+  int          map_words = MAP_WORDS;
+
   function automatic void fill_map(expected_map map, bit other);
-    for (int pass = 0; pass < PASSES; pass++)
-      for (int word = 0; word < PASS_WORDS; word++)
-        if (other)
-          map.other[pass * PASS_WORDS + word] = result_beat(map.map_sequence, pass, word);
-        else
-          map.beat[pass * PASS_WORDS + word] = result_beat(map.map_sequence, pass, word);
+    for (int index = 0; index < map_words; index++)
+      if (other)
+        map.other[index] = result_beat(map.map_sequence, index / PASS_WORDS, index % PASS_WORDS);
+      else
+        map.beat[index] = result_beat(map.map_sequence, index / PASS_WORDS, index % PASS_WORDS);
   endfunction
 
   function automatic void expect_map(settings_t early, settings_t other, bit has_other);
@@ -386,7 +389,7 @@ module cor_tb;
       if (case_used + MAP_WORDS > case_beats) begin
         fail("case.result_count", $sformatf("map %0d runs but the case file holds %0d beats", map.number, case_beats));
       end else begin
-        for (int index = 0; index < MAP_WORDS; index++) begin
+        for (int index = 0; index < map_words; index++) begin
           if (map.beat[index] != res_file[1 + case_used + index]) begin
             model_mismatches++;
             if (model_mismatches <= 3)
