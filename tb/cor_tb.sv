@@ -20,7 +20,12 @@ module cor_tb;
   localparam int FIFO_WORDS = 512;
   localparam int FIFO_MARGIN = 6;             // words in the read pipeline plus a few cycles of write timing
   localparam int REPLY_WAIT_LIMIT = 64;
-  localparam int REPLY_QUEUE_DELAY = 4;
+  localparam int REPLY_FIRST_BEAT = 4;        // header to its first reply beat on res_*, nothing waiting
+  localparam int REPLY_VALUES = 2;            // header to the cycle whose values its first beat carries
+  localparam int REPLY_QUEUE = 4;
+  localparam int EVENT_SLACK = 8;             // an abort or a refused map to its count, a cycle the interface leaves open
+  localparam int MAP_ACCEPT = 3;              // last pair to the edge at which map running rises
+  localparam int MAP_LAST_POP = 11 + MAP_CYCLES + PASS_WORDS;
   localparam int COPY_LEAD = 19;              // last word of a REG_WRITE that still applies to the map, before s_last
   localparam int MAP_START_LEAD = 16;
   localparam int CODE_RELEASE = 24;           // an abandoned map's code is free this many cycles after the next map start
@@ -217,11 +222,23 @@ module cor_tb;
   logic [7:0]  staged_address [$];
   logic [30:0] staged_value [$];
 
+  // The decoder handles a word in the cycle after it transfers unless an earlier word or a stall
+  // holds it. The scoreboard follows that where it can, and marks the timing unknown after a code
+  // word or a reply that may wait for room, until the stream has been quiet for a while.
+  longint      decoder_free = 0;              // first cycle free for the next word, -1 when unknown
+  longint      handled = -1;                  // cycle that handles the word being decoded, -1 when unknown
+  longint      last_code_word = -100000;
+  longint      replies_low_since = 0;
+
   // REPLIES
   typedef struct packed {
     logic [63:0] value;
     logic [63:0] mask;
     longint      asked;
+    longint      value_from;                  // the cycles whose values the beat may carry
+    longint      value_to;                    // -1 until the beat arrives, unless known at once
+    bit          first;
+    bit          clear_path;                  // handled at once with nothing else waiting for the stream
   } reply_t;
 
   reply_t      reply_queue [$];
@@ -239,6 +256,8 @@ module cor_tb;
   int          map_refuse_count = 0;
   int          missing_passes = 0;
   int          maps_started = 0;
+  longint      abort_cycles [$];
+  longint      refuse_cycles [$];
 
   // Every map start holds its code in use, and a map that runs raises the map running flag.
   longint      start_cycle [$];
@@ -246,6 +265,16 @@ module cor_tb;
   logic [1:0]  start_code [$];
   bit          start_used [$];
   longint      run_last_pair [$];
+
+  // MAP RUNNING PROBES
+  // A STATUS header or a read-back of STATUS timed so that its value cycle lies on one side or
+  // the other of each edge of the map running window, alternating from map to map.
+  bit          probes_on = 1;
+  int          probe_turn = 0;
+  int          probes_sent = 0;
+  longint      probe_at [$];                  // transfer cycle of each planned probe
+  int          probe_hits [4];                // s_last + 2, + 3, + 16,459 and + 16,460 seen exactly
+  int          probes_skipped = 0;
 
   // settings before the latest commit
   settings_t   previous_settings = '0;
@@ -266,38 +295,62 @@ module cor_tb;
     return a >= b - NEAR && a <= b + NEAR;
   endfunction
 
-  // 0 or 1 where the map running flag is known, 2 where it may be either
-  function automatic int running_state();
-    int state;
-    state = 0;
-    foreach (run_last_pair[i]) begin
-      if (cycle >= run_last_pair[i] + NEAR && cycle <= run_last_pair[i] + UNLOADED)
-        return 1;
-      if (cycle >= run_last_pair[i] && cycle <= run_last_pair[i] + UNLOADED + 100)
-        state = 2;
-    end
-    return state;
-  endfunction
-
-  function automatic bit sequence_known();
+  // map running and the map sequence as a beat that carries the values of that cycle shows them
+  function automatic bit running_at(longint when);
     foreach (run_last_pair[i])
-      if (cycle >= run_last_pair[i] && cycle <= run_last_pair[i] + NEAR)
-        return 0;
-    return 1;
+      if (when >= run_last_pair[i] + MAP_ACCEPT && when <= run_last_pair[i] + MAP_LAST_POP)
+        return 1;
+    return 0;
   endfunction
 
-  // Codes in use when a CODE_WRITE header that transferred in this cycle is checked, one cycle later.
+  function automatic logic [2:0] sequence_at(longint when);
+    int count;
+    count = 0;
+    foreach (run_last_pair[i])
+      if (when >= run_last_pair[i] + MAP_ACCEPT)
+        count++;
+    return 3'(count);
+  endfunction
+
+  function automatic bit aborted_between(longint from, longint to);
+    foreach (abort_cycles[i])
+      if (abort_cycles[i] >= from && abort_cycles[i] <= to)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic bit refused_between(longint from, longint to);
+    foreach (refuse_cycles[i])
+      if (refuse_cycles[i] >= from && refuse_cycles[i] <= to)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic void count_probe(longint when);
+    foreach (run_last_pair[i]) begin
+      if (when == run_last_pair[i] + MAP_ACCEPT - 1)
+        probe_hits[0]++;
+      if (when == run_last_pair[i] + MAP_ACCEPT)
+        probe_hits[1]++;
+      if (when == run_last_pair[i] + MAP_LAST_POP)
+        probe_hits[2]++;
+      if (when == run_last_pair[i] + MAP_LAST_POP + 1)
+        probe_hits[3]++;
+    end
+  endfunction
+
+  // Codes in use when a CODE_WRITE header is checked, in the cycle that handles it.
   function automatic logic [3:0] busy_codes(logic [3:0] touched);
     logic [3:0] busy;
     longint check;
     busy = '0;
-    check = cycle + 1;
+    check = handled >= 0 ? handled : cycle + 1;
     foreach (start_cycle[i]) begin
       if (!touched[start_code[i]])
         continue;
       if (check > start_cycle[i] && check <= start_busy_to[i])
         busy[start_code[i]] = 1'b1;
-      if (near(check, start_cycle[i] + 1) || near(check, start_busy_to[i]))
+      if (handled < 0 && (near(check, start_cycle[i] + 1) || near(check, start_busy_to[i])))
         fail("bench.timing", "a code write header lies too near the start or end of a code's use");
     end
     return busy;
@@ -465,7 +518,7 @@ module cor_tb;
     bit equal;
     result_beats++;
     result_accepts.push_back(cycle);
-    if (reply_queue.size() > 0 && cycle > reply_queue[0].asked + REPLY_QUEUE_DELAY)
+    if (reply_queue.size() > 0 && cycle > reply_queue[0].asked + REPLY_FIRST_BEAT)
       reply_wait++;
     if (expected_maps.size() == 0) begin
       fail("results.unexpected", $sformatf("result beat %016h with no map outstanding", beat));
@@ -557,20 +610,13 @@ module cor_tb;
     endcase
   endfunction
 
+  // Map running and the map sequence of STATUS are filled in when the beat arrives.
   function automatic logic [31:0] register_value(logic [7:0] address, output logic [31:0] mask);
-    int running;
     mask = '1;
     case (address)
       REG_CTRL: return {31'b0, shadow.run};
       REG_CODE_SEL: return {30'b0, shadow.code_sel};
-      REG_STATUS: begin
-        running = running_state();
-        if (running == 2)
-          mask[4] = 1'b0;
-        if (!sequence_known())
-          mask[7:5] = '0;
-        return {24'b0, 3'(maps_started), running == 1, code_loaded};
-      end
+      REG_STATUS: return {24'b0, 3'b000, 1'b0, code_loaded};
       REG_ABORT_COUNT: return {16'b0, 16'(abort_count)};
       REG_DROP_COUNT: return {16'b0, 16'(missing_passes)};
       REG_WORD_DROP_COUNT: return {16'b0, 16'(word_drop_count)};
@@ -591,30 +637,75 @@ module cor_tb;
     endcase
   endfunction
 
-  function automatic void expect_readback(logic [7:0] address);
+  // Beat `index` of a reply whose beats all fit in the queue enters it `index` cycles after the
+  // first, so its value cycle is known from the cycle that handles the header.
+  function automatic void time_reply(inout reply_t reply, input int index, input bit room);
+    reply.asked = cycle;
+    reply.value_from = (handled >= 0 ? handled : cycle + 1) + REPLY_VALUES - 1 + index;
+    reply.value_to = handled >= 0 && room ? reply.value_from : -1;
+    reply.first = index == 0;
+    reply.clear_path = handled == cycle + 1 && reply_queue.size() == 0;
+  endfunction
+
+  function automatic void expect_readback(logic [7:0] address, int index, bit room);
     reply_t reply;
     logic [31:0] value;
     logic [31:0] mask;
     value = register_value(address, mask);
     reply.value = {2'b01, 14'b0, address, 8'h00, value};
     reply.mask = {16'hFFFF, 16'hFFFF, mask};
-    reply.asked = cycle;
+    time_reply(reply, index, room);
     reply_queue.push_back(reply);
   endfunction
 
-  function automatic void expect_status();
+  function automatic void expect_status(bit room);
     reply_t reply;
-    int running;
-    running = running_state();
-    reply.value = {2'b10, 14'b0, code_loaded, running == 1, 3'(maps_started), 8'(missing_passes), 8'(abort_count),
+    reply.value = {2'b10, 14'b0, code_loaded, 1'b0, 3'b000, 8'(missing_passes), 8'(abort_count),
                    8'(word_drop_count), 8'(code_refuse_count), 8'(map_refuse_count)};
     reply.mask = '1;
-    if (running == 2)
-      reply.mask[43] = 1'b0;
-    if (!sequence_known())
-      reply.mask[42:40] = '0;
-    reply.asked = cycle;
+    time_reply(reply, 0, room);
     reply_queue.push_back(reply);
+  endfunction
+
+  // the latest map whose last pair came before a cycle, to name a value cycle in a message
+  function automatic string map_cycle_name(longint when);
+    longint latest;
+    latest = -1;
+    foreach (run_last_pair[i])
+      if (run_last_pair[i] <= when)
+        latest = run_last_pair[i];
+    if (latest < 0)
+      return $sformatf("cycle %0d, before any map", when);
+    return $sformatf("cycle %0d (s_last + %0d)", when, when - latest);
+  endfunction
+
+  // Map running and the sequence are checked exactly where the beat's value cycle is known, and
+  // elsewhere only where they hold over every cycle that the beat may carry. The beat's own bits
+  // are then left out of the general comparison.
+  function automatic void check_status(inout reply_t reply, input logic [63:0] beat, input int running_bit,
+                                       input int sequence_bit);
+    bit running;
+    logic [2:0] map_sequence;
+    bit running_steady;
+    bit sequence_steady;
+    running = running_at(reply.value_from);
+    map_sequence = sequence_at(reply.value_from);
+    running_steady = 1;
+    sequence_steady = 1;
+    for (longint when = reply.value_from + 1; when <= reply.value_to; when++) begin
+      running_steady = running_steady && running_at(when) == running;
+      sequence_steady = sequence_steady && sequence_at(when) == map_sequence;
+    end
+    if (running_steady && beat[running_bit] != running)
+      fail("status.map_running", $sformatf("the beat shows %0b for %s, value cycle %0s", beat[running_bit],
+           map_cycle_name(reply.value_from), reply.value_from == reply.value_to ? "exact" : "in a window"));
+    if (sequence_steady && beat[sequence_bit +: 3] != map_sequence)
+      fail("status.map_sequence", $sformatf("the beat shows %0d, not %0d, for %s", beat[sequence_bit +: 3],
+           map_sequence, map_cycle_name(reply.value_from)));
+    reply.mask[running_bit] = 1'b0;
+    reply.mask[sequence_bit +: 3] = '0;
+    if (reply.value_from == reply.value_to)
+      count_probe(reply.value_from);
   endfunction
 
   function automatic void accept_reply(logic [63:0] beat);
@@ -636,6 +727,36 @@ module cor_tb;
       return;
     end
     reply = reply_queue.pop_front();
+    if (reply.value_to < 0)
+      reply.value_to = cycle - (REPLY_FIRST_BEAT - REPLY_VALUES);
+    if (reply.value[63:62] == 2'b10)
+      check_status(reply, beat, 43, 40);
+    else if (reply.value[47:40] == REG_STATUS)
+      check_status(reply, beat, 4, 5);
+
+    // counts that an abort or a refused map may or may not have reached
+    if (aborted_between(reply.asked - EVENT_SLACK, reply.value_to)) begin
+      if (reply.value[63:62] == 2'b10)
+        reply.mask[31:24] = '0;
+      else if (reply.value[47:40] == REG_ABORT_COUNT)
+        reply.mask[15:0] = '0;
+    end
+    if (refused_between(reply.asked - EVENT_SLACK, reply.value_to)) begin
+      if (reply.value[63:62] == 2'b10)
+        reply.mask[7:0] = '0;
+      else if (reply.value[47:40] == REG_MAP_REFUSE_COUNT)
+        reply.mask[15:0] = '0;
+    end
+
+    // the first beat of a reply with nothing ahead of it on the stream
+    if (reply.first && cycle < reply.asked + REPLY_FIRST_BEAT)
+      fail("replies.first_beat", $sformatf("a reply asked for in cycle %0d came out in cycle %0d, not %0d",
+           reply.asked, cycle, reply.asked + REPLY_FIRST_BEAT));
+    if (reply.first && reply.clear_path && cycle > reply.asked + REPLY_FIRST_BEAT && last_ready_low < reply.asked
+        && (result_accepts.size() == 0 || result_accepts[$] < reply.asked))
+      fail("replies.first_beat", $sformatf("a reply asked for in cycle %0d came out in cycle %0d, not %0d",
+           reply.asked, cycle, reply.asked + REPLY_FIRST_BEAT));
+
     if ((beat & reply.mask) != (reply.value & reply.mask)) begin
       if (reply.value[63:62] == 2'b01)
         fail("replies.readback", $sformatf("%s: expected %08h, seen %08h (beat %016h)",
@@ -684,8 +805,15 @@ module cor_tb;
     endcase
   endfunction
 
+  // the decoder's next free cycle, `busy` cycles after the one that handles this word
+  function automatic void decoder_next(int busy);
+    decoder_free = handled >= 0 ? handled + busy : -1;
+  endfunction
+
   function automatic void decode_header(logic [31:0] word);
     logic [3:0] touched;
+    bit room;
+    decoder_next(1);
     if (!header_valid(word)) begin
       word_drop_count++;
       return;
@@ -701,10 +829,22 @@ module cor_tb;
         staged_value.delete();
       end
       OP_REG_READ: begin
+        room = reply_queue.size() + packet_count <= REPLY_QUEUE;
         for (int offset = 0; offset < packet_count; offset++)
-          expect_readback(8'(int'(packet_first) + offset));
+          expect_readback(8'(int'(packet_first) + offset), offset, room);
+        if (room)
+          decoder_next(1 + packet_count);
+        else
+          decoder_free = -1;
       end
-      OP_STATUS: expect_status();
+      OP_STATUS: begin
+        room = reply_queue.size() < REPLY_QUEUE;
+        expect_status(room);
+        if (room)
+          decoder_next(2);
+        else
+          decoder_free = -1;
+      end
       default: begin
         touched = '0;
         for (int code = int'(packet_first) / 64; code <= (int'(packet_first) + packet_count - 1) / 64; code++)
@@ -718,11 +858,14 @@ module cor_tb;
   endfunction
 
   function automatic void decode_payload(logic [31:0] word);
+    decoder_next(packet_op == OP_REG_WRITE && packet_left == 1 ? 2 : 1);
     if (packet_op == OP_REG_WRITE) begin
       staged_address.push_back(packet_address);
       staged_value.push_back(word[30:0]);
     end else if (!packet_refused) begin
       code_ram[packet_address] = word[15:0];
+      decoder_free = -1;
+      last_code_word = cycle;
     end
     packet_address++;
     packet_left--;
@@ -763,6 +906,13 @@ module cor_tb;
     if (rst_core_n && cycle == core_release + PKT_ACCEPT_AFTER_RELEASE && !pkt_ready)
       fail("reset.pkt_first_cycle", "pkt_ready is low in the first cycle in which the packet port accepts a word");
 
+    // The decoder is free again once the stream has been quiet and every reply fits in the queue.
+    if (reply_queue.size() >= REPLY_QUEUE)
+      replies_low_since = cycle + 1;
+    if (decoder_free < 0 && cycle - pkt_last_transfer >= 16 && cycle - replies_low_since >= 8
+        && cycle - last_code_word >= 32)
+      decoder_free = cycle;
+
     pkt_valid = 1'b0;
     pkt_data = junk();
     if (!rst_core_n || pkt_queue.size() == 0)
@@ -778,6 +928,10 @@ module cor_tb;
     if (!pkt_ready)
       last_stall = cycle;
     if (pkt_ready) begin
+      if (decoder_free < 0)
+        handled = -1;
+      else
+        handled = decoder_free > cycle + 1 ? decoder_free : cycle + 1;
       decode_word(pkt_queue[0]);
       pkt_last_transfer = cycle;
       void'(pkt_queue.pop_front());
@@ -791,6 +945,7 @@ module cor_tb;
   // SAMPLE STREAM
   function automatic void abort_interval();
     abort_count++;
+    abort_cycles.push_back(cycle);
   endfunction
 
   function automatic void complete_interval();
@@ -805,6 +960,7 @@ module cor_tb;
       return;
     if (!early_loaded[early_settings.code_sel]) begin
       map_refuse_count++;
+      refuse_cycles.push_back(cycle);
       return;
     end
     start_used[start_used.size() - 1] = 1;
@@ -843,6 +999,11 @@ module cor_tb;
       other_settings = previous_settings;
       if (other_found && last_stall > last_commit - NEAR)
         fail("bench.timing", "a packet stalled just before a commit next to a settings copy");
+    end
+    if (probes_on && pair == INTERVAL_PAIRS - 1 - 16) begin
+      probe_at.push_back(cycle + 16 + MAP_ACCEPT - 1 - REPLY_VALUES + probe_turn % 2);
+      probe_at.push_back(cycle + 16 + MAP_LAST_POP + 1 - REPLY_VALUES - probe_turn % 2);
+      probe_turn++;
     end
     if (pair == INTERVAL_PAIRS - 1 - COPY_LEAD + 1)
       record_map_start(cycle + COPY_LEAD - MAP_START_LEAD - 1, early_settings.code_sel);
@@ -945,6 +1106,10 @@ module cor_tb;
     pkt_not_before.delete();
     pkt_wait = 0;
     packet_left = 0;
+    decoder_free = 0;
+    replies_low_since = 0;
+    last_code_word = -100000;
+    probe_at.delete();
     shadow = '0;
     code_loaded = '0;
     abort_count = 0;
@@ -954,6 +1119,8 @@ module cor_tb;
     map_refuse_count = 0;
     missing_passes = 0;
     maps_started = 0;
+    abort_cycles.delete();
+    refuse_cycles.delete();
     start_cycle.delete();
     start_busy_to.delete();
     start_code.delete();
@@ -1034,10 +1201,29 @@ module cor_tb;
     pt_in = {junk(), junk(), junk(), junk(), junk(), junk()};
   end
 
+  // A probe goes out only on a quiet stream, so that nothing delays it.
+  task automatic send_probes();
+    for (int index = probe_at.size() - 1; index >= 0; index--) begin
+      if (probe_at[index] - cycle > 8)
+        continue;
+      if (probe_at[index] - cycle == 8 && rst_core_n && pkt_queue.size() == 0) begin
+        if (probes_sent % 2 == 0)
+          send(header(OP_STATUS, 1, 8'h00), 0, probe_at[index]);
+        else
+          send(header(OP_REG_READ, 1, REG_STATUS), 0, probe_at[index]);
+        probes_sent++;
+      end else begin
+        probes_skipped++;
+      end
+      probe_at.delete(index);
+    end
+  endtask
+
   // CORE CYCLE
   always @(negedge clk_core) begin
     cycle++;
     monitor_results();
+    send_probes();
     drive_packets();
     drive_samples();
     control_core_reset();
@@ -1294,6 +1480,7 @@ module cor_tb;
   // BACK-PRESSURE
   task automatic run_backpressure();
     longint last_pair;
+    probes_on = 0;
     bring_up();
     configure(random_settings());
     drops_allowed = 1;
@@ -1594,6 +1781,10 @@ module cor_tb;
       fail("packets.stalled", $sformatf("%0d packet words were never taken", pkt_queue.size()));
     if (pt_checked < 100)
       fail("passthru.two_cycles", "the pass-through was hardly checked");
+    if (probes_on)
+      $display("map running and sequence seen exactly at s_last + %0d, %0d, %0d and %0d: %0d, %0d, %0d and %0d times, %0d probes skipped",
+               MAP_ACCEPT - 1, MAP_ACCEPT, MAP_LAST_POP, MAP_LAST_POP + 1, probe_hits[0], probe_hits[1],
+               probe_hits[2], probe_hits[3], probes_skipped);
     if (latency_passes == 0)
       fail("latency.measured", "no pass came out without back-pressure");
     else
