@@ -187,6 +187,7 @@ module cor_tb;
   logic [3:0]  early_loaded = '0;
   settings_t   other_settings = '0;
   bit          other_found = 0;
+  bit          other_exact = 0;                // the scoreboard knows on which side of the copy that commit fell
 
   // result stream
   longint      ready_low_from [$];
@@ -239,6 +240,7 @@ module cor_tb;
     longint      value_to;                    // -1 until the beat arrives, unless known at once
     bit          first;
     bit          clear_path;                  // handled at once with nothing else waiting for the stream
+    bit          overlap;                     // a CODE_REFUSE_COUNT read after headers at the edges of code use
   } reply_t;
 
   reply_t      reply_queue [$];
@@ -276,9 +278,14 @@ module cor_tb;
   int          probe_hits [4];                // s_last + 2, + 3, + 16,459 and + 16,460 seen exactly
   int          probes_skipped = 0;
 
+  // CODE_WRITE headers placed on the edges of the generator's code use
+  longint      overlap_checks [$];            // cycle in which each header must be checked
+  int          overlap_counts [$];            // CODE_REFUSE_COUNT after each group, as the interface gives it
+
   // settings before the latest commit
   settings_t   previous_settings = '0;
   longint      last_commit = -100000;
+  longint      last_commit_visible = -1;      // first cycle of the latest commit in the shadow registers, -1 unknown
   longint      last_stall = -100000;
 
   function automatic void record_map_start(longint when, logic [1:0] code);
@@ -644,6 +651,7 @@ module cor_tb;
     reply.value_from = (handled >= 0 ? handled : cycle + 1) + REPLY_VALUES - 1 + index;
     reply.value_to = handled >= 0 && room ? reply.value_from : -1;
     reply.first = index == 0;
+    reply.overlap = 0;
     reply.clear_path = handled == cycle + 1 && reply_queue.size() == 0;
   endfunction
 
@@ -757,7 +765,10 @@ module cor_tb;
       fail("replies.first_beat", $sformatf("a reply asked for in cycle %0d came out in cycle %0d, not %0d",
            reply.asked, cycle, reply.asked + REPLY_FIRST_BEAT));
 
-    if ((beat & reply.mask) != (reply.value & reply.mask)) begin
+    if (reply.overlap && beat[15:0] != reply.value[15:0])
+      fail("code_busy.overlap", $sformatf("CODE_REFUSE_COUNT is %0d after headers checked on the edges of code use, not %0d",
+           beat[15:0], reply.value[15:0]));
+    else if ((beat & reply.mask) != (reply.value & reply.mask)) begin
       if (reply.value[63:62] == 2'b01)
         fail("replies.readback", $sformatf("%s: expected %08h, seen %08h (beat %016h)",
              register_name(reply.value[47:40]), reply.value[31:0], beat[31:0], beat));
@@ -832,6 +843,13 @@ module cor_tb;
         room = reply_queue.size() + packet_count <= REPLY_QUEUE;
         for (int offset = 0; offset < packet_count; offset++)
           expect_readback(8'(int'(packet_first) + offset), offset, room);
+        if (packet_first == REG_CODE_REFUSE_COUNT && packet_count == 1 && overlap_counts.size() > 0) begin
+          if (code_refuse_count != overlap_counts[0])
+            fail("bench.setup", $sformatf("the scoreboard counts %0d refused code writes, the interface %0d",
+                 code_refuse_count, overlap_counts[0]));
+          reply_queue[$].overlap = 1;
+          reply_queue[$].value[15:0] = 16'(overlap_counts.pop_front());
+        end
         if (room)
           decoder_next(1 + packet_count);
         else
@@ -850,6 +868,12 @@ module cor_tb;
         for (int code = int'(packet_first) / 64; code <= (int'(packet_first) + packet_count - 1) / 64; code++)
           touched[code] = 1'b1;
         packet_refused = (busy_codes(touched) & touched) != '0 || touched[shadow.code_sel];
+        if (overlap_checks.size() > 0) begin
+          if (handled != overlap_checks[0])
+            fail("bench.timing", $sformatf("a header meant for cycle %0d was checked in cycle %0d",
+                 overlap_checks[0], handled));
+          void'(overlap_checks.pop_front());
+        end
         if (packet_refused)
           code_refuse_count++;
         packet_left = packet_count;
@@ -876,6 +900,7 @@ module cor_tb;
     if (packet_op == OP_REG_WRITE) begin
       previous_settings = shadow;
       last_commit = cycle;
+      last_commit_visible = handled >= 0 ? handled + 2 : -1;
       foreach (staged_address[i])
         write_register(staged_address[i], staged_value[i]);
     end else if (!packet_refused) begin
@@ -953,8 +978,10 @@ module cor_tb;
     if (!other_found && last_commit > cycle - COPY_LEAD) begin
       other_settings = shadow;
       other_found = 1;
+      other_exact = last_commit_visible >= 0;
     end
-    if (other_found && (other_settings.run != early_settings.run || other_settings.code_sel != early_settings.code_sel))
+    if (other_found && !other_exact
+        && (other_settings.run != early_settings.run || other_settings.code_sel != early_settings.code_sel))
       fail("bench.timing", "run or CODE_SEL was committed next to a settings copy");
     if (!early_settings.run)
       return;
@@ -991,13 +1018,17 @@ module cor_tb;
     end
     presum_pair(pair / 1024, pair % 1024, data);
 
-    // The copy at the map start takes what was committed by cycle s_last - 19.
+    // The copy at the map start takes the shadow registers of cycle s_last - 16, which hold what
+    // was committed by cycle s_last - 19 when no word waited.
     if (pair == INTERVAL_PAIRS - 1 - COPY_LEAD) begin
       early_settings = shadow;
       early_loaded = code_loaded;
       other_found = last_commit > cycle - 3 * NEAR;
+      other_exact = last_commit_visible >= 0;
       other_settings = previous_settings;
-      if (other_found && last_stall > last_commit - NEAR)
+      if (other_exact && last_commit_visible > cycle + COPY_LEAD - MAP_START_LEAD)
+        early_settings = previous_settings;
+      if (other_found && !other_exact && last_stall > last_commit - NEAR)
         fail("bench.timing", "a packet stalled just before a commit next to a settings copy");
     end
     if (probes_on && pair == INTERVAL_PAIRS - 1 - 16) begin
@@ -1110,6 +1141,8 @@ module cor_tb;
     replies_low_since = 0;
     last_code_word = -100000;
     probe_at.delete();
+    overlap_checks.delete();
+    overlap_counts.delete();
     shadow = '0;
     code_loaded = '0;
     abort_count = 0;
@@ -1127,6 +1160,7 @@ module cor_tb;
     start_used.delete();
     run_last_pair.delete();
     last_commit = -100000;
+    last_commit_visible = -1;
     maps_lost += expected_maps.size();
     expected_maps.delete();
     reply_queue.delete();
@@ -1590,10 +1624,23 @@ module cor_tb;
     $display("longest wait of a reply behind results: %0d beats", reply_wait_max);
   endtask
 
+  // CODE_WRITE headers of count 1, one a cycle from `first_check`, each cut short by the next and the
+  // last by a read of CODE_REFUSE_COUNT
+  task automatic overlap_group(int codes [$], int refused [$], longint first_check, inout int expected);
+    foreach (codes[i]) begin
+      send(header(OP_CODE_WRITE, 1, 8'(64 * codes[i])), 0, first_check - 1 + i);
+      overlap_checks.push_back(first_check + i);
+      expected += refused[i];
+    end
+    overlap_counts.push_back(expected);
+    send(header(OP_REG_READ, 1, REG_CODE_REFUSE_COUNT), 0, first_check - 1 + codes.size());
+  endtask
+
   // ERRORS
   task automatic run_errors();
     logic [15:0] words [$];
     longint last_pair;
+    int refusals;
     bring_up();
 
     // malformed packets, each counted as dropped words
@@ -1652,8 +1699,9 @@ module cor_tb;
     // a restart on the second pair, then smp_valid low on the last pair of the new interval
     add_plan(PLAN_INTERVAL, 2, INTERVAL_PAIRS, 1);
 
-    // a complete interval, whose map runs on code 1
+    // a complete interval, whose map runs on code 1, and back to back with it map 2 on code 2
     add_plan(PLAN_INTERVAL, 3, INTERVAL_PAIRS);
+    add_plan(PLAN_INTERVAL, 0, INTERVAL_PAIRS);
 
     // Code writes while map 0 runs on code 0 and CODE_SEL names code 1. The writes to codes 0 and 1
     // are refused, so map 0 and the later map on code 1 must still match the loaded codes.
@@ -1674,12 +1722,26 @@ module cor_tb;
     if (code_refuse_count != 3)
       fail("bench.setup", $sformatf("%0d code writes were refused, not 3", code_refuse_count));
 
+    // CODE_SEL moves from code 2 to code 3 in the cycle in which map 2's use of code 2 begins, so
+    // the headers below meet only the codes that the generator holds. Codes 1 and 2 are both in
+    // use from s_last - 15 of map 2 to the last weight word of map 1, 23 cycles.
+    wait_intervals(2);
+    last_pair = interval_ends[1] + INTERVAL_PAIRS;
+    wait_until(interval_ends[1] + 1000);
+    reg_write(REG_CODE_SEL, '{31'd2});
+    wait_until(last_pair - COPY_LEAD - 40);
+    reg_write_at(REG_CODE_SEL, '{31'd3}, last_pair - COPY_LEAD + 1, 2);
+    refusals = code_refuse_count;
+    overlap_group('{2}, '{1}, last_pair - MAP_START_LEAD + 1, refusals);
+    overlap_group('{1, 2, 0}, '{1, 1, 0}, last_pair - 4, refusals);
+    overlap_group('{1, 1}, '{1, 0}, interval_ends[1] + LAST_WEIGHT, refusals);
+
     wait_quiet();
     status_read();
     reg_read(REG_ABORT_COUNT, 6);
     wait_quiet();
-    if (abort_count != 5 || maps_expected != 2)
-      fail("bench.setup", $sformatf("%0d aborts and %0d maps, not 5 and 2", abort_count, maps_expected));
+    if (abort_count != 5 || maps_expected != 3)
+      fail("bench.setup", $sformatf("%0d aborts and %0d maps, not 5 and 3", abort_count, maps_expected));
   endtask
 
   // RESETS
