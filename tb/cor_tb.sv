@@ -19,6 +19,7 @@ module cor_tb;
   localparam int LATENCY_LIMIT = 13;
   localparam int FIFO_WORDS = 512;
   localparam int FIFO_MARGIN = 6;             // words in the read pipeline plus a few cycles of write timing
+  localparam int FIFO_SETTLE = 32;            // cycles without an accepted result before a first write that is checked exactly
   localparam int REPLY_WAIT_LIMIT = 64;
   localparam int REPLY_FIRST_BEAT = 4;        // header to its first reply beat on res_*, nothing waiting
   localparam int REPLY_VALUES = 2;            // header to the cycle whose values its first beat carries
@@ -195,6 +196,11 @@ module cor_tb;
   longint      ready_random_from = -1;
   longint      ready_random_to = -1;
   int          ready_random_percent = 0;
+  longint      budget_from [$];               // windows in which res_ready takes a set number of beats
+  longint      budget_to [$];
+  int          budget_count [$];
+  int          budget_used [$];
+  bit          budget_random [$];
   bit          res_held = 0;
   logic [63:0] res_held_data = '0;
 
@@ -485,19 +491,56 @@ module cor_tb;
     return written - accepts_before(when);
   endfunction
 
+  function automatic longint fifo_write_cycle(longint last_pair, int pass);
+    return last_pair + FIRST_READ + PASS_CYCLES * pass + PASS_CYCLES - 1 + FIFO_WRITE;
+  endfunction
+
+  // The words outstanding at the ports (written less accepted) are the FIFO's count plus the words
+  // held beyond it in the output registers, which is steady once res_ready has taken nothing for a
+  // while. Every such decision must then agree with one threshold on the outstanding words, which
+  // lies above FIFO_WORDS - PASS_WORDS by at least the beat held on res_data.
+  int          drop_kept_most = -1;
+  int          drop_dropped_fewest = 1 << 20;
+  int          drop_exact_decisions = 0;
+
+  function automatic void check_drop_threshold(expected_map map, int pass, bit kept, int words);
+    string place;
+    place = $sformatf("map %0d pass %0d", map.number, pass);
+    drop_exact_decisions++;
+    if (kept && words > FIFO_WORDS - PASS_WORDS + FIFO_MARGIN)
+      fail("fifo.drop_threshold", $sformatf("%s was kept with %0d words outstanding", place, words));
+    if (!kept && words <= FIFO_WORDS - PASS_WORDS + 1)
+      fail("fifo.drop_threshold", $sformatf("%s was dropped with %0d words outstanding, so with at most %0d in the FIFO",
+           place, words, FIFO_WORDS - PASS_WORDS));
+    if (kept && words >= drop_dropped_fewest)
+      fail("fifo.drop_threshold", $sformatf("%s was kept with %0d words outstanding, but a pass was dropped with %0d",
+           place, words, drop_dropped_fewest));
+    if (!kept && words <= drop_kept_most)
+      fail("fifo.drop_threshold", $sformatf("%s was dropped with %0d words outstanding, but a pass was kept with %0d",
+           place, words, drop_kept_most));
+    if (kept && words > drop_kept_most)
+      drop_kept_most = words;
+    if (!kept && words < drop_dropped_fewest)
+      drop_dropped_fewest = words;
+  endfunction
+
   function automatic void check_drop_rule(expected_map map, int pass, bit kept);
     longint write_cycle;
     int words;
-    write_cycle = map.last_pair + FIRST_READ + PASS_CYCLES * pass + PASS_CYCLES - 1 + FIFO_WRITE;
+    write_cycle = fifo_write_cycle(map.last_pair, pass);
     words = fifo_words_at(write_cycle);
+    if (kept)
+      kept_pass_writes.push_back(write_cycle);
+    if (words > 0 && accepts_before(write_cycle) == accepts_before(write_cycle - FIFO_SETTLE)) begin
+      check_drop_threshold(map, pass, kept, words);
+      return;
+    end
     if (kept && words > FIFO_WORDS - PASS_WORDS + FIFO_MARGIN)
       fail("fifo.drop_rule", $sformatf("map %0d pass %0d was written with about %0d of %0d words taken",
            map.number, pass, words, FIFO_WORDS));
     if (!kept && words < FIFO_WORDS - PASS_WORDS - FIFO_MARGIN)
       fail("fifo.drop_rule", $sformatf("map %0d pass %0d was dropped with only about %0d of %0d words taken",
            map.number, pass, words, FIFO_WORDS));
-    if (kept)
-      kept_pass_writes.push_back(write_cycle);
   endfunction
 
   function automatic void finish_map(expected_map map);
@@ -1093,6 +1136,9 @@ module cor_tb;
 
   // RESULT STREAM
   function automatic bit ready_now();
+    foreach (budget_from[i])
+      if (cycle >= budget_from[i] && cycle <= budget_to[i])
+        return budget_used[i] < budget_count[i] && (!budget_random[i] || bench_random() % 2 == 0);
     foreach (ready_low_from[i])
       if (cycle >= ready_low_from[i] && cycle <= ready_low_to[i])
         return 0;
@@ -1117,6 +1163,9 @@ module cor_tb;
       fail("results.hold_until_ready", $sformatf("beat %016h changed to %016h (valid %0b) before it was taken",
            res_held_data, res_data, res_valid));
     if (res_valid && ready) begin
+      foreach (budget_from[i])
+        if (cycle >= budget_from[i] && cycle <= budget_to[i])
+          budget_used[i]++;
       case (res_data[63:62])
         2'b00: accept_result(res_data);
         2'b01, 2'b10: accept_reply(res_data);
@@ -1512,26 +1561,62 @@ module cor_tb;
   endtask
 
   // BACK-PRESSURE
+  // res_ready takes `count` beats between the end of the decision window of one pass and
+  // FIFO_SETTLE cycles before the first write of the next
+  task automatic ready_budget(longint last_pair, int pass, int count, bit random);
+    budget_from.push_back(fifo_write_cycle(last_pair, pass - 1) + 16);
+    budget_to.push_back(fifo_write_cycle(last_pair, pass) - FIFO_SETTLE - 1);
+    budget_count.push_back(count);
+    budget_used.push_back(0);
+    budget_random.push_back(random);
+  endtask
+
   task automatic run_backpressure();
     longint last_pair;
+    int threshold;
     probes_on = 0;
     bring_up();
     configure(random_settings());
     drops_allowed = 1;
     add_interval(4);
+    add_interval(0);
     wait_intervals(1);
     last_pair = interval_ends[0];
 
-    // one lost beat in the unload of pass 2 leaves an even FIFO count
-    ready_low(first_beat_cycle(last_pair, 2) + 20, first_beat_cycle(last_pair, 2) + 20);
+    // Map 0 stalls from pass 0, so passes 0 to 7 fill the FIFO and pass 8 is dropped with 512
+    // words outstanding. From pass 9 on, one more beat is taken before each first write, which
+    // walks the outstanding words down from 456 until a pass is kept and locates the threshold.
+    ready_low(fifo_write_cycle(last_pair, 0) - 20, fifo_write_cycle(last_pair, 17) + 16);
+    ready_budget(last_pair, 9, 56, 0);
+    for (int pass = 10; pass <= 17; pass++)
+      ready_budget(last_pair, pass, 1, 0);
 
-    // from pass 5 to pass 16 the FIFO fills and whole passes are dropped
-    ready_low(first_beat_cycle(last_pair, 5) + 30, first_beat_cycle(last_pair, 16) + 100);
+    // one lost beat in the unload of pass 18 leaves an even FIFO count
+    ready_low(first_beat_cycle(last_pair, 18) + 20, first_beat_cycle(last_pair, 18) + 20);
 
     // uneven draining from pass 20 to pass 26
     ready_random_from = first_beat_cycle(last_pair, 20);
     ready_random_to = first_beat_cycle(last_pair, 26);
     ready_random_percent = 50;
+
+    // the count of dropped passes once their gaps have shown
+    wait_until(first_beat_cycle(last_pair, 19) - 100);
+    reg_read(REG_DROP_COUNT, 1);
+
+    // Map 1 fills the FIFO again and takes beats at random to reach one word above the threshold,
+    // the threshold itself, the threshold plus a whole pass (a full FIFO), one word below the
+    // threshold, and one above and the threshold again.
+    threshold = drop_kept_most >= 0 ? drop_kept_most : FIFO_WORDS - PASS_WORDS;
+    $display("map 0 keeps passes with up to %0d words outstanding and drops them from %0d", drop_kept_most,
+             drop_dropped_fewest);
+    last_pair += INTERVAL_PAIRS;
+    ready_low(fifo_write_cycle(last_pair, 0) - 20, fifo_write_cycle(last_pair, 14) + 16);
+    ready_budget(last_pair, 9, FIFO_WORDS - threshold - 1, 1);
+    ready_budget(last_pair, 10, 1, 1);
+    ready_budget(last_pair, 11, 0, 1);
+    ready_budget(last_pair, 12, PASS_WORDS + 1, 1);
+    ready_budget(last_pair, 13, PASS_WORDS - 2, 1);
+    ready_budget(last_pair, 14, 1, 1);
 
     wait_quiet();
     reg_read(REG_DROP_COUNT, 1);
@@ -1539,7 +1624,12 @@ module cor_tb;
     wait_quiet();
     if (missing_passes == 0)
       fail("fifo.overflow", "long back-pressure dropped no pass");
-    $display("passes dropped at the FIFO: %0d", missing_passes);
+    if (drop_kept_most + 1 != drop_dropped_fewest)
+      fail("fifo.drop_threshold", $sformatf("passes were kept with up to %0d words outstanding and dropped from %0d, not the next word",
+           drop_kept_most, drop_dropped_fewest));
+    $display("passes dropped at the FIFO: %0d; %0d decisions after a settled stall, kept up to %0d words outstanding, dropped from %0d (%0d held beyond the FIFO)",
+             missing_passes, drop_exact_decisions, drop_kept_most, drop_dropped_fewest,
+             drop_kept_most - (FIFO_WORDS - PASS_WORDS));
   endtask
 
   // CONFIGURATION AND READ-BACK
