@@ -38,7 +38,7 @@ module cor_tb;
   localparam int PKT_ACCEPT_AFTER_RELEASE = 3;
   localparam int PT_ACCEPT_AFTER_RELEASE = 2;
   localparam int RESET_CYCLES = 2;
-  localparam longint CYCLE_LIMIT = 150000;
+  localparam longint CYCLE_LIMIT = 250000;
 
   // REGISTERS AND OPCODES
   localparam logic [7:0] REG_CTRL = 8'h00;
@@ -165,6 +165,7 @@ module cor_tb;
   localparam int PLAN_INTERVAL = 0;      // smp_valid high, smp_start on the first pair and on restart_at
   localparam int PLAN_VALID_ONLY = 1;
   localparam int PLAN_START_ONLY = 2;
+  localparam int PLAN_RESTARTS = 3;      // smp_valid and smp_start high in every cycle, an abort each
 
   typedef struct packed {
     int     kind;
@@ -228,6 +229,8 @@ module cor_tb;
   bit          packet_refused = 0;
   logic [7:0]  staged_address [$];
   logic [30:0] staged_value [$];
+  bit          staged_wrapped [$];
+  bit          wraps_by_write [256];          // registers whose latest value came through an address wrap
 
   // The decoder handles a word in the cycle after it transfers unless an earlier word or a stall
   // holds it. The scoreboard follows that where it can, and marks the timing unknown after a code
@@ -247,6 +250,7 @@ module cor_tb;
     bit          first;
     bit          clear_path;                  // handled at once with nothing else waiting for the stream
     bit          overlap;                     // a CODE_REFUSE_COUNT read after headers at the edges of code use
+    bit          wrapped;                     // a count past 16 bits, or an address past 0xFF
   } reply_t;
 
   reply_t      reply_queue [$];
@@ -695,6 +699,7 @@ module cor_tb;
     reply.value_to = handled >= 0 && room ? reply.value_from : -1;
     reply.first = index == 0;
     reply.overlap = 0;
+    reply.wrapped = 0;
     reply.clear_path = handled == cycle + 1 && reply_queue.size() == 0;
   endfunction
 
@@ -706,6 +711,14 @@ module cor_tb;
     reply.value = {2'b01, 14'b0, address, 8'h00, value};
     reply.mask = {16'hFFFF, 16'hFFFF, mask};
     time_reply(reply, index, room);
+    reply.wrapped = int'(packet_first) + index > 255 || wraps_by_write[address];
+    case (address)
+      REG_ABORT_COUNT: reply.wrapped = reply.wrapped || abort_count > 16'hFFFF;
+      REG_WORD_DROP_COUNT: reply.wrapped = reply.wrapped || word_drop_count > 16'hFFFF;
+      REG_TRUNC_COUNT: reply.wrapped = reply.wrapped || trunc_count > 16'hFFFF;
+      REG_CODE_REFUSE_COUNT: reply.wrapped = reply.wrapped || code_refuse_count > 16'hFFFF;
+      default: ;
+    endcase
     reply_queue.push_back(reply);
   endfunction
 
@@ -811,6 +824,9 @@ module cor_tb;
     if (reply.overlap && beat[15:0] != reply.value[15:0])
       fail("code_busy.overlap", $sformatf("CODE_REFUSE_COUNT is %0d after headers checked on the edges of code use, not %0d",
            beat[15:0], reply.value[15:0]));
+    else if (reply.wrapped && (beat & reply.mask) != (reply.value & reply.mask))
+      fail("registers.wrap", $sformatf("%s past a wrap: expected %016h, seen %016h", register_name(reply.value[47:40]),
+           reply.value, beat));
     else if ((beat & reply.mask) != (reply.value & reply.mask)) begin
       if (reply.value[63:62] == 2'b01)
         fail("replies.readback", $sformatf("%s: expected %08h, seen %08h (beat %016h)",
@@ -881,6 +897,7 @@ module cor_tb;
         packet_left = packet_count;
         staged_address.delete();
         staged_value.delete();
+        staged_wrapped.delete();
       end
       OP_REG_READ: begin
         room = reply_queue.size() + packet_count <= REPLY_QUEUE;
@@ -929,6 +946,7 @@ module cor_tb;
     if (packet_op == OP_REG_WRITE) begin
       staged_address.push_back(packet_address);
       staged_value.push_back(word[30:0]);
+      staged_wrapped.push_back(packet_address < packet_first);
     end else if (!packet_refused) begin
       code_ram[packet_address] = word[15:0];
       decoder_free = -1;
@@ -944,8 +962,10 @@ module cor_tb;
       previous_settings = shadow;
       last_commit = cycle;
       last_commit_visible = handled >= 0 ? handled + 2 : -1;
-      foreach (staged_address[i])
+      foreach (staged_address[i]) begin
         write_register(staged_address[i], staged_value[i]);
+        wraps_by_write[staged_address[i]] = staged_wrapped[i];
+      end
     end else if (!packet_refused) begin
       for (int code = 0; code < 4; code++)
         if (int'(packet_first) <= 64 * code && int'(packet_first) + packet_count - 1 >= 64 * code + 63)
@@ -1120,6 +1140,10 @@ module cor_tb;
             start = offset == 0 || offset == plan.restart_at;
           end
           PLAN_VALID_ONLY: valid = 1'b1;
+          PLAN_RESTARTS: begin
+            valid = 1'b1;
+            start = 1'b1;
+          end
           default: start = 1'b1;
         endcase
       end
@@ -1193,6 +1217,8 @@ module cor_tb;
     overlap_checks.delete();
     overlap_counts.delete();
     shadow = '0;
+    foreach (wraps_by_write[i])
+      wraps_by_write[i] = 0;
     code_loaded = '0;
     abort_count = 0;
     word_drop_count = 0;
@@ -1660,6 +1686,12 @@ module cor_tb;
     reg_write(REG_PHASE0, values);
     reg_read(REG_CTRL, 8'h28);
     status_read();
+
+    // register addresses wrap from 0xFF to 0x00 in a write and in a read
+    reg_write(8'hFF, '{31'h7FFF_FFFF, 31'h7FFF_FFFE, 31'h7FFF_FFFE});
+    reg_read(8'hFE, 4);
+    reg_write(8'hFE, '{31'h7FFF_FFFF, 31'h7FFF_FFFF, 31'h7FFF_FFFF, 31'h7FFF_FFFD});
+    reg_read(8'hFF, 3);
     wait_quiet();
 
     // maps 0 and 1
@@ -1832,6 +1864,21 @@ module cor_tb;
     wait_quiet();
     if (abort_count != 5 || maps_expected != 3)
       fail("bench.setup", $sformatf("%0d aborts and %0d maps, not 5 and 3", abort_count, maps_expected));
+
+    // The counters that can pass 65,535 in a short run do so and wrap: an abort in every cycle
+    // from smp_start held high, and beside it a refused CODE_WRITE header in every cycle, each cut
+    // short by the next, then words dropped while the decoder waits for a header.
+    add_plan(PLAN_RESTARTS, 2, 65536 + 2);
+    for (int index = 0; index < 65536 + 3; index++)
+      send(header(OP_CODE_WRITE, 1, 8'd192));
+    for (int index = 0; index < 65536 + 4; index++)
+      send(32'h0000_0000 | index);
+    wait_quiet();
+    if (abort_count <= 65535 || word_drop_count <= 65535 || trunc_count <= 65535 || code_refuse_count <= 65535)
+      fail("bench.setup", "a counter did not pass 65,535");
+    reg_read(REG_ABORT_COUNT, 5);
+    status_read();
+    wait_quiet();
   endtask
 
   // RESETS
