@@ -67,7 +67,9 @@
       "+test=backpressure",
       "+test=config",
       "+test=errors",
-      "+test=resets +seed=11"
+      "+test=resets +seed=11",
+      "+test=resets +seed=12",
+      "+test=resets +seed=13"
     ]
   },
   "spec": "doc/specification.rst",

@@ -210,6 +210,10 @@ module cor_tb;
   bit          core_reset_request = 0;
   bit          both_reset_request = 0;
   longint      core_release = -1000;
+  longint      first_word_after_reset = -1;
+  bit          beat_at_reset = 0;             // a result beat and a packet word were in transfer as the reset asserted
+  bit          word_at_reset = 0;
+  bit          reset_pair_check = 0;
 
   int          pt_reset_edges = 0;
   int          pt_reset_length = 4;
@@ -241,6 +245,9 @@ module cor_tb;
   longint      replies_low_since = 0;
 
   // REPLIES
+  localparam int CHECK_OVERLAP = 1;           // CODE_REFUSE_COUNT after headers on the edges of code use
+  localparam int CHECK_RESET_PAIR = 2;        // ABORT_COUNT after a start pair in the cycle a reset releases
+
   typedef struct packed {
     logic [63:0] value;
     logic [63:0] mask;
@@ -249,7 +256,7 @@ module cor_tb;
     longint      value_to;                    // -1 until the beat arrives, unless known at once
     bit          first;
     bit          clear_path;                  // handled at once with nothing else waiting for the stream
-    bit          overlap;                     // a CODE_REFUSE_COUNT read after headers at the edges of code use
+    int          check_id;                    // a read that a named check judges (CHECK_*), else 0
     bit          wrapped;                     // a count past 16 bits, or an address past 0xFF
   } reply_t;
 
@@ -698,7 +705,7 @@ module cor_tb;
     reply.value_from = (handled >= 0 ? handled : cycle + 1) + REPLY_VALUES - 1 + index;
     reply.value_to = handled >= 0 && room ? reply.value_from : -1;
     reply.first = index == 0;
-    reply.overlap = 0;
+    reply.check_id = 0;
     reply.wrapped = 0;
     reply.clear_path = handled == cycle + 1 && reply_queue.size() == 0;
   endfunction
@@ -821,8 +828,11 @@ module cor_tb;
       fail("replies.first_beat", $sformatf("a reply asked for in cycle %0d came out in cycle %0d, not %0d",
            reply.asked, cycle, reply.asked + REPLY_FIRST_BEAT));
 
-    if (reply.overlap && beat[15:0] != reply.value[15:0])
+    if (reply.check_id == CHECK_OVERLAP && beat[15:0] != reply.value[15:0])
       fail("code_busy.overlap", $sformatf("CODE_REFUSE_COUNT is %0d after headers checked on the edges of code use, not %0d",
+           beat[15:0], reply.value[15:0]));
+    else if (reply.check_id == CHECK_RESET_PAIR && beat[15:0] != reply.value[15:0])
+      fail("reset.smp_first_cycle", $sformatf("ABORT_COUNT is %0d after a start pair in cycle e1 and an interval from e1 + 1, not %0d",
            beat[15:0], reply.value[15:0]));
     else if (reply.wrapped && (beat & reply.mask) != (reply.value & reply.mask))
       fail("registers.wrap", $sformatf("%s past a wrap: expected %016h, seen %016h", register_name(reply.value[47:40]),
@@ -903,11 +913,15 @@ module cor_tb;
         room = reply_queue.size() + packet_count <= REPLY_QUEUE;
         for (int offset = 0; offset < packet_count; offset++)
           expect_readback(8'(int'(packet_first) + offset), offset, room);
+        if (packet_first == REG_ABORT_COUNT && packet_count == 1 && reset_pair_check) begin
+          reply_queue[$].check_id = CHECK_RESET_PAIR;
+          reset_pair_check = 0;
+        end
         if (packet_first == REG_CODE_REFUSE_COUNT && packet_count == 1 && overlap_counts.size() > 0) begin
           if (code_refuse_count != overlap_counts[0])
             fail("bench.setup", $sformatf("the scoreboard counts %0d refused code writes, the interface %0d",
                  code_refuse_count, overlap_counts[0]));
-          reply_queue[$].overlap = 1;
+          reply_queue[$].check_id = CHECK_OVERLAP;
           reply_queue[$].value[15:0] = 16'(overlap_counts.pop_front());
         end
         if (room)
@@ -1016,6 +1030,8 @@ module cor_tb;
     if (!pkt_ready)
       last_stall = cycle;
     if (pkt_ready) begin
+      if (first_word_after_reset < 0)
+        first_word_after_reset = cycle;
       if (decoder_free < 0)
         handled = -1;
       else
@@ -1252,6 +1268,7 @@ module cor_tb;
       if (core_reset_left == 0) begin
         rst_core_n = 1'b1;
         core_release = cycle;
+        first_word_after_reset = -1;
       end
     end else if (core_reset_request || both_reset_request) begin
       rst_core_n = 1'b0;
@@ -1260,10 +1277,26 @@ module cor_tb;
         start_pt_reset();
       core_reset_request = 0;
       both_reset_request = 0;
+      beat_at_reset = res_valid;
+      word_at_reset = pkt_valid && pkt_ready;
       clear_core_state();
       $display("core reset asserted at cycle %0d", cycle);
     end
   endfunction
+
+  // Registered outputs clear as their reset asserts, well before the next clock edge.
+  always @(negedge rst_core_n) begin
+    #1;
+    if (res_valid !== 1'b0 || pkt_ready !== 1'b0)
+      fail("reset.async_clear", $sformatf("1 ns after rst_core_n fell, res_valid is %b and pkt_ready is %b", res_valid,
+           pkt_ready));
+  end
+
+  always @(negedge rst_pt_n) begin
+    #0.5;
+    if (pt_out !== '0)
+      fail("reset.async_clear", $sformatf("0.5 ns after rst_pt_n fell, pt_out is %043h", pt_out));
+  end
 
   // PASS-THROUGH
   function automatic void start_pt_reset();
@@ -1291,7 +1324,10 @@ module cor_tb;
   always @(negedge clk_pt) begin
     pt_cycle++;
     if (pt_release >= 0 && !finished) begin
-      if (pt_out != pt_stage2)
+      if (pt_out != pt_stage2 && pt_cycle <= pt_release + PT_ACCEPT_AFTER_RELEASE + 2)
+        fail("reset.pt_first_cycle", $sformatf("%0d cycles after the release, pt_out %043h, expected %043h",
+             pt_cycle - pt_release, pt_out, pt_stage2));
+      else if (pt_out != pt_stage2)
         fail("passthru.two_cycles", $sformatf("pass-through cycle %0d: pt_out %043h, expected %043h",
              pt_cycle, pt_out, pt_stage2));
       pt_checked++;
@@ -1882,49 +1918,29 @@ module cor_tb;
   endtask
 
   // RESETS
-  task automatic run_resets();
-    settings_t settings;
-    longint last_pair;
-    longint both_at;
-    int pause;
-    int intervals_before;
-    logic [30:0] values [$];
-    bring_up();
-    settings = random_settings();
-    configure(settings);
-
-    // core reset in mid-interval, with a packet half sent
-    add_interval(4);
-    wait_starts(1);
-    wait_until(interval_starts[0] + 2980);
-    write_settings(random_settings(), 3);
-    wait_until(interval_starts[0] + 3000);
-    core_reset_request = 1;
-    wait_cycles(2);
+  // A reset lasts the minimum two cycles of its own clock, and each core reset is followed by
+  // an access on every core port in the first cycle that takes one: a STATUS header in cycle
+  // e1 + 2, and a start pair in cycle e1, which must be ignored, before an interval from e1 + 1.
+  task automatic after_core_reset();
     wait_release();
-
-    // a new interval and a packet in the first cycles that accept them
+    status_read();
+    add_plan(PLAN_INTERVAL, 0, 1, -1, core_release + SMP_ACCEPT_AFTER_RELEASE - 1);
     add_plan(PLAN_INTERVAL, 0, INTERVAL_PAIRS, -1, core_release + SMP_ACCEPT_AFTER_RELEASE);
-    add_interval(0);
-    write_settings(settings);
-    load_codes(2'd0);
-    write_control(1'b1, 2'd0);
-    reg_read(REG_CTRL, 2);
-    reg_read(REG_ABORT_COUNT, 6);
+    wait_until(core_release + 100);
+    if (first_word_after_reset != core_release + PKT_ACCEPT_AFTER_RELEASE)
+      fail("bench.setup", $sformatf("the first word after the reset went in cycle %0d, not %0d", first_word_after_reset,
+           core_release + PKT_ACCEPT_AFTER_RELEASE));
+    if (abort_count != 0)
+      fail("bench.setup", "an abort was counted after the reset");
+    reset_pair_check = 1;
+    reg_read(REG_ABORT_COUNT, 1);
+  endtask
 
-    // pass-through reset alone while map 0 unloads pass 2
-    wait_intervals(1);
-    last_pair = interval_ends[0];
-    wait_until(first_beat_cycle(last_pair, 2) + 10);
-    pt_reset_request = 1;
-
-    // traffic of random settings, reads and back-pressure until both resets arrive together
-    both_at = last_pair + 2000 + bench_random() % 13000;
-    $display("both resets at cycle %0d", both_at);
-    ready_random_from = first_beat_cycle(last_pair, 4);
-    ready_random_to = both_at + 10;
-    ready_random_percent = 30;
-    while (cycle < both_at - 40) begin
+  // stream traffic on every core port until a given cycle
+  task automatic core_traffic(longint stop);
+    logic [30:0] values [$];
+    int pause;
+    while (cycle < stop - 40) begin
       int choice;
       choice = int'(bench_random() % 4);
       values.delete();
@@ -1937,18 +1953,72 @@ module cor_tb;
         default: reg_write(8'h30, values);
       endcase
       pause = 10 + int'(bench_random() % 200);
-      if (cycle + pause > both_at - 40)
-        pause = int'(both_at - 40 - cycle);
+      if (cycle + pause > stop - 40)
+        pause = int'(stop - 40 - cycle);
       wait_cycles(pause);
     end
-    wait_until(both_at);
+  endtask
+
+  task automatic run_resets();
+    settings_t settings;
+    longint last_pair;
+    longint reset_at;
+    int intervals_before;
+    bring_up();
+    settings = random_settings();
+    configure(settings);
+
+    // Core reset alone at a random cycle of map 0's unload, while the next interval is captured,
+    // a REG_WRITE is half sent and res_ready holds back a result beat.
+    add_interval(4);
+    add_interval(0);
+    wait_intervals(1);
+    last_pair = interval_ends[0];
+    reset_at = first_beat_cycle(last_pair, 1 + int'(bench_random() % 30)) + 8 + bench_random() % 50;
+    $display("core reset alone at cycle %0d", reset_at);
+    ready_random_from = first_beat_cycle(last_pair, 0);
+    ready_random_to = reset_at - 10;
+    ready_random_percent = 30;
+    ready_low(reset_at - 3, reset_at + 4);
+    wait_until(reset_at - 100);
+    core_traffic(reset_at - 20);
+    wait_until(reset_at - 8);
+    write_settings(random_settings());
+    wait_until(reset_at);
+    core_reset_request = 1;
+    wait_cycles(2);
+    if (!beat_at_reset || !word_at_reset)
+      fail("bench.setup", $sformatf("result beat %0b and packet word %0b in transfer at the core reset", beat_at_reset,
+           word_at_reset));
+    after_core_reset();
+    add_interval(0);
+    write_settings(settings);
+    load_codes(2'd0);
+    write_control(1'b1, 2'd0);
+    reg_read(REG_CTRL, 2);
+    reg_read(REG_ABORT_COUNT, 6);
+
+    // pass-through reset alone at a random cycle while the next map unloads its first passes
+    wait_intervals(2);
+    last_pair = interval_ends[1];
+    reset_at = first_beat_cycle(last_pair, int'(bench_random() % 3)) + bench_random() % 400;
+    wait_until(reset_at);
+    pt_reset_request = 1;
+
+    // traffic of random settings, reads and back-pressure until both resets arrive together
+    reset_at = last_pair + 2000 + bench_random() % 13000;
+    $display("both resets at cycle %0d", reset_at);
+    ready_random_from = first_beat_cycle(last_pair, 4);
+    ready_random_to = reset_at - 10;
+    ready_random_percent = 30;
+    core_traffic(reset_at);
+    wait_until(reset_at);
     both_reset_request = 1;
     wait_cycles(2);
-    wait_release();
     intervals_before = interval_ends.size();
+    after_core_reset();
 
     // registers read back as reset, and a map without codes is refused
-    add_plan(PLAN_INTERVAL, 0, INTERVAL_PAIRS, -1, core_release + SMP_ACCEPT_AFTER_RELEASE);
     add_interval(0);
     reg_read(REG_CTRL, 8'h28);
     status_read();
@@ -1964,8 +2034,8 @@ module cor_tb;
     reg_read(REG_MAP_REFUSE_COUNT, 1);
     status_read();
     wait_quiet();
-    if (map_refuse_count != 1 || maps_expected != 2)
-      fail("bench.setup", $sformatf("%0d maps refused and %0d run, not 1 and 2", map_refuse_count, maps_expected));
+    if (map_refuse_count != 1 || maps_expected != 3)
+      fail("bench.setup", $sformatf("%0d maps refused and %0d run, not 1 and 3", map_refuse_count, maps_expected));
   endtask
 
   // RUN
