@@ -31,7 +31,6 @@ module cor_tb;
   localparam int MAP_START_LEAD = 16;
   localparam int CODE_RELEASE = 24;           // an abandoned map's code is free this many cycles after the next map start
   localparam int LAST_WEIGHT = FIRST_READ + MAP_CYCLES;
-  localparam int UNLOADED = FIRST_READ + MAP_CYCLES + 6;
   localparam int NEAR = 8;
   // A reset is released at a falling edge, so the first rising edge that sees it high ends the release cycle.
   localparam int SMP_ACCEPT_AFTER_RELEASE = 2;
@@ -698,8 +697,8 @@ module cor_tb;
     endcase
   endfunction
 
-  // Beat `index` of a reply whose beats all fit in the queue enters it `index` cycles after the
-  // first, so its value cycle is known from the cycle that handles the header.
+  // Beat k of a reply whose beats all fit in the queue enters it k cycles after the first beat, so
+  // its value cycle is known from the cycle that handles the header.
   function automatic void time_reply(inout reply_t reply, input int index, input bit room);
     reply.asked = cycle;
     reply.value_from = (handled >= 0 ? handled : cycle + 1) + REPLY_VALUES - 1 + index;
