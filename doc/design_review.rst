@@ -7,7 +7,7 @@ Every finding was worked through again against the plan before it was accepted, 
 A second review of the fixed plan, made the same way, gave the cases S-1 to S-4.
 
 Each row names the testbench run or flow run that covers it, and the checks of that run that catch the fault.
-The testbench runs are those of the bench step of sign-off (``signoff run signoff/cor_top.toml --only design,bench``), where all nine pass.
+The testbench runs are those of the bench step of sign-off (``signoff run signoff/cor_top.toml --only design,bench``), where all eleven pass.
 A row stays open until its run exists and passes.
 
 .. list-table::
@@ -24,7 +24,7 @@ A row stays open until its run exists and passes.
      - The FIFO's two single-port banks are interleaved by address bit 0. One beat lost to ``res_ready`` low during an unload leaves an even count, and from then on every write and read fall in the same bank.
      - serious
      - On a same-bank meeting the write wins and the read waits one cycle, which makes the count odd again.
-     - backpressure: one-cycle ``res_ready`` drop in an unload, then long back-pressure that drops four passes whole. Every beat is checked in order and value.
+     - backpressure: long back-pressure that drops 13 passes whole, each kept or dropped at the threshold to the word, then a one-cycle ``res_ready`` drop in an unload. Every beat is checked in order and value.
      - closed
    * - DR-2
      - Testing the straddle on the half-open span zeroes one sample per chip whatever the phase. At rate 0.5 and phase 0 half of all samples were zeroed, though none straddles.
@@ -126,7 +126,7 @@ A row stays open until its run exists and passes.
      - A ``smp_start`` or pass-through word in the first two cycles after a reset is lost in the synchronizer.
      - minor
      - The specification gives the first cycle after each reset in which each port takes a transfer.
-     - resets: an interval, a packet word and a pass-through word in the first accepting cycle after each reset, both resets at the minimum length.
+     - resets, at three seeds: each reset alone and both together at random cycles of traffic and at the minimum length. A start pair in cycle e1 is ignored, and an interval, a ``STATUS`` header and a pass-through word go in the first accepting cycle after each reset.
      - closed
    * - DR-19
      - The utilization target was stated in one definition while sign-off reports another, in which 52% reads about 67%.

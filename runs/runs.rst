@@ -117,3 +117,13 @@ unless the row says sign-off. Area is placed standard-cell area without fill.
      - 0 (router); 115 antenna nets
      - n/a
      - `First full pass <first_full_pass.rst>`_
+   * - bench checks made exact
+     - cor_top
+     - bench step of sign-off, 11 runs pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Bench checks made exact <bench_checks.rst>`_

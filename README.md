@@ -38,7 +38,8 @@ Changes to the bench, the constraints and the flow go on.
 
 ## What is closed and what is open
 
-- Closed: RTL of every unit (frozen), reference model, self-checking bench (nine runs, all pass), the partition
+- Closed: RTL of every unit (frozen), reference model, self-checking bench (eleven runs, all pass, its exact
+  checks and their planted faults in [bench checks](runs/bench_checks.rst)), the partition
   through GDS with SIGNOFF PASS, the top through routing, ECO and GDS with DRC and LVS clean.
 - Open, each with its figure in `signoff/pending`: the top's setup and hold (sign-off before the ECO: -2.066 and -0.038 ns), slew and capacitance on the long strip nets, the top's densest placement bin (61.9% against 59.1%), the code SRAM's clock lead (1.024 ns against 1.0), and a run of `make signoff` from a clean checkout.
 - The project's own flat timing of both levels, hold share and IR sum are in the
