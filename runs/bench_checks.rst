@@ -174,4 +174,8 @@ What is still open or unchecked
   maps, hundreds of millions of cycles.
 - The specification has no transfer between the two clocks, so there is no cycle of such a transfer in which to
   reset.
-- Coverage, mutants and gate-level simulation were not rerun with these changes.
+- Gate-level simulation was not rerun with these changes.
+
+Coverage and mutants were rerun on the same RTL (``signoff run signoff/cor_top.toml --only coverage,mutants``): 99.75% of
+lines and 99.42% of branches, 27 of 30 mutants caught over all modules and 15 of 20 in control logic, with the same
+survivors as in the record "Mutant survivors".
