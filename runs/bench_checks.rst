@@ -46,11 +46,11 @@ What the bench now checks
   ``res_ready`` holds a result beat back. It then resets the pass-through alone at a random cycle, and both
   together at a random cycle of random traffic. Every reset lasts the minimum two cycles of its own clock.
   ``res_valid``, ``pkt_ready`` and ``pt_out`` must be 0 within 1 ns (0.5 ns for ``pt_out``) of their reset
-  asserting. After each core reset a ``STATUS`` header goes in cycle e1 + 2 and must come back in e1 + 6, a start
+  asserting. After each core reset a ``STATUS`` header goes in cycle e1 + 2 and must come back in e1 + 7, a start
   pair in cycle e1 must be ignored (``ABORT_COUNT`` stays 0) and an interval from e1 + 1 must run. The pass-through
   model checks that ``pt_in`` of e1 is dropped and that of e1 + 1 appears in e1 + 3.
 - **First reply beat.** A reply whose header is handled at once, with nothing ahead of it on the stream, must come
-  out exactly ``REPLY_FIRST_BEAT`` (4) cycles after its header, and no reply may come out earlier.
+  out exactly ``REPLY_FIRST_BEAT`` (5) cycles after its header, and no reply may come out earlier.
 
 The bench also builds in about 20 s instead of about 4 minutes. The loops over a map's 2,048 words had constant
 bounds, and Verilator unrolled them at every call site.
@@ -156,16 +156,25 @@ Numbers the interface does not give
   requires only that it lie 1 to 6 words above 448 (``FIFO_MARGIN``). The frozen RTL holds 4. A threshold moved
   by one word is not caught: with ``room`` at 447 words the run passes and reports 451. The interface should give
   the number, and the bench would then hold the threshold to it.
-- **The cycle whose values a reply beat carries.** The interface gives the first beat on ``res_*`` in cycle t + 4
-  and says that a beat carries the values of the cycle in which it enters the reply queue, but not which cycle
-  that is. The bench takes t + 2 (``REPLY_VALUES``), the cycle after the header is handled, as the decoder's
-  "takes the header at once and then queues one beat a cycle" reads. The map running and sequence checks rest on
-  it.
+- **The cycle whose values a reply beat carries.** The interface gives the first beat on ``res_*`` in cycle t + 5
+  and says that a beat carries the values of the cycle before it enters the reply queue, but not which cycle that
+  is. The bench takes t + 2 (``REPLY_VALUES``), the cycle after the header is handled, as the decoder's "takes the
+  header at once and then queues one beat a cycle" reads. The map running and sequence checks rest on it.
 - **When an abort or a refused map is counted.** The interface leaves this open, so a beat whose value cycles lie
   within 8 cycles (``EVENT_SLACK``) of an abort or a refused map does not check that count.
 - **Settled stall.** The bench checks a drop decision exactly only when ``res_ready`` has taken nothing for the 32
   cycles before the pass's first write (``FIFO_SETTLE``), because the time the output registers take to refill
   after a beat is not given either. Other decisions keep the old check within six words.
+
+Reply timing with the registered read-back select
+-------------------------------------------------
+
+The decoder's read-back select is registered before the reply queue, which moves the first beat of a ``STATUS``
+or ``REG_READ`` reply from cycle t + 4 to t + 5 (e1 + 7 for the ``STATUS`` sent in e1 + 2 after a core reset). The
+bench expects t + 5 (``REPLY_FIRST_BEAT``), and the starvation count of a waiting reply starts a cycle later with
+it. The value cycle of a beat stays t + 2, so ``REPLY_VALUES`` is unchanged. On the RTL of the freeze, whose first
+beat comes in t + 4, ``replies.first_beat`` fails in all 11 runs (132 beats), and no other check fails. This
+change goes in with the RTL change, and the figures above are those of the bench before it.
 
 What is still open or unchecked
 -------------------------------

@@ -21,7 +21,7 @@ module cor_tb;
   localparam int FIFO_MARGIN = 6;             // words in the read pipeline plus a few cycles of write timing
   localparam int FIFO_SETTLE = 32;            // cycles without an accepted result before a first write that is checked exactly
   localparam int REPLY_WAIT_LIMIT = 64;
-  localparam int REPLY_FIRST_BEAT = 4;        // header to its first reply beat on res_*, nothing waiting
+  localparam int REPLY_FIRST_BEAT = 5;        // header to its first reply beat on res_*, nothing waiting
   localparam int REPLY_VALUES = 2;            // header to the cycle whose values its first beat carries
   localparam int REPLY_QUEUE = 4;
   localparam int EVENT_SLACK = 8;             // an abort or a refused map to its count, a cycle the interface leaves open
