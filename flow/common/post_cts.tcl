@@ -272,6 +272,44 @@ foreach branch $lead_branches {
   }
 }
 
+# EARLY REGISTERS
+# The builder can leave a register on a short branch: on the 177-row partition one sat 0.51 ns before the mean
+# arrival at slow, outside sign-off's 0.5 ns port-register window. A register more than CLOCK_EARLY_LIMIT_NS ahead
+# of its clock's mean gets clock buffers of its own, one at a time, until it is within the limit.
+set registers [lmap pin [all_registers -edge_triggered -clock_pins] {
+  expr {[string match sg13g2_sdfrbp* [get_property [get_cells -of_objects $pin] ref_name]] ? $pin : [continue]}
+}]
+set total 0.0
+set counted 0
+foreach pin $registers {
+  set arrival [clock_arrival_at $pin $corner]
+  if {$arrival ne ""} {
+    set total [expr {$total + $arrival}]
+    incr counted
+  }
+}
+set delayed 0
+if {$counted > 0} {
+  set mean [expr {$total / $counted}]
+  foreach pin $registers {
+    for {set round 0} {$round < 4} {incr round} {
+      set arrival [clock_arrival_at $pin $corner]
+      if {$arrival eq "" || $arrival >= $mean - $::env(CLOCK_EARLY_LIMIT_NS)} {
+        break
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      lassign [$inst getLocation] x y
+      insert_buffer -buffer_cell sg13g2_buf_2 -net [get_full_name [get_nets -of_objects $pin]] \
+        -load_pins [list [get_full_name $pin]] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name early_clock_$delayed -net_name early_clock_net_$delayed
+      estimate_parasitics -placement
+      incr delayed
+    }
+  }
+  utl::info FLW 915 [format "mean clock arrival %.3f ns at %s over %d registers; %d buffers for early registers" \
+    $mean $corner $counted $delayed]
+}
+
 # TIMING REPAIR
 # Placement's wire estimate is more optimistic than global routing's, so this repair keeps its own margin.
 set route_margin $::env(SETUP_SLACK_MARGIN)

@@ -49,11 +49,15 @@ export IO_PLACER_H = Metal3 Metal5
 export IO_PLACER_V = Metal2 Metal4
 # The 102 ports at the north mouth of the upper channel need every track of both layers.
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
-# The floorplan gives each unit a rectangle that its cells fill to at most UNIT_DENSITY: the partition's 52%
-# plus a little, which the strip needs to hold every unit beside the one it talks to. The placer's own target lies
-# just above that, and below the 59.1% that the floorplan check allows any 100 um bin at placement.
-export UNIT_DENSITY = 0.52
-export PLACE_DENSITY = 0.55
+# The floorplan gives each unit a rectangle that its cells fill to at most CENTRE_DENSITY in the centre range
+# between the FIFO banks, which must hold the decoder, sequencer, result buffer and the replica's own logic
+# (168,000 um2 in 325,000 um2 beside the code SRAM), and to UNIT_DENSITY elsewhere. The placer's own target lies
+# just above both.
+export CENTRE_DENSITY = 0.55
+# Room between the west FIFO bank and the code SRAM for the strip wires to change level (flow/cor_top/floorplan.tcl)
+export JOG_GAP = 150
+export UNIT_DENSITY = 0.50
+export PLACE_DENSITY = 0.58
 # Timing-driven placement is off. Inside the area map's regions its rebuffering stopped with RSZ-2008 (no wire
 # step for a sequencer net), and with virtual sizing it had grown the cells 8.6% past their regions' room.
 export GPL_TIMING_DRIVEN = 0

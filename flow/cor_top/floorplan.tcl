@@ -121,9 +121,10 @@ foreach row [$block getRows] {
 
 # SRAMS
 # Each lies against a strip edge beside no partition pins, with its pins facing into the strip, and no two share an
-# x range. The code SRAM sits just west of u_chan0's pins, the west FIFO bank just west of the code SRAM and the
-# east one just east of u_chan3's pins, which keeps all three as near the centre as that rule allows.
+# x range. The code SRAM sits just west of u_chan0's pins and the east FIFO bank just east of u_chan3's pins, as
+# near the centre as that rule allows. The west FIFO bank is placed once the area map knows its neighbours.
 set gap 20.0
+set halo 10.0
 set code_rams [instances_of RM_IHPSG13_1P_256x16_c2_bm_bist]
 set fifo_rams [instances_of RM_IHPSG13_1P_256x48_c2_bm_bist]
 if {[llength $code_rams] != 1 || [llength $fifo_rams] != 2} {
@@ -138,21 +139,8 @@ set code_height [microns [$code_master getHeight]]
 
 set code_x [snap_down [expr {[lindex [pin_span [$block findInst u_chan0]] 0] - $gap - $code_width}]]
 place_fixed $code_ram $code_x $strip_bottom MX
-set fifo_west_x [snap_down [expr {$code_x - $gap - $fifo_width}]]
-place_fixed $fifo_west $fifo_west_x [expr {$strip_top - $fifo_height}] R0
 set fifo_east_x [snap_up [expr {[lindex [pin_span [$block findInst u_chan3]] 1] + $gap}]]
 place_fixed $fifo_east $fifo_east_x [expr {$strip_top - $fifo_height}] R0
-if {$fifo_west_x < $core_west + 250 || $fifo_east_x + $fifo_width > $core_east - 250} {
-  utl::error FLW 917 "the FIFO SRAMs leave no room for the pass-through stages at the die's ends"
-}
-
-# Standard cells keep 10 um from every SRAM, so that its pins stay reachable.
-set halo 10.0
-foreach inst [concat $code_rams $fifo_rams] {
-  set box [$inst getBBox]
-  clear_rows [expr {[microns [$box xMin]] - $halo}] [expr {[microns [$box yMin]] - $halo}] \
-    [expr {[microns [$box xMax]] + $halo}] [expr {[microns [$box yMax]] + $halo}]
-}
 
 # UNITS
 # Units are the top's module instances, found from the cell names' first path component. Each is identified by
@@ -227,17 +215,15 @@ if {[llength $stage1] != $bus_width || [llength $stage2] != $bus_width} {
   utl::error FLW 914 "found [llength $stage1] and [llength $stage2] stage registers for a $bus_width-bit bus"
 }
 
-# AREA MAP
-# Every unit gets one rectangle of the strip, sized from its cell area at UNIT_DENSITY (the global placer treats a
-# region as its bounding box, so no unit gets two). The rectangles are laid out by the data flow: the decoder
-# across the centre range between the FIFO banks, beside the packet ports; the sequencer at the sample mouth below
-# it, the result buffer's own logic between the sequencer and the east FIFO bank, the replica's own logic and the
-# glue beside the code SRAM; the SRAMs' pin registers at their pins; two replica slices on each side, the
-# nearer one under its FIFO bank; and the pass-through stages at the die's ends.
+# WEST FIFO BANK
+# Between the west bank and the code SRAM the strip's horizontal wires change level: they pass below the bank and
+# above the code SRAM, which leave only 109 um of straight strip between them (global routing of the first area
+# map overflowed there, with the bank 20 um from the SRAM). The bank therefore keeps up to JOG_GAP from the code
+# SRAM, as far west as the far slice and stage 1 leave room.
 set unit_density $::env(UNIT_DENSITY)
-set stage_density 0.33
+set centre_density $::env(CENTRE_DENSITY)
+set stage_density 0.4
 set strip_height [expr {$strip_top - $strip_bottom}]
-set centre [dict get $geometry centre]
 
 proc cell_area {insts} {
   set area 0.0
@@ -247,6 +233,32 @@ proc cell_area {insts} {
   }
   return $area
 }
+
+set west_need [expr {10 + [cell_area $stage1] / $stage_density / $strip_height + 10 + \
+  [cell_area [dict get $slices_cells [lindex $slice_names 1]]] / $unit_density / $strip_height + $halo + 1}]
+set fifo_west_x [snap_up [expr {max($core_west + $west_need, $code_x - $::env(JOG_GAP) - $fifo_width)}]]
+if {$code_x - $fifo_west_x - $fifo_width < $gap} {
+  utl::error FLW 917 "the west FIFO SRAM does not fit between the far slice and the code SRAM"
+}
+place_fixed $fifo_west $fifo_west_x [expr {$strip_top - $fifo_height}] R0
+utl::info FLW 918 [format "west FIFO SRAM %.2f um from the code SRAM" [expr {$code_x - $fifo_west_x - $fifo_width}]]
+
+# Standard cells keep 10 um from every SRAM, so that its pins stay reachable.
+foreach inst [concat $code_rams $fifo_rams] {
+  set box [$inst getBBox]
+  clear_rows [expr {[microns [$box xMin]] - $halo}] [expr {[microns [$box yMin]] - $halo}] \
+    [expr {[microns [$box xMax]] + $halo}] [expr {[microns [$box yMax]] + $halo}]
+}
+
+# AREA MAP
+# Every unit gets one rectangle of the strip, sized from its cell area at CENTRE_DENSITY in the centre range and
+# UNIT_DENSITY elsewhere (the global placer treats a
+# region as its bounding box, so no unit gets two). The rectangles are laid out by the data flow: the decoder
+# across the centre range between the FIFO banks, beside the packet ports; the sequencer at the sample mouth below
+# it, the result buffer's own logic between the sequencer and the east FIFO bank, the replica's own logic and the
+# glue beside the code SRAM; the SRAMs' pin registers at their pins; two replica slices on each side, the
+# nearer one under its FIFO bank; and the pass-through stages at the die's ends.
+set centre [dict get $geometry centre]
 
 proc rows_for {height} {
   return [expr {ceil($height / 3.78 - 1e-6) * 3.78}]
@@ -319,8 +331,8 @@ set centre_west [expr {$fifo_west_x + $fifo_width + $halo}]
 set centre_east [expr {$fifo_east_x - $halo}]
 set centre_width [expr {$centre_east - $centre_west}]
 set decoder_cells [dict get $units $decoder]
-set decoder_bottom [expr {$strip_top - [rows_for [expr {[cell_area $decoder_cells] / $unit_density / $centre_width}]]}]
-fence decoder $decoder_cells $centre_west $decoder_bottom $centre_east $strip_top $unit_density
+set decoder_bottom [expr {$strip_top - [rows_for [expr {[cell_area $decoder_cells] / $centre_density / $centre_width}]]}]
+fence decoder $decoder_cells $centre_west $decoder_bottom $centre_east $strip_top $centre_density
 
 set code_top [expr {$strip_bottom + $code_height + $halo}]
 fence code_ram $code_cells $code_x $code_top [expr {$code_x + $code_width}] [expr {$code_top + 4 * 3.78}] $unit_density
@@ -331,15 +343,15 @@ foreach inst $fifo_rams {
   lappend fifo_pins {*}[pin_registers $inst]
 }
 set result_cells [lmap inst [dict get $units $result] {expr {$inst in $fifo_pins ? [continue] : $inst}}]
-set result_west [expr {$centre_east - [cell_area $result_cells] / $unit_density / $south_height}]
-fence result $result_cells $result_west $strip_bottom $centre_east $decoder_bottom $unit_density
+set result_west [expr {$centre_east - [cell_area $result_cells] / $centre_density / $south_height}]
+fence result $result_cells $result_west $strip_bottom $centre_east $decoder_bottom $centre_density
 
 set sequencer_cells [dict get $units $sequencer]
-set sequencer_west [expr {$result_west - [cell_area $sequencer_cells] / $unit_density / $south_height}]
+set sequencer_west [expr {$result_west - [cell_area $sequencer_cells] / $centre_density / $south_height}]
 if {$sequencer_west > $centre - 25 || $result_west < $centre + 25} {
   utl::error FLW 938 "the sample mouth at [format %.0f $centre] lies outside the sequencer's range"
 }
-fence sequencer $sequencer_cells $sequencer_west $strip_bottom $result_west $decoder_bottom $unit_density
+fence sequencer $sequencer_cells $sequencer_west $strip_bottom $result_west $decoder_bottom $centre_density
 
 # The replica's own logic and the glue (reset synchronizers, clock gates, ties) take the rest of the south centre,
 # beside the code SRAM. The placer would otherwise leave them to the gaps between the rectangles, where it
@@ -351,7 +363,7 @@ foreach inst [$block getInsts] {
     lappend glue_cells $inst
   }
 }
-fence glue $glue_cells [expr {$code_x + $code_width + $halo}] $strip_bottom $sequencer_west $decoder_bottom $unit_density
+fence glue $glue_cells [expr {$code_x + $code_width + $halo}] $strip_bottom $sequencer_west $decoder_bottom $centre_density
 
 # FIFO PIN REGISTERS AND REPLICA SLICES
 # Each FIFO bank's output registers sit in a band along its pins; the nearer slice of each side lies under the

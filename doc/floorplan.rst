@@ -1,0 +1,144 @@
+Floorplan
+=========
+
+``cor_top`` is a 2:1 die with the four ``cor_chan`` partitions in a 2 x 2 array around a central horizontal strip of top logic.
+The partitions' pin edges face the strip, and every core interface of the top meets at the strip's centre.
+This note gives the outline, the places of the SRAMs and the area map by which the top's own logic is placed.
+The flow draws all of it in ``flow/cor_top/floorplan.tcl`` from the netlist, and the figures below come from its log on the closure run.
+
+Outline
+-------
+
+The partition is 1,623.36 x 669.06 um (177 rows of 3.78 um), with its two 512x64 banks in its west corners and its pins within the 300 um of its north edge next to its east end.
+Its cells fill 51.9% of the core less the banks after routing, against the specification's 52%.
+
+The top's strip is sized for the top's own cells after buffering, clock tree and repair, taken as 1.26 times the 460,000 um2 that synthesis and scan give.
+The 1.26 is measured in this flow: 18% from synthesis to placement with the fitted parasitics and the long-wire buffering, and 6% from placement to routing.
+At 52% of the rows beside the SRAMs that needs a 381.78 um strip (101 rows), which makes the die 3,484.80 x 1,742.58 um, 6,073,000 um2 against the limit of 6,126,000 um2.
+The vertical channels between the partitions are 49.92 um wide and carry only wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - x (um)
+     - y (um)
+   * - ``u_chan0`` (R0), ``u_chan2`` (MX)
+     - 94.08 to 1,717.44
+     - 11.34 to 680.40, 1,062.18 to 1,731.24
+   * - ``u_chan1`` (MY), ``u_chan3`` (R180)
+     - 1,767.36 to 3,390.72
+     - as the west pair
+   * - strip
+     - 20.16 to 3,464.64 (core)
+     - 680.40 to 1,062.18
+   * - channels
+     - 1,717.44 to 1,767.36
+     - outside the strip
+
+Ports
+-----
+
+Samples enter at the south mouth of the lower channel, and packets, results, ``clk_core`` and ``rst_core_n`` at the north mouth of the upper channel.
+The pass-through bus enters on the west edge and leaves on the east edge within 100 um of the strip's mid-height, with ``clk_pt`` and ``rst_pt_n`` beside ``pt_in`` and the scan ports on the west edge below them.
+
+SRAMs
+-----
+
+Each top SRAM lies against a strip edge, outside the partitions' pin regions, with its pins facing into the strip, and no two share an x range.
+
+* The code SRAM (256x16) lies against the south edge just west of ``u_chan0``'s pins, at x = 1,151.52 um.
+* The east FIFO bank (256x48) lies against the north edge just east of ``u_chan3``'s pins, at x = 2,096.16 um.
+* The west FIFO bank lies against the north edge west of the code SRAM, at x = 469.44 um.
+
+Between the west bank and the code SRAM the strip's horizontal wires change level, since they pass below the bank and above the code SRAM, and the two leave only 109 um of straight strip between them.
+Global routing of the first area map, with the bank 20 um from the code SRAM, overflowed at 104 places, all in that bend.
+The west bank therefore keeps up to 150 um from the code SRAM, as far west as the far replica slice and the first pass-through stage leave room for, which gives 85.6 um.
+This is the one place where the floorplan leaves an SRAM further from the centre than the x-range rule alone would.
+Standard cells keep 10 um from every SRAM.
+
+Area map
+--------
+
+Each unit of the top gets one rectangle of the strip, sized from its cell area after synthesis at a stated density.
+Units are found by what they connect to (the packet, sample and result ports, the code SRAM and the pass-through ports), not by name.
+The global placer keeps each unit inside its rectangle, and the rectangles are released once global placement ends, so that repair and clock buffers go beside their loads.
+Each unit has one rectangle because the placer treats a region as its bounding box.
+
+The centre range between the two FIFO banks (1,076 to 2,086 um) must hold the decoder, the sequencer, the result buffer and the replica's own logic, 168,000 um2 beside the code SRAM, so its density is 0.55.
+Elsewhere it is 0.50, and 0.40 for the pass-through stages, whose fences also hold the bus repeaters and hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rectangle
+     - Cells
+     - x (um)
+     - y (um)
+     - Fill
+   * - decoder, beside the packet ports at the north mouth
+     - 4,906
+     - 1,076.16 to 2,086.08
+     - 869.40 to 1,062.18
+     - 0.54
+   * - code SRAM wrapper and its read register, along the SRAM's pins
+     - 81
+     - 1,151.52 to 1,388.16
+     - 808.92 to 824.04
+     - 0.42
+   * - replica's own logic (weight select) and glue, beside the code SRAM
+     - 924
+     - 1,398.72 to 1,660.32
+     - 680.40 to 869.40
+     - 0.38
+   * - sequencer, at the sample mouth
+     - 672
+     - 1,660.80 to 1,844.16
+     - 680.40 to 869.40
+     - 0.55
+   * - result buffer (collect, pointers, output), between the mouth and the east bank
+     - 1,589
+     - 1,844.64 to 2,086.08
+     - 680.40 to 869.40
+     - 0.55
+   * - west and east banks' output registers, along their pins
+     - 144, 96
+     - under each bank
+     - 918.54 to 933.66
+     - 0.43
+   * - replica slice 0, under the west bank
+     - 4,191
+     - 459.84 to 1,075.68
+     - 680.40 to 918.54
+     - 0.45
+   * - replica slice 1, full height
+     - 4,197
+     - 112.32 to 459.36
+     - 680.40 to 1,062.18
+     - 0.50
+   * - replica slice 2, under the east bank
+     - 4,197
+     - 2,086.56 to 2,702.40
+     - 680.40 to 918.54
+     - 0.45
+   * - replica slice 3, full height
+     - 4,197
+     - 2,702.88 to 3,049.44
+     - 680.40 to 1,062.18
+     - 0.50
+   * - pass-through stage 1, at the west end
+     - 170
+     - 30.24 to 100.80
+     - full height
+     - 0.40
+   * - pass-through stage 2, at the east end
+     - 170
+     - 3,384.00 to 3,454.56
+     - full height
+     - 0.40
+
+Every path between two rectangles starts and ends at a register, except the replica's prefetch arbitration, whose request from each slice reaches the arbiter in the replica's own logic and returns as a grant to all four slices in one cycle, and the windows from each slice to the weight select.
+The code SRAM's read data is registered at the SRAM's pins, and the register then drives all four slices.
+The pass-through bus's repeaters, one about every 800 um of each bit, are staggered along the bus by up to 105 um by bit, so that they do not stand in one column.
+
+The strip east of slice 3 (3,049 to 3,384 um) and the gap south of the decoder beside the code SRAM (1,076 to 1,141 um) hold no unit.
