@@ -170,3 +170,62 @@ A row stays open until its run exists and passes.
      - The decision is made once, at the packet's header, for the whole packet.
      - errors and reconfig: writes that span two codes, one of them in use, are refused whole.
      - closed
+
+Review of the revised floorplan
+-------------------------------
+
+After the first full pass the floorplan, the partition's outline and the closure approach were revised and reviewed again by one reviewer with only the requirements and the revised plan (FR-1 and FR-2).
+The floorplan that the flow builds departs from that plan in one place, the west FIFO bank's distance from the code SRAM, so it was reviewed once more in the same way, by a reviewer with only the requirements and *Floorplan* (FR-3 to FR-7).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 25 24 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - FR-1
+     - Placing the decoder, sequencer, result buffer and replica generator at the centre does not fit: the 900 um between the SRAMs nearest the centre hold about 297,000 um2, less than the replica generator alone, so the placer would again spread most of the top.
+     - serious
+     - An area map: each unit a rectangle sized from its cells at a stated density, decoder and sequencer at the mouths, the replica as four velocity slices two on each side, every path between rectangles registered, room left for repair buffers.
+     - Global placement of the closure run inside the area map (run record *Closure*, Area map), with each rectangle's fill in the floorplan's log. Two paths between rectangles are not registered at both ends (*Floorplan*, Area map).
+     - open
+   * - FR-2
+     - A 1,084,000 um2 partition limit leaves no row-aligned height: 176 rows give 52.3%, 177 rows exceed it.
+     - medium
+     - The partition is 177 rows (669.06 um) and its limit 1,087,000 um2.
+     - The partition's floorplan check and sign-off's die area on the closure run (run record *Closure*, Partition).
+     - open
+   * - FR-3
+     - The west bank keeps 85.6 um from the code SRAM against the 150 um it aims at, with no global-route figure at that gap, while 127,700 um2 of the strip east of slice 3 stays empty.
+     - medium
+     - Report the overflow at 85.6 um, and widen the gap from the empty east strip if it is not zero.
+     - Global route of the closure run (run record *Closure*, Routing).
+     - open
+   * - FR-4
+     - The area map holds 25,534 top cells against about 11,000 in the requirements, and the strip's size rests on that growth without saying so.
+     - medium
+     - State the synthesized counts beside the estimate and which unit grew.
+     - *Floorplan*, Outline, and the run record *Trial synthesis* (replica generator 12,800 of about 24,900 cells).
+     - closed
+   * - FR-5
+     - The die is 3,484.80 x 1,742.58 um, 0.36 um short of 2:1.
+     - minor
+     - Keep the die's sides on the site and row grids and state the tolerance.
+     - *Floorplan*, Outline: the sides stay on the 0.48 um and 3.78 um grids, which allow 2:1 to within one site.
+     - closed
+   * - FR-6
+     - The pass-through fences cannot hold the bus repeaters, which stand about every 800 um along the bus, and the 0.40 fill was justified by them.
+     - minor
+     - Justify the fences' fill by the hold buffers, and count the repeaters in the strip's growth.
+     - *Floorplan*, Area map.
+     - closed
+   * - FR-7
+     - The stated centre density (0.55) and the bend's 109 um do not match the coordinates (0.518 over the centre, at least 124 um between the keep-outs).
+     - minor
+     - Restate both from the table.
+     - *Floorplan*, SRAMs and Area map.
+     - closed

@@ -12,9 +12,11 @@ Outline
 The partition is 1,623.36 x 669.06 um (177 rows of 3.78 um), with its two 512x64 banks in its west corners and its pins within the 300 um of its north edge next to its east end.
 Its cells fill 51.9% of the core less the banks after routing, against the specification's 52%.
 
-The top's strip is sized for the top's own cells after buffering, clock tree and repair, taken as 1.26 times the 460,000 um2 that synthesis and scan give.
+The top's own logic synthesizes to about 25,500 cells (460,000 um2 with scan), twice the early estimate of about 11,000, because the replica generator alone takes 16,800 of them in its four velocity slices (run record *Trial synthesis*).
+The top's strip is sized for these cells after buffering, clock tree and repair, taken as 1.26 times the 460,000 um2.
 The 1.26 is measured in this flow: 18% from synthesis to placement with the fitted parasitics and the long-wire buffering, and 6% from placement to routing.
 At 52% of the rows beside the SRAMs that needs a 381.78 um strip (101 rows), which makes the die 3,484.80 x 1,742.58 um, 6,073,000 um2 against the limit of 6,126,000 um2.
+The die's sides stay on the 0.48 um site grid and the 3.78 um row grid, which hold 2:1 to within one site (0.36 um).
 The vertical channels between the partitions are 49.92 um wide and carry only wires.
 
 .. list-table::
@@ -51,7 +53,7 @@ Each top SRAM lies against a strip edge, outside the partitions' pin regions, wi
 * The east FIFO bank (256x48) lies against the north edge just east of ``u_chan3``'s pins, at x = 2,096.16 um.
 * The west FIFO bank lies against the north edge west of the code SRAM, at x = 469.44 um.
 
-Between the west bank and the code SRAM the strip's horizontal wires change level, since they pass below the bank and above the code SRAM, and the two leave only 109 um of straight strip between them.
+Between the west bank and the code SRAM the strip's horizontal wires change level, since they pass below the bank and above the code SRAM, and the two leave only 124 um of straight strip between their keep-outs.
 Global routing of the first area map, with the bank 20 um from the code SRAM, overflowed at 104 places, all in that bend.
 The west bank therefore keeps up to 150 um from the code SRAM, as far west as the far replica slice and the first pass-through stage leave room for, which gives 85.6 um.
 This is the one place where the floorplan leaves an SRAM further from the centre than the x-range rule alone would.
@@ -65,8 +67,10 @@ Units are found by what they connect to (the packet, sample and result ports, th
 The global placer keeps each unit inside its rectangle, and the rectangles are released once global placement ends, so that repair and clock buffers go beside their loads.
 Each unit has one rectangle because the placer treats a region as its bounding box.
 
-The centre range between the two FIFO banks (1,076 to 2,086 um) must hold the decoder, the sequencer, the result buffer and the replica's own logic, 168,000 um2 beside the code SRAM, so its density is 0.55.
-Elsewhere it is 0.50, and 0.40 for the pass-through stages, whose fences also hold the bus repeaters and hold buffers.
+The centre range between the two FIFO banks (1,076 to 2,086 um) must hold the decoder, the sequencer, the result buffer and the replica's own logic, 168,000 um2 in 324,000 um2 beside the code SRAM (0.52 overall), so no rectangle there is filled above 0.55.
+Elsewhere no rectangle is filled above 0.50, and where an SRAM bounds a rectangle its fill comes out lower.
+The pass-through stages' fences are filled to 0.40, which leaves room for their hold buffers.
+The bus repeaters between the stages lie outside the fences and are counted in the strip's growth.
 
 .. list-table::
    :header-rows: 1

@@ -24,6 +24,7 @@ foreach file [list $endpoints $netlist $spef $chan_views/cor_chan_slow.lib] {
 }
 
 # FLOW ENDPOINTS
+# The report holds one table a path group; the worst hundred endpoints over all groups are compared.
 set flow {}
 set in [open $endpoints]
 set table 0
@@ -32,20 +33,26 @@ foreach line [split [read $in] "\n"] {
     set table 1
     continue
   }
-  if {!$table || [string trim $line] eq ""} {
+  if {[string trim $line] eq "" || [regexp {^(max_delay/setup group|\s+Required|Endpoint)} $line]} {
+    set table 0
     continue
   }
-  if {![regexp {^\s*(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s*(\(VIOLATED\)|\(MET\))?\s*$} $line -> pin - - slack]} {
+  if {!$table} {
+    continue
+  }
+  if {![regexp {^\s*(\S+)\s+(?:\(\S+\)\s+)?(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s*(?:\(VIOLATED\)|\(MET\))?\s*$} \
+    $line -> pin - - slack]} {
     puts "FAIL: unparsed line in $endpoints: $line"
     exit 1
   }
-  lappend flow $pin $slack
+  lappend flow [list $pin $slack]
 }
 close $in
-if {[llength $flow] < 2} {
+if {![llength $flow]} {
   puts "FAIL: no endpoints in $endpoints"
   exit 1
 }
+set flow [concat {*}[lrange [lsort -real -index 1 $flow] 0 99]]
 
 # SIGN-OFF SESSION
 set stdcell_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
@@ -77,6 +84,9 @@ set worst 0.0
 set sum 0.0
 foreach {name slack} $flow {
   set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  }
   if {![llength $pin]} {
     set pin [get_ports -quiet $name]
   }

@@ -1,5 +1,5 @@
 # Placement (or, with ROUTING set, routing) picture of a database for the run records: ODB in, PNG out,
-# WIDTH pixels across.
+# WIDTH pixels across, of the whole die or of AREA (x0 y0 x1 y1 in microns).
 read_db $::env(ODB)
 
 proc save_layout_image {} {
@@ -16,7 +16,13 @@ proc save_layout_image {} {
     gui::set_display_controls "Shape Types/Routing/*" visible true
   }
   set width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
-  save_image -resolution [expr {$width / $::env(WIDTH)}] $::env(PNG)
+  if {[info exists ::env(AREA)]} {
+    lassign $::env(AREA) x0 y0 x1 y1
+    set width [expr {$x1 - $x0}]
+    save_image -area $::env(AREA) -resolution [expr {$width / $::env(WIDTH)}] $::env(PNG)
+  } else {
+    save_image -resolution [expr {$width / $::env(WIDTH)}] $::env(PNG)
+  }
 }
 
 gui::show save_layout_image false
