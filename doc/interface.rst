@@ -549,6 +549,8 @@ The bus has no valid signal, and ``pt_out`` is 0 from a pass-through reset until
 Shared resources
 ----------------
 
+Where two requests can meet on one resource, the table gives the outcome as seen at the ports.
+
 .. list-table::
    :header-rows: 1
    :widths: 20 30 50
@@ -567,13 +569,22 @@ Shared resources
      - They never meet, since reads and writes fall on edges of opposite parity.
    * - FIFO bank
      - a write and a read in the same bank and cycle
-     - The write wins and the read waits one cycle.
+     - The write wins and the read waits one cycle, which leaves an odd count. No word is lost or reordered, and the unload from the partitions never waits.
+       While words are leaving, ``res_valid`` is low for one cycle three cycles after the meeting.
+       A meeting happens whenever a read is due while a pass is written (64 cycles from its first write, 32 at N = 2) and the FIFO holds an even number of words.
+       That is the case when the pass's first write finds an even count while earlier words still leave, and after ``res_ready`` has been low with ``res_valid`` high for an odd number of cycles during the writes.
+       In the second case ``res_valid`` is low in the fifth cycle after the last of those cycles, if the pass is still being written two cycles after it.
    * - FIFO space
      - a pass's first write and a FIFO holding more than 448 words
      - The whole pass is dropped and counted.
+       Four beats can wait after the FIFO, in the output registers and ``res_data``.
+       At the ports, the pass whose first write is in cycle w (s_last + 525 + 512p) is dropped when the result words of earlier passes that have not been accepted by the end of cycle w - 2 number more than 452 (484 at N = 2), counting one more while ``res_data`` holds a reply.
    * - output beat
      - a ready result and a waiting reply
      - The result wins, except that a reply takes the next beat once 64 result beats have been accepted while it waited.
+       A reply waits from the cycle before the one in which it would reach ``res_*`` on an idle stream, and each beat of a ``REG_READ`` waits on its own.
+       Without back-pressure, a reply that would reach ``res_*`` in a cycle from a pass's first result beat to its last leaves in the cycle after the last beat.
+       One due in the cycle before the first result beat leaves then, and the pass is not delayed.
    * - shadow registers
      - a packet's commit and the generator's map start
      - A packet committed before the map start applies wholly to that map, and one committed after it wholly to the next.
@@ -583,9 +594,48 @@ Shared resources
    * - reply queue
      - a ``REG_READ`` or ``STATUS`` reply and a full queue
      - The header is taken, and the decoder stalls in mid-reply until the whole reply has entered the queue.
-   * - counters
-     - a read-back or status beat and an abort, pass drop or map refusal in the same cycle
-     - The order is free.
+   * - register values
+     - a ``REG_WRITE`` or ``CODE_WRITE`` and a later ``REG_READ`` or ``STATUS`` on the stream
+     - The reply shows what the earlier packet wrote, including a loaded flag that a ``CODE_WRITE`` set, because the decoder takes no word in the cycle after a commit and none while a code word waits for the generator.
+   * - counters and map status
+     - a read-back or status beat and an abort, pass drop, map refusal or map acceptance in the same cycle
+     - The order is free. The beat may show the counter, map running and map sequence from before or after the event.
+
+Resets and transfers in flight
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both resets assert asynchronously, and the cycle in which a reset falls is already a reset cycle.
+A port that the reset clears transfers nothing in that cycle.
+The first transfer after each reset is given in *Dipladenia-COR specification*, section Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Reset
+     - Ports
+     - Outcome
+   * - ``rst_core_n``
+     - ``smp_*``
+     - The interval in progress ends and is not counted, since ``ABORT_COUNT`` clears.
+   * -
+     - ``pkt_*``
+     - ``pkt_ready`` falls with the reset, so a word offered in that cycle is not taken. Words already taken, the open packet with its staged writes and a code word still waiting for the code SRAM are lost without a count.
+   * -
+     - ``res_*``
+     - ``res_valid`` falls with the reset, so the beat on ``res_data`` is not transferred even with ``res_ready`` high. Every result not yet accepted, in the partitions, the FIFO or the output registers, and every queued reply is lost.
+   * -
+     - partition ports
+     - The partitions' ``rst_core_n`` falls in the same cycle, so ``acc_valid`` falls and the accumulators and unload registers clear. The top registers that drive ``cap_*``, ``cor_*``, ``rep_weight`` and ``acc_pop`` clear with them.
+   * -
+     - ``pt_*``
+     - No effect. ``pt_out`` in cycle t + 2 of ``clk_pt`` stays ``pt_in`` of cycle t.
+   * - ``rst_pt_n``
+     - ``pt_*``
+     - ``pt_out`` falls to 0 with the reset, and the two words in the stages are lost.
+   * -
+     - ``smp_*``, ``pkt_*``, ``res_*``
+     - No effect.
 
 Partition ports
 ---------------
@@ -712,3 +762,6 @@ After 4N pops ``acc_valid`` falls.
 The copy wins over a pop in cycle t + 518, the cycle before it, and that pop is lost.
 Passes run back to back with ``cor_start`` every 512 cycles, and the top pops all 4N words within the pass, so the unload register is empty before the next copy.
 The top never starts a pass on the bank being captured.
+At the partition ports alone, a pass on the bank being captured meets the capture at the bank's single port.
+The capture's read or write wins the address, and the correlator's read at that edge returns the capture's word or the word being written, so the pass's sums are unspecified.
+A ``cor_start`` while a pass still reads restarts the read at word 0, and the interrupted pass never reaches the unload register.
