@@ -111,6 +111,52 @@ Top ports
 Scan chains [4k+3:4k] belong to partition k, chains 16 and 17 to the top's ``clk_core`` registers and chain 18 to its ``clk_pt`` registers.
 ``scan_out`` is tied to 0 in the RTL and connected when the flow inserts the chains.
 
+Scan test time
+~~~~~~~~~~~~~~
+
+Shift runs at 25 MHz in the ``shift`` mode, and we count the capture at the same rate.
+Each chain unloads the previous response while it loads the next pattern, so a pattern takes as many shift cycles as the longest chain, and one capture cycle with ``scan_en`` low in which both clocks pulse once.
+No path joins the two clock domains, so they capture in the same cycle, and ``scan_en`` switches within its half-period budget without an idle cycle.
+The scan shift test of the netlists only shifts, and has no capture cycle.
+
+The lengths below were counted in the routed netlists of the run *First full pass* (``6_final.v`` of the partition and of the top's base variant), by tracing each chain from ``scan_in`` to ``scan_out`` through its buffers.
+The flow's stitching report and the scan shift simulation of those netlists give the same lengths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Chains
+     - Clock
+     - Flip-flops each
+     - Flip-flops
+   * - ``scan_in[4k+3:4k]``, partition k (16 chains)
+     - ``clk_core``
+     - 753
+     - 12,048
+   * - ``scan_in[16]``, top
+     - ``clk_core``
+     - 1,970
+     - 1,970
+   * - ``scan_in[17]``, top
+     - ``clk_core``
+     - 1,969
+     - 1,969
+   * - ``scan_in[18]``, top
+     - ``clk_pt``
+     - 342
+     - 342
+   * - all 19 chains
+     -
+     -
+     - 16,329
+
+The top's first core chain sets 1,970 shift cycles, so a pattern takes 1,971 cycles, or 78.84 us at 40 ns.
+A test of n patterns takes 1,971n + 1,970 cycles, the last term unloading the final response.
+The partition chains alone would take 754 cycles a pattern.
+With the ports assigned as above, balancing gains nothing.
+The two top core chains are already even, and no flip-flop can move to a partition chain or to chain 18 without crossing a level or a clock domain.
+
 Samples
 -------
 
