@@ -133,7 +133,7 @@ audit: cells
 	$(AUDIT) $(call results,cor_chan)/6_final.v $(call results,cor_chan)/6_final.def
 	$(AUDIT) $(call results,cor_top)/6_final.v $(call results,cor_top)/6_final.def
 
-ci: audit-test model-test lags-test xcheck
+ci: audit-test model-test lags-test xcheck rc-fit-test views-test
 	signoff run signoff/cor_top.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) early
 	$(MAKE) floorplan-cor_chan-check
@@ -217,6 +217,7 @@ own-checks-quick-test:
 	@out=$$(python3 $(ROOT)/scripts/ir_map.py sum --top $(ROOT)/tests/cases/ir_over_budget/top --partition $(ROOT)/tests/cases/ir_over_budget/partition); s=$$?; echo "$$out"; [ $$s -eq 1 ] && grep -q "VDD drops 3.200%" <<<"$$out"
 	@out=$$(python3 $(ROOT)/scripts/scan_shift/scan_shift.py --top scan_shift_unstitched --out $(BUILD)/scan_shift/unstitched $(ROOT)/tests/cases/scan_shift_unstitched.v); s=$$?; echo "$$out"; [ $$s -eq 1 ] && grep -q "scan_out\[1\] is tied" <<<"$$out"
 	@out=$$(python3 $(ROOT)/scripts/xcheck/xcheck.py --top xcheck_unreset --files tests/cases/xcheck_unreset.sv --out $(BUILD)/xcheck/unreset); s=$$?; echo "$$out"; [ $$s -eq 1 ] && grep -q "pkt_ready is unknown" <<<"$$out"
+	@out=$$(ENDPOINTS=$(ROOT)/tests/cases/correlation_unparsed.rpt sta -no_init -no_splash -exit $(ROOT)/scripts/correlation.tcl 2>&1); s=$$?; echo "$$out"; [ $$s -eq 1 ] && grep -q "unparsed line" <<<"$$out"
 
 own-checks-test: own-checks-quick-test
 	@out=$$(LEVEL=cor_chan NETLIST=$(call results,cor_chan)/6_final.v SPEF=$(call results,cor_chan)/6_final.spef SDC_DIR=$(ROOT)/tests/cases/flat_timing_unclocked MODES=func tclsh $(ROOT)/scripts/flat_timing.tcl 2>&1); s=$$?; echo "$$out"; [ $$s -eq 1 ] && grep -q "no setup slack" <<<"$$out"

@@ -16,11 +16,9 @@ set netlist [setting NETLIST build/signoff/cor_top/layout/final.v]
 set spef [setting SPEF build/signoff/cor_top/parasitics/slow_1p08V_125C.spef]
 set chan_views [setting CHAN_VIEWS build/cor_chan/results/ihp-sg13g2/cor_chan/base]
 set limit [setting LIMIT 0.2]
-foreach file [list $endpoints $netlist $spef $chan_views/cor_chan_slow.lib] {
-  if {![file readable $file]} {
-    puts "FAIL: $file is missing"
-    exit 1
-  }
+if {![file readable $endpoints]} {
+  puts "FAIL: $endpoints is missing"
+  exit 1
 }
 
 # FLOW ENDPOINTS
@@ -55,6 +53,12 @@ if {![llength $flow]} {
 set flow [concat {*}[lrange [lsort -real -index 1 $flow] 0 99]]
 
 # SIGN-OFF SESSION
+foreach file [list $netlist $spef $chan_views/cor_chan_slow.lib] {
+  if {![file readable $file]} {
+    puts "FAIL: $file is missing"
+    exit 1
+  }
+}
 set stdcell_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 read_liberty $stdcell_lib/sg13g2_stdcell_slow_1p08V_125C.lib
