@@ -32,3 +32,9 @@ export SCAN_CHAINS = clk_core scan_in[0] scan_out[0] clk_core scan_in[1] scan_ou
 # density just above the 48.9% average) spreads them to 58.6%.
 export PLACE_DENSITY = 0.50
 export GLOBAL_PLACEMENT_ARGS = -overflow 0.03
+
+# REPAIR
+# Sign-off read a 664 um enable net from an sg13g2_nand3_1 to the correlator's clock gate at 2.52 ns of slew, over
+# the 2.51 ns limit, where global routing estimated 1.99 ns, inside the 20% margin. The partition keeps 30%.
+export SLEW_MARGIN = 30
+
