@@ -28,7 +28,7 @@ check_placed = ODB=$(call results,$(1))/3_place.odb SDC=$(2) SLOW_LIBS="$(call o
 .PHONY: help
 help:
 	@echo "cells audit-test check-test synth-cor_chan floorplan-cor_chan place-cor_chan cts-cor_chan route-cor_chan"
-	@echo "final-cor_chan views-cor_chan synth-cor_top floorplan-cor_top place-cor_top bench early audit ci clean"
+	@echo "final-cor_chan views-cor_chan synth-cor_top floorplan-cor_top place-cor_top bench early audit ci formal clean"
 	@echo "views views-test integration-tables"
 
 # APPROVED CELLS
@@ -143,7 +143,7 @@ ci: audit-test model-test lags-test xcheck rc-fit-test views-test
 
 clean:
 	rm -rf $(BUILD)/cells $(BUILD)/cor_chan $(BUILD)/cor_top $(BUILD)/signoff/cor_chan* $(BUILD)/signoff/cor_top*
-	rm -rf $(BUILD)/check $(BUILD)/xcheck $(BUILD)/scan_shift $(BUILD)/ir_map
+	rm -rf $(BUILD)/check $(BUILD)/xcheck $(BUILD)/scan_shift $(BUILD)/ir_map $(BUILD)/formal
 	rm -rf $(BUILD)/views $(BUILD)/views_test $(BUILD)/integration
 
 # MODEL
@@ -154,6 +154,43 @@ model-test:
 
 cases:
 	python3 $(ROOT)/model/gen_cases.py
+
+# FORMAL
+
+# Proofs that the mutants which survive sign-off's mutation step change no output (runs/mutants.rst).
+# Each proof has a time limit of 20 minutes, and one that is not proven fails the target.
+FORMAL := $(BUILD)/formal
+FORMAL_PROOFS := $(sort $(basename $(notdir $(wildcard $(ROOT)/formal/*.sby))))
+FORMAL_STATUS := $(foreach proof,$(FORMAL_PROOFS),$(FORMAL)/runs/$(proof)/status)
+formal_sby = cd $(ROOT)/formal && $(PINNED) timeout 1300 sby -f -d $(FORMAL)/runs/$(1) $(1).sby > $(FORMAL)/runs/$(1).log 2>&1
+
+.PHONY: formal formal-mutants formal-test
+formal-mutants:
+	mkdir -p $(FORMAL)/runs
+	$(PINNED) python3 $(ROOT)/formal/mutate.py --out $(FORMAL)
+
+$(FORMAL)/runs/%/status: formal-mutants
+	-$(call formal_sby,$*)
+	@test -s $@ || echo "ERROR (no status from sby)" > $@
+
+formal: $(FORMAL_STATUS)
+	@failed=0; for proof in $(FORMAL_PROOFS); do \
+	  status=$$(head -1 $(FORMAL)/runs/$$proof/status | cut -d' ' -f1); \
+	  seconds=$$(sed -n 's/.*summary: Elapsed clock time.*(\([0-9]*\)).*/\1/p' $(FORMAL)/runs/$$proof.log); \
+	  printf '%-22s %-8s %6s s\n' $$proof $$status "$$seconds"; \
+	  [ "$$status" = PASS ] || failed=1; \
+	done; exit $$failed
+
+# The proof of unit_load must fail once a fault that changes the unit's outputs is planted in its mutant.
+formal-test:
+	mkdir -p $(FORMAL)/runs
+	$(PINNED) python3 $(ROOT)/formal/mutate.py --out $(FORMAL) --plant unit_load
+	-$(call formal_sby,unit_load)
+	$(PINNED) python3 $(ROOT)/formal/mutate.py --out $(FORMAL) unit_load
+	@grep "failed assertion\|DONE" $(FORMAL)/runs/unit_load.log; \
+	if ! grep -q "DONE (FAIL" $(FORMAL)/runs/unit_load.log || ! grep -q "failed assertion" $(FORMAL)/runs/unit_load.log; then \
+	  echo "formal-test: the proof of unit_load did not fail on the planted fault"; exit 1; \
+	fi
 
 # FLOORPLAN CHECKS
 
