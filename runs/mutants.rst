@@ -1,37 +1,203 @@
 Mutant survivors
 ================
 
-The CI run of ``signoff run signoff/cor_top.toml --only lock,design,bench,coverage,mutants`` on the RTL after the NCO
-change caught 27 of 30 mutants over all modules and 15 of 20 in control logic (bars 26 and 14), with coverage of
-99.75% of lines and 99.41% of branches. For each survivor we looked for an input sequence within the specification
-that changes an output of ``cor_top`` in some cycle, in scratch simulations beside the real design and by reading the
-RTL. None was found, so the bench was not changed. The arguments below rest on reading the RTL and on those
-simulations, not on a formal proof.
+Sign-off's mutation step draws 30 mutants over all modules and 20 more in control logic, and the benches must
+catch 26 and 14 of them. We ran ``signoff run signoff/cor_top.toml -j 2 --only design,bench,mutants`` on the frozen
+RTL at commit ``7406568``. The step passed in 1,308 s with 27 of 30 and 15 of 20 caught, two mutants set aside by
+sign-off's own rule and one proved equivalent by it. The same eight mutants survived as in the CI run:
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 8 40 52
 
-   * - Survivor
-     - Why no output can show it
-   * - ``cor_code_ram`` ``read_data`` never reset
-     - The register reloads from the SRAM every cycle, and its only reader, the prefetch fill, needs a granted read
-       three cycles earlier, so it has reloaded before any use.
-   * - ``cor_unit`` ``load`` never reset
-     - The correlator's clock gate is closed through reset, and at the first gated edge the accumulators and the tree
-       stage are 0 both ways while ``load`` takes its new value.
-   * - ``cor_unit`` ``acc_i`` never reset
-     - Every unload copy follows a load of word 0 in the same reset period, and the load replaces the old value.
-   * - ``cor_capture`` correlator read ignores the bank
-     - The extra read of the capture bank loads that bank's output register only at or after the edge where its value
-       was already taken, and the capture's own accesses take the port first.
-   * - ``cor_result_buffer`` ``pin_word`` loads ``dout`` every cycle
-     - The FIFO SRAM's output changes only after a read of that bank, so the register samples the value it holds.
-   * - ``cor_unload`` ``acc_valid`` never clears
-     - In the top ``acc_valid`` feeds only an assertion, and the sequencer pops each partition exactly 4N times a
-       copy from its own schedule.
-   * - ``cor_prefetch`` slot written when ``filled`` is not its neighbour
-     - The write lands in a slot at or above the filled boundary, and the window reads only filled slots.
-   * - ``cor_replica`` ``pass_next`` ignores ``map_start``
-     - Two generator map starts are at least 16,366 cycles apart, so a map start can meet only the last pass's end,
-       which the same condition already excludes.
+   * - Number
+     - Register or net
+     - Change
+   * - 16
+     - ``u_replica.u_code_ram.read_data``
+     - never reset (``rtl/cor_code_ram.sv:35``)
+   * - 22
+     - ``u_chan0.g_unit[12].u_unit.load``
+     - never reset (``rtl/cor_unit.sv:61``)
+   * - 29
+     - ``u_chan0.g_unit[10].u_unit.acc_i``
+     - never reset (``rtl/cor_unit.sv:76``)
+   * - 93
+     - ``u_chan1.u_capture.g_port[0].correlator_read``
+     - the bank compare stuck at 1, so port 0 reads for the correlator whatever bank it reads
+       (``rtl/cor_capture.sv:147``)
+   * - 94
+     - ``u_result.pin_word[1]``
+     - loads the bank's output in every cycle, not only after a read (``rtl/cor_result_buffer.sv:132``)
+   * - 96
+     - ``u_chan1.u_unload.acc_valid``
+     - never clears (``rtl/cor_unload.sv:91``)
+   * - 101
+     - ``u_replica.g_velocity[1].u_prefetch``, buffer 1, slot 4
+     - takes the refill word at every shift with a fill, whatever the fill level (``rtl/cor_prefetch.sv:72``)
+   * - 103
+     - ``u_replica.pass_next``
+     - ignores ``map_start`` (``rtl/cor_replica.sv:53``)
+
+Sign-off gives up its own equivalence proof of a mutant after about a minute, which is not enough on this design,
+and it does not read ``formal/``. These eight therefore stay survivors in its count whatever is proven below, and its
+step passes without them.
+
+Outcome
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 50 28
+
+   * - Number
+     - Outcome
+     - Check (``formal/``)
+     - Engine, run time
+   * - 16
+     - proven
+     - ``code_ram_read_data``: ``cor_replica``, all inputs free
+     - smtbmc yices, k-induction, 308 s
+   * - 22
+     - proven
+     - ``unit_load``: ``cor_unit``, all inputs free
+     - abc pdr, 2 s
+   * - 29
+     - proven
+     - ``unit_acc_i``: ``cor_chan``, all inputs free
+     - smtbmc yices, k-induction, 553 s
+   * - 93
+     - proven
+     - ``capture_read_bank``: ``cor_chan`` with the capture stream that ``sequencer_cap_stream`` proves of
+       ``cor_sequencer``, ``scan_en`` low
+     - smtbmc yices, k-induction, 232 s and under 1 s
+   * - 94
+     - proven
+     - ``result_pin_word``: ``cor_result_buffer``, all inputs free
+     - abc pdr, 13 s
+   * - 96
+     - proven
+     - ``unload_acc_valid``: ``cor_chan`` with the pops that ``unload_pop`` proves of ``cor_top`` (``scan_en`` and
+       ``scan_mode`` low there)
+     - smtbmc yices, k-induction, 413 s and 2 s
+   * - 101
+     - still listed
+     - none, see below
+     -
+   * - 103
+     - proven
+     - ``replica_pass_next``: ``cor_replica`` with the map start spacing that ``sequencer_map_start`` proves of
+       ``cor_sequencer``
+     - smtbmc yices, k-induction, 270 s and under 1 s
+
+The times are from one run of ``make formal CPUS=12,13 -j2`` at commit ``08da6b3``, which took 15 minutes on two
+cores. Every proof has a limit of 20 minutes, and the target fails unless every proof reports PASS.
+
+Search for a test
+-----------------
+
+We first looked for a stimulus within the specification that shows each survivor at a port of ``cor_top``, and found
+none. No directed test was added, so ``tb/`` and ``tests/cases/`` are unchanged. These scratch runs were made and not
+kept:
+
+- Sign-off's compiled mutant bench with each survivor switched on, over the four randomized runs (``backpressure``,
+  ``config``, ``errors``, ``resets``) with seeds 1 to 12: 384 runs, all BENCH PASS.
+- For 101, three model cases with all four velocities at the top of the legal rate range (``RATE`` one LSB below
+  0.75 chips a sample, drifts up to 4,096, phases across code word boundaries) and two at 0.87 to 1.0 chips a
+  sample, above it. The original RTL and the mutant ran the same stimulus, and all 2,056 result and reply beats of
+  each case were compared. They were identical in every case, and the three legal cases matched the reference model.
+
+How the proofs are built
+------------------------
+
+- ``formal/mutate.py`` writes each proof's mutated copy into ``build/formal/NAME/mutant.sv`` at every run. It copies
+  the modules from the proof's unit down to the mutated one from ``rtl/`` under the name ``NAME_mutant``, applies
+  sign-off's mutation as a text edit, and stops when the text to change is not found exactly once, so that an RTL
+  change cannot leave a stale copy behind. The copy is generated, says so in its first line, and is not committed.
+  Mutant 29 is switched on in unit 10 alone, 93 in port 0 alone and 94 in bank 1 alone, as sign-off drew them. A
+  proof on ``cor_chan`` covers every partition, since the four are the same module and the proof's inputs are free or
+  proven for all four.
+- Each ``formal/NAME.sv`` holds the original unit and the mutated copy on shared inputs and asserts that their outputs
+  are equal in every cycle. To make the proof inductive it also asserts that every register which the mutant leaves
+  alone is equal in both copies (generated from Yosys's register list into ``equal.svh``), and a few relations that
+  say where the copies may differ. These are assertions, so they are proven with the outputs and assumed nowhere.
+- Both copies start in reset from one power-up state. The registers that may differ start free, so a register that
+  the mutant never resets powers up at any value. After the first cycle every input, the resets included, is free
+  unless it is named below.
+- An SRAM is a model whose output register takes a free value at every read, write-through included, and holds
+  otherwise. Contents are not modelled, so a proof holds for any contents. Each proof asserts that both copies write
+  the same words, and assumes that two reads of one address in one cycle return one value.
+- Clock gates are the cell's latch function, and proofs of units with gated clocks run with ``multiclock on``, so
+  that every gated register sees its own clock as the RTL has it.
+- Where a proof needs a property of the unit's inputs, the property is proven as an assertion on the unit that drives
+  them, with the same monitor text (``map_start_spacing.svh``, ``cap_stream.svh``), and assumed only in the mutant's
+  proof.
+- ``scan_en`` is held low in ``capture_read_bank`` and ``unload_pop``, and ``scan_mode`` in ``unload_pop``, because
+  both are static low in the functional mode, as sign-off's own mutation analysis also holds them. This is a mode
+  condition and not a proven property. With ``scan_en`` high every clock gate opens, so the bank output registers load
+  in every cycle and the unload count no longer follows the pops. The other proofs leave both free.
+- Every assumption can be met by some input in every state (no map start, no capture pair, no pop, equal SRAM
+  values), so no proof can pass on a dead end.
+
+Why each survivor changes nothing
+---------------------------------
+
+- 16: the read register differs from the original's only from a reset until the first edge after it, and no code read
+  is in flight then, so the prefetch never takes it.
+- 22: the load flag differs only from a reset until the first correlator edge, while the adder tree's last stage and
+  the sums are 0, so loading and adding give the same sum.
+- 29: the I sum of unit 10 differs from a reset until the first word of a pass loads it. Until then nothing is copied
+  to the unload register, and while a pass is read its first word is on its way, one stage behind the read address.
+- 93: the extra reads of bank 0 come only while the correlator reads bank 1, in cycles that the capture leaves free.
+  The bank's output register then differs only until the next read of bank 0 by the correlator or the capture, which
+  reloads it before its next use, because the second pair of a word always follows the first in the next cycle.
+- 94: the bank 1 pin register differs only from a reset until the next read of bank 1, while it holds no word, and
+  the skid register only while it is empty.
+- 96: the mutant's ``acc_valid`` is high whenever the original's is, and the top pops a partition only while it is
+  high, so every shift and every other register agree. ``unload_pop`` proves the top's own assertion with the packet
+  decoder, replica generator, result buffer and pass-through cut out (their outputs free, which only widens what is
+  checked), and the script of ``unload_acc_valid`` checks that ``cor_top`` reads ``acc_valid`` nowhere else, so
+  ``acc_valid`` is left out of the partition's compared outputs.
+- 103: the generator runs its last pass of a map by the time that the next map start can come, 16,366 cycles after
+  the previous one, and in the last pass the condition is already false, so the dropped ``map_start`` term never
+  counts.
+
+The survivor that stays listed
+------------------------------
+
+Mutant 101 writes only slots at or above the fill level of buffer 1 of velocity 1, and the code window reads such a
+slot only when the prefetch has run dry. Whether it can run dry depends on the rates and drifts of all four
+velocities over a whole pass, so a proof needs the legal settings of *Dipladenia-COR interface*, section Replica, as
+an assumption on the packet contents. No unit checks that range, so the assumption could not be proven on a driver
+and the proof would not count. We did not attempt it, and the mutant stays listed with the simulations above as its
+only evidence.
+
+A planted fault
+---------------
+
+``make formal-test`` plants a fault that does change the outputs (the load flag of ``cor_unit`` stuck at 0) on top of
+mutant 22, runs ``unit_load``, requires it to fail and regenerates the proper copy. The first assertion to fail is the
+relation of the load flags (``unit_load.sv``, line 60), four steps into the trace:
+
+::
+
+    taskset -c 12,13 python3 formal/mutate.py --out build/formal --plant unit_load
+    ...
+    summary:   failed assertion unit_load_proof._witness_.check_224 at unit_load.sv:60.7-60.95 step 4
+    DONE (FAIL, rc=2)
+
+``make formal`` was also seen to fail once, when the limit of ``capture_read_bank`` was cut to 5 s for the test:
+
+::
+
+    capture_read_bank      TIMEOUT       6 s
+    unit_load              PASS          2 s
+    make: *** [Makefile:175: formal] Error 1
+
+What was not checked
+--------------------
+
+- The proofs cover ``LAGS_PER_PASS`` = 4 only.
+- The SRAM model is the project's, not the kit's. It relies on the kit's output holding between reads, which the
+  kit's behavioural model does.
+- ``make formal`` is not part of CI, because it takes longer than CI's budget.
