@@ -201,3 +201,21 @@ What was not checked
 - The SRAM model is the project's, not the kit's. It relies on the kit's output holding between reads, which the
   kit's behavioural model does.
 - ``make formal`` is not part of CI, because it takes longer than CI's budget.
+
+The draw after the registered read-back select
+----------------------------------------------
+
+Sign-off draws its mutants from the RTL, so the decoder change moved the draw.
+The CI set of sign-off (``--only lock,design,bench,coverage,mutants``) on the RTL with the registered read-back select and the exact bench checks passes its mutants step, and lists ten survivors: the eight above under new numbers (6 of them now 16, 22, 29, 93, 94, 96, 102 and 104) and two new ones.
+The proofs above still hold for the eight, since they act on units that the change did not touch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - New survivor
+     - Status
+   * - ``cor_unit`` ``acc_q`` never reset
+     - Listed. It is the Q twin of ``acc_i`` (proof ``unit_acc_i``); no proof of its own has been run.
+   * - ``cor_pkt_decoder`` one write enable of the reply queue inverted (queue bit 89, slot 1 bit 39)
+     - Listed. The bit is ``DROP_COUNT[7]`` in a status beat and 0 in a read-back, so only a map with 128 or more dropped passes and a status reply in slot 1 shows it; no test reaches that count.
