@@ -346,7 +346,7 @@ The decoder stalls in these cases:
   The header is taken at once, and the decoder then queues one beat a cycle while the four-beat reply queue has room, and stops in mid-reply while the queue is full.
   It takes no further word until the last beat is queued.
 * For one cycle after the last word of each ``REG_WRITE``, so that a following ``CODE_WRITE`` header sees the new ``CODE_SEL``.
-* While a code word waits for the replica generator.
+* While it holds a code word that the replica generator cannot take yet, because the generator's one-word write buffer still holds the previous one.
   The code SRAM takes at most one word every two cycles, and fewer while the generator reads, so a ``CODE_WRITE`` payload sent one word a cycle meets back-pressure after its first few words.
 
 A word that has transferred is never lost to back-pressure.
@@ -474,10 +474,11 @@ A ``CODE_WRITE`` is decided once, at its header, for the whole packet.
 The header is refused when any code it touches (floor(address / 64) to floor((address + count - 1) / 64)) is in use.
 A refused packet's payload is consumed and discarded, and ``CODE_REFUSE_COUNT`` increments.
 An accepted packet writes all its words, even when a map starts before its last word, because no map start can take a code that it touches while it is open.
+Its last word can still wait for the code SRAM after the packet ends, and a map that starts on the code too soon after it reads that word's old contents (section Shared resources, row code SRAM).
 
 Note that ``CODE_SEL`` resets to 0, so code 0 can only be written after ``CODE_SEL`` has been set to another code.
 
-A code's loaded flag is set when the replica generator takes the last word of an accepted ``CODE_WRITE`` that covers all 64 of the code's words.
+A code's loaded flag is set when the last word of an accepted ``CODE_WRITE`` that covers all 64 of the code's words enters the replica generator's write buffer, which can be some cycles before the word reaches the SRAM.
 A count is at most 255, so one packet loads at most three codes.
 A write that covers only part of a code, or that a header truncates, leaves the code's flag as it was, even though it may change some of the code's words.
 Only a core reset clears the flags, because the SRAM's contents are then undefined.
@@ -606,7 +607,19 @@ Where two requests can meet on one resource, the table gives the outcome as seen
      - Outcome
    * - code SRAM
      - the generator's reads and a packet's code write
-     - The reads win. The write waits in a one-word buffer for a free cycle, at most one word every two cycles, and the decoder stalls while the buffer is full.
+     - The reads win. The generator's one-word write buffer holds a code word until a cycle in which no velocity asks for a read, the port takes at most one word every two cycles, and the decoder stalls while it holds the next word behind a full buffer.
+       The port takes a write in cycle c, and the SRAM holds the word from edge c + 2.
+       In the last pass of a map, which has no preload, a word waits at most four cycles.
+       From the cycle after a map start the port reads in every cycle until pass 0's preload is in, cycle s_last + 4 at the earliest, and pass 1's preload starts in cycle s_last + 7.
+       A word still in the buffer after cycle s_last - 16 is therefore taken in cycle s_last + 5 or s_last + 6 if the port is free in one of them, and otherwise after pass 1's preload, still within pass 0.
+       For the code that the map starts on, the only word that can still wait is the last code word that the decoder handled before the ``REG_WRITE`` of ``CODE_SEL`` that selected the code.
+       Every read of that word before its write returns the old contents, which covers pass 0's preload and, when the write comes after pass 1's preload, that preload as well.
+       Passes from 2 on read the new word.
+       The loaded flag does not wait for the write, so the map is accepted or refused as usual.
+       For example, with the previous map on code 0, code 1 loaded and rate 0.5 and phase 1 chip in all four velocities of both maps, a one-word ``CODE_WRITE`` of word 127 whose payload transfers in cycle s_last - 21 and a ``REG_WRITE`` of ``CODE_SEL`` = 1 whose last word transfers in cycle s_last - 19 let pass 0's preload read the word at edge s_last - 12, while the write reaches the SRAM at edge s_last + 8.
+       To avoid this, the last payload word of a ``CODE_WRITE`` must transfer at least 22 cycles before the map start that takes its code, in cycle s_last - 38 or earlier.
+       When no earlier code word still waits for the code SRAM as it transfers, 7 cycles are enough (cycle s_last - 23).
+       *Dipladenia-COR specification*, section Replica SRAM bandwidth, derives these figures.
    * - capture bank at a hand-over
      - the capture's writes and the correlator's reads
      - They never meet. The correlator's first read comes one cycle after the capture's last write, and its last read two cycles before the next capture's first write into the bank.
@@ -636,13 +649,13 @@ Where two requests can meet on one resource, the table gives the outcome as seen
      - A packet committed before the map start applies wholly to that map, and one committed after it wholly to the next.
    * - code words
      - a ``CODE_WRITE`` and a map start
-     - The header decides for the whole packet. An accepted packet completes, and a refused one writes nothing.
+     - The header decides for the whole packet. An accepted packet completes, and a refused one writes nothing. The last word of an accepted packet can reach the SRAM after a later map start on the same code (row code SRAM).
    * - reply queue
      - a ``REG_READ`` or ``STATUS`` reply and a full queue
      - The header is taken, and the decoder stalls in mid-reply until the whole reply has entered the queue.
    * - register values
      - a ``REG_WRITE`` or ``CODE_WRITE`` and a later ``REG_READ`` or ``STATUS`` on the stream
-     - The reply shows what the earlier packet wrote, including a loaded flag that a ``CODE_WRITE`` set, because the decoder takes no word in the cycle after a commit and none while a code word waits for the generator.
+     - The reply shows what the earlier packet wrote, including a loaded flag that a ``CODE_WRITE`` set, because the decoder takes no word in the cycle after a commit, and none while it holds a code word behind the generator's full write buffer.
    * - counters and map status
      - a read-back or status beat and an abort, pass drop, map refusal or map acceptance in the same cycle
      - The order is free. The beat may show the counter, map running and map sequence from before or after the event.

@@ -244,6 +244,22 @@ Refills that would arrive after a pass's last word are not requested, which leav
 
 Code writes take the cycles in which no velocity reads.
 A write waits in a one-word buffer, and the port takes at most one code word every two cycles.
+At a pass start the refills go ahead of the 20 preload reads, and the port stays busy until the preload is in, so a write can wait for most of that time.
+Because a velocity's window moves less than 3 chips a cycle and stands at most 2 chips into a word after a pop, the velocity pops at most once in any five cycles.
+The last pass of a map has no preload, and there the four velocities ask for at most four reads in any five cycles, so a waiting write reaches the port within four cycles.
+
+Every map start falls in the last pass of the map before it, if that map is still being generated, because map starts are at least 65,536/N - 16 cycles apart.
+From the cycle after the map start the port reads in every cycle until the new map's 20 preload reads are in, and pass 1's preload follows from the 23rd cycle after the map start.
+A code word that the port has not taken by the map start's cycle is therefore written after every read of pass 0's preload, and it can also miss pass 1's preload.
+For the code that the map takes, at most one word can be late in this way.
+It is the last code word that the decoder handled before the ``REG_WRITE`` that selected the code, because the decoder handles no word while two code words wait, one in its own register and one in the generator's buffer.
+The sender keeps that word clear of the map by its spacing to the map start, which we derive from the last pass's four-cycle wait:
+
+* A payload word that transfers in cycle t, with no earlier code word waiting, is handled in cycle t + 1, held by the decoder in cycle t + 2 and in the generator's buffer from cycle t + 3, and the port takes it by cycle t + 7.
+  Seven cycles before the map start are therefore enough.
+* When the last word transfers, up to three earlier code words can still wait, one in the input buffer, one in the decoder and one in the generator's buffer.
+  The one in the generator's buffer is taken by cycle t + 4.
+  Each later word enters the buffer two cycles after the one before it is taken and waits at most four cycles more, so the last word is taken by cycle t + 22 and needs 22 cycles.
 
 The chip steps between the four samples of a word are taken modulo 4.
 Settings outside the legal rate range therefore give unspecified weights, but they can neither starve a buffer nor hang the generator.
