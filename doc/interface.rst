@@ -338,9 +338,7 @@ A packet with more payload words than its count costs only the extra words, whic
 A damaged header costs only its own packet, since its payload words are dropped one by one.
 Payload words carry no check, so a damaged value with bit 31 still 0 is used as it is.
 
-``pkt_ready`` is low during a core reset and until the synchronizer releases the decoder (*Dipladenia-COR specification*, section Resets).
-After that it is registered and falls in the cycle after a second word is taken behind a stalled decoder, so at most two words wait.
-The decoder stalls in these cases:
+The decoder stalls, and handles no word, in these cases:
 
 * While it generates the beats of a ``REG_READ`` or ``STATUS`` reply.
   The header is taken at once, and the decoder then queues one beat a cycle while the four-beat reply queue has room, and stops in mid-reply while the queue is full.
@@ -349,7 +347,19 @@ The decoder stalls in these cases:
 * While it holds a code word that the replica generator cannot take yet, because the generator's one-word write buffer still holds the previous one.
   The code SRAM takes at most one word every two cycles, and fewer while the generator reads, so a ``CODE_WRITE`` payload sent one word a cycle meets back-pressure after its first few words.
 
-A word that has transferred is never lost to back-pressure.
+``pkt_ready`` is low during a core reset and until the synchronizer releases the decoder (*Dipladenia-COR specification*, section Resets).
+After that it is registered, and it is high in cycle n + 1 exactly when w + r - h is at most 1, where
+
+* w is the number of words that transferred before cycle n and were not handled before cycle n (0 to 2),
+* r is 1 when ``pkt_ready`` is high in cycle n, whether or not a word transfers in that cycle,
+* h is 1 when the decoder handles a word in cycle n.
+
+The register thus counts a word in every cycle in which ``pkt_ready`` is high.
+At most two words wait, and a word that has transferred is never lost to back-pressure.
+While the decoder handles a word every cycle, a word can transfer in every cycle.
+While it stalls with one word waiting and ``pkt_valid`` is low, ``pkt_ready`` is high in every second cycle although no word is taken.
+A word offered in one of those cycles is taken, and ``pkt_ready`` then stays low until the decoder handles a word.
+For example, with ``res_ready`` low, a ``REG_READ`` header of count 8 that transfers in cycle 100 and a ``STATUS`` header that transfers in cycle 101 leave ``pkt_ready`` at 1 in cycle 102 and then 0, 1, 0, 1 from cycle 103 on.
 
 Registers
 ---------
