@@ -635,7 +635,7 @@ Where two requests can meet on one resource, the table gives the outcome as seen
      - They never meet. The correlator's first read comes one cycle after the capture's last write, and its last read two cycles before the next capture's first write into the bank.
    * - capture bank during capture
      - a word's read and another word's write
-     - They never meet, since reads and writes fall on edges of opposite parity.
+     - They never meet, since the top's pair order puts reads and writes on edges of opposite parity (section Capture timing).
    * - FIFO bank
      - a write and a read in the same bank and cycle
      - The write wins and the read waits one cycle, which leaves an odd count. No word is lost or reordered, and the unload from the partitions never waits.
@@ -794,12 +794,23 @@ Word k of a bank holds samples 4k to 4k + 3 of the repetition.
 Sample m is in bits [16m + 15 : 16m], I in the lower byte and Q in the upper byte, both 8-bit two's complement.
 Pair 2k gives samples 4k and 4k + 1, and pair 2k + 1 gives samples 4k + 2 and 4k + 3.
 
-For pair 2k at ``cap_*`` in cycle t, outside the first repetition, the bank reads word k at edge t + 2 and its output register loads at edge t + 3.
-Each component is replaced by min(127, max(-128, old + sample)), with old = 0 in the first repetition.
-The sum is registered at edge t + 4 and written at edge t + 5.
-A word is written only when pair 2k arrives with ``cap_valid`` in cycle t and pair 2k + 1 in cycle t + 1 with the same ``cap_bank`` and ``cap_first``.
-Otherwise the partial word is dropped.
-This flushes exactly an aborted interval's own partial word, and a write already decided is never cancelled.
+The capture treats each pair at ``cap_*`` with ``cap_valid`` = 1 by its own ``cap_index``, ``cap_bank`` and ``cap_first``, and checks nothing across pairs:
+
+* A pair 2k in cycle t with ``cap_first`` = 0 reads word k of its ``cap_bank`` at edge t + 2.
+  That bank's output register loads the word at edge t + 3 and keeps it until the bank's next read, by the capture or the correlator.
+  With ``cap_first`` = 1 the pair reads nothing.
+* A pair 2k + 1 in cycle t writes word k of its own ``cap_bank``.
+  The sum is registered at edge t + 3 and written at edge t + 4.
+* Each component of the written word is min(127, max(-128, old + sample)).
+  Samples 4k + 2 and 4k + 3 come from pair 2k + 1.
+  Samples 4k and 4k + 1 come from ``cap_data`` of cycle t - 1 when ``cap_valid`` was 1 in that cycle, whatever that pair's index, bank or ``cap_first``, and otherwise from an earlier value that the partition still holds.
+  old is 0 when pair 2k + 1 has ``cap_first`` = 1, and otherwise it is the output register of its bank, which holds the word of that bank's last read at edge t + 1 or earlier.
+
+The top sends pair 2k + 1 in the cycle after pair 2k, with the same ``cap_bank`` and ``cap_first``, and every interval starts at pair 0.
+Each word is therefore the sum of its own two pairs and the word read for it, and an interval that aborts after pair 2k writes nothing for word k.
+A write already decided is never cancelled.
+Pairs sent in another order can put a capture read and a capture write on one edge of a bank.
+The write then takes the address, and the read returns the word being written.
 
 Correlation timing
 ~~~~~~~~~~~~~~~~~~
