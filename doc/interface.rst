@@ -442,8 +442,8 @@ An unmapped address reads 0.
 
 Velocity v runs from 0 to 3.
 Counters wrap at 16 bits.
-A read-back or status beat carries the values of the cycle in which the decoder generates it, and it is on ``res_*`` three cycles later at the earliest.
-Beat k (from 0) of a reply whose header transfers in cycle t is generated in cycle t + 2 + k when no word waits ahead of the header and the reply queue has room.
+A read-back or status beat carries the values of the cycle in which the decoder selects it, and it is on ``res_*`` three cycles later at the earliest.
+Beat k (from 0) of a reply whose header transfers in cycle t is selected in cycle t + 2 + k when no word waits ahead of the header and the reply queue has room, and it is on ``res_*`` in cycle t + 5 + k at the earliest.
 For a read-write register that is the shadow value, not the copy that a running map uses.
 A packet word that counts in ``WORD_DROP_COUNT``, ``TRUNC_COUNT`` or ``CODE_REFUSE_COUNT`` is always seen by a ``REG_READ`` or ``STATUS`` that follows it on the stream.
 Other events (aborts, drops and refused maps) can meet a read-back in the same cycle, and the beat may then carry the value before or after that count.
@@ -592,9 +592,14 @@ Result stream order
 Result FIFO
 ~~~~~~~~~~~
 
-A pass is dropped whole when the FIFO holds more than 448 of its 512 words (480 at N = 2) at the pass's first write.
+The FIFO decides at each pass's first write whether the whole pass fits.
+The pass is dropped when the two banks hold more than 448 of their 512 words (480 at N = 2) in the cycle of that write.
 None of its words is then written, and ``DROP_COUNT`` increments.
-Words that have left the FIFO for the output registers no longer count.
+Words read out of the banks no longer count.
+Up to four words wait after the banks, in their output registers, a skid register and ``res_data``, and a reply in ``res_data`` is one of the four.
+
+At the ports, the pass whose first write is in cycle w (s_last + 525 + 512p) is therefore dropped when more than 452 result words (484 at N = 2) of earlier passes that were not dropped have not been accepted by the end of cycle w - 2.
+A reply in ``res_data`` in cycle w - 1 counts as one more word.
 A pass is never written in part, and later passes keep their own pass numbers, so a dropped pass shows as a missing pass number.
 
 Pass-through
@@ -644,10 +649,8 @@ Where two requests can meet on one resource, the table gives the outcome as seen
        That is the case when the pass's first write finds an even count while earlier words still leave, and after ``res_ready`` has been low with ``res_valid`` high for an odd number of cycles during the writes.
        In the second case ``res_valid`` is low in the fifth cycle after the last of those cycles, if the pass is still being written two cycles after it.
    * - FIFO space
-     - a pass's first write and a FIFO holding more than 448 words
-     - The whole pass is dropped and counted.
-       Four beats can wait after the FIFO, in the output registers and ``res_data``.
-       At the ports, the pass whose first write is in cycle w (s_last + 525 + 512p) is dropped when the result words of earlier passes that have not been accepted by the end of cycle w - 2 number more than 452 (484 at N = 2), counting one more while ``res_data`` holds a reply.
+     - a pass's first write and a full FIFO
+     - The whole pass is dropped and counted, at the threshold given in section Result FIFO.
    * - output beat
      - a ready result and a waiting reply
      - The result wins, except that a reply takes the next beat once 64 result beats have been accepted while it waited.
