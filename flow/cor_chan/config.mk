@@ -35,6 +35,7 @@ export GLOBAL_PLACEMENT_ARGS = -overflow 0.03
 
 # REPAIR
 # Sign-off read a 664 um enable net from an sg13g2_nand3_1 to the correlator's clock gate at 2.52 ns of slew, over
-# the 2.51 ns limit, where global routing estimated 1.99 ns, inside the 20% margin. The partition keeps 30%.
-export SLEW_MARGIN = 30
-
+# the 2.51 ns limit, where global routing estimated 1.99 ns, inside the 20% margin. The repair after global routing
+# keeps 30%. Placement's repair keeps 20%: at 30% its buffers raised the densest 100 um bin at placement from
+# 59.0% to 59.9%, over the floorplan check's 59.1%.
+export GRT_SLEW_MARGIN = 30
