@@ -127,3 +127,53 @@ unless the row says sign-off. Area is placed standard-cell area without fill.
      - n/a
      - n/a
      - `Bench checks made exact <bench_checks.rst>`_
+   * - layer parasitics fit
+     - both
+     - fit to sign-off's SPEF of the first pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Layer parasitics fit <rc_fit.rst>`_
+   * - partition on 177 rows (``chan_new``, 4 threads)
+     - cor_chan
+     - GDS, sign-off
+     - met (sign-off, every corner)
+     - 0
+     - met (sign-off)
+     - 0
+     - 0
+     - 388,630 (51.9%)
+     - `Closure <closure.rst>`_, Partition: clocks check failed, one port register 0.511 ns early
+   * - top area map, first run (``top_r1``)
+     - cor_top
+     - global route, 104 overflows
+     - n/a
+     - n/a
+     - n/a
+     - 104
+     - n/a
+     - 546,082 placed
+     - `Closure <closure.rst>`_, Top floorplan
+   * - top area map, west bank moved (``top_r2``)
+     - cor_top
+     - global route, then detailed route
+     - +0.390 at global route
+     - 0
+     - met at global route
+     - 0
+     - see record
+     - 547,087 placed
+     - `Closure <closure.rst>`_, Top floorplan
+   * - partition with early-register buffers and 30% slew margin (``chan_s30``)
+     - cor_chan
+     - GDS, sign-off stopped after IR
+     - met (sign-off)
+     - 0
+     - met (sign-off)
+     - 0
+     - not run
+     - 388,615 (51.9%)
+     - `Closure <closure.rst>`_, Partition: electrical and clocks pass; densest placement bin 59.9%
