@@ -3,6 +3,17 @@
 # 150 ps allowed at the clock pins, so long tree wires are buffered.
 repair_clock_nets -max_wire_length 400
 
+# PORT CLOCK NETS
+# The tree gives its root nets a non-default rule of double spacing, which a clock pin among the north mouth's pins,
+# placed a track apart, cannot keep: the first area map's top ended detailed routing with clk_core's wire too near
+# pkt_data[2] and res_data[0]. Nets that a port drives keep the default rule.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # CONSTRAINTS ON THE BUILT TREE
 # Port budgets count from the registers' mean clock arrival, which exists only now, so the SDC is read again.
 set ::clock_tree_built 1
