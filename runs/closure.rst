@@ -101,3 +101,15 @@ RTL
 The decoder's read-back select is registered ahead of the reply queue (report line: ``u_decoder/address[2] -> u_decoder/queue[100]``, setup -2.066 ns, func, slow, sign-off of the first full pass).
 A reply's first beat leaves one cycle later (t + 5), the specification, the interface and the bench follow, and the bench measures ``pass_latency`` 11 and ``map_cycles`` 16,384.
 The other paths between units that are not registered at both ends were listed from the RTL; of those that cross rectangles, the replica's prefetch arbitration (slice to arbiter to every slice) and the slices' windows into the weight select remain single-cycle, and the run's timing shows whether they bind (section Sign-off).
+
+Routing
+-------
+
+Detailed routing of ``top_r2`` (8 threads) came down from 18,570 violations to 74 by its seventh pass, with most of them on Metal4 and Metal5 at the code SRAM's pins (x 1,100 to 1,400 um, y 700 to 800 um), and those cleared by the 17th pass.
+Four to eight then stayed for 30 passes, all at the north mouth: the wire of ``clk_core`` on Metal2 too near those of ``pkt_data[2]`` and ``res_data[0]``.
+The tree gives its root nets a non-default rule of double spacing, which a clock pin among the mouth's pins, placed a track apart, cannot keep.
+Nets that a port drives now keep the default rule (``flow/common/post_cts.tcl``), and ``top_r2`` was stopped there.
+
+The partition's rebuild on 8 threads for ``make signoff`` showed one more miss that its 4-thread build had not: sign-off read 2.52 ns of slew on a 664 um clock-gate enable net from an ``sg13g2_nand3_1``, over the 2.51 ns limit, where global routing had estimated 1.99 ns, just inside its 20% margin.
+The repair after global routing now keeps 30% at the partition (``GRT_SLEW_MARGIN``); at placement the wider margin had raised the densest bin to 59.9%, over the check, so placement's repair keeps 20%.
+A sign-off run of the partition built with 30% at both stages (``chan_s30``) passed every step up to IR, electrical and clocks included, before it was stopped to free the machine for ``make signoff``.
