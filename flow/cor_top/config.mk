@@ -72,7 +72,9 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/release_fences.tcl
 # first routed top, with 0.2 on Metal3 and 0.15 on Metal5, ended with 147 overflows, all horizontal, beside the
 # east FIFO bank and the code SRAM, which take Metal3 from a third of the strip's height.
 export GRT_METAL3_ADJUSTMENT = 0.1
-export GRT_METAL5_ADJUSTMENT = 0.05
+# Metal5 keeps no reserve: with 0.05, global routing of the area map ended with one Metal5 overflow (29 wires on
+# 28 tracks) where the strip's wires change level between the west FIFO bank and the code SRAM.
+export GRT_METAL5_ADJUSTMENT = 0.0
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/boundary_antennas.tcl
 # TopMetal2 carries the supply alone.
 export MAX_ROUTING_LAYER = TopMetal1
