@@ -200,16 +200,15 @@ For flat timing of the whole macro, read the partition's netlist before the top'
 Known limits
 ------------
 
-* The design is not signed off.
-  The partition passes sign-off, while the top misses setup at the slow corner, hold at the fast corner, slew and capacitance on long strip nets, the density of its densest placement bin and the code SRAM's clock lead.
-  Each miss stands with its figure in ``signoff/pending``.
+* The release's verdicts, and every miss with its figure, are in the README's release section and in ``signoff/pending``.
   The table below is the slack of the views themselves.
+* A packet sender must let the last word of a ``CODE_WRITE`` transfer at least 22 cycles before the map start that uses that code, or the map's first passes can read one old code word (*Dipladenia-COR interface*, section on requests that meet).
 * The SDC files source the sign-off tool's Tcl helper, ``/opt/signoff/sdc.tcl``, which places each port budget at the register nearest the mean clock arrival.
   A site without it must replace ``at_mean_arrival`` with a reference pin or a latency of its own.
 * The models of ``cor_chan`` were written from the flow's own extraction and constraints, not from sign-off's, and the top's sign-off times the partitions through them.
   Flat timing across both levels (``make flat-timing``) is the reference for paths that cross the partition boundary.
 * The kit has no -40 C view of the SRAMs, and the fast corner times them with their -55 C view.
-* The SRAM clock leads are set when the clock tree is built, on placement parasitics.
+* The SRAM clock leads are set when the clock tree is built, on placement parasitics, and the step keeps the buffer size and tap nearest 0.95 ns.
   After routing they can lie outside the 0.9 to 1.0 ns window, and the lead table gives the routed values.
 * The abstracts carry no antenna data.
   The top protects the partition pins with diodes of its own, and the chip must rely on its full-chip antenna check at the macro's pins.
