@@ -1,18 +1,18 @@
 name,figure,value
 cor_chan,bench_map_cycles,16384
 cor_chan,bench_pass_latency,11
-cor_chan,cell_area_um2,388421
-cor_chan,core_area_um2,1.07392e+06
-cor_chan,die_area_um2,1.11067e+06
+cor_chan,cell_area_um2,388737
+cor_chan,core_area_um2,1.04965e+06
+cor_chan,die_area_um2,1.08613e+06
 cor_chan,excepted_endpoints,0
 cor_chan,exceptions,3
-cor_chan,hold_slack_ns,0.026005
+cor_chan,hold_slack_ns,0.031917
 cor_chan,period_ns,8.695
-cor_chan,power_mw,35.8001
-cor_chan,setup_slack_ns,1.93168
+cor_chan,power_mw,36.2635
+cor_chan,setup_slack_ns,2.03742
 cor_chan,synth_cells,18920
 cor_chan,timed_endpoints,15464
-cor_chan,wire_length_um,1.11464e+06
+cor_chan,wire_length_um,1.21346e+06
 cor_top,bench_map_cycles,16384
 cor_top,bench_pass_latency,11
 cor_top,cell_area_um2,550340
