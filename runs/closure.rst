@@ -113,3 +113,10 @@ Nets that a port drives now keep the default rule (``flow/common/post_cts.tcl``)
 The partition's rebuild on 8 threads for ``make signoff`` showed one more miss that its 4-thread build had not: sign-off read 2.52 ns of slew on a 664 um clock-gate enable net from an ``sg13g2_nand3_1``, over the 2.51 ns limit, where global routing had estimated 1.99 ns, just inside its 20% margin.
 The repair after global routing now keeps 30% at the partition (``GRT_SLEW_MARGIN``); at placement the wider margin had raised the densest bin to 59.9%, over the check, so placement's repair keeps 20%.
 A sign-off run of the partition built with 30% at both stages (``chan_s30``) passed every step up to IR, electrical and clocks included, before it was stopped to free the machine for ``make signoff``.
+
+Where closure stands
+--------------------
+
+``make signoff`` from a clean checkout (run record *Release run*) signed off the partition on its 177-row outline.
+The top, on the area map with the fitted parasitics, went from -2.07 ns at sign-off in the first pass to +0.403 ns at global route in the flow, which after the fit reads sign-off's worst paths within 0.39 ns at the 95th percentile, and it routed globally with no overflow and in detail to 0 violations.
+Its sign-off did not run before the session ended, so the top is not signed off, and the ECO was not run on this layout.

@@ -177,3 +177,13 @@ unless the row says sign-off. Area is placed standard-cell area without fill.
      - not run
      - 388,615 (51.9%)
      - `Closure <closure.rst>`_, Partition: electrical and clocks pass; densest placement bin 59.9%
+   * - make signoff from a clean checkout (``9fffd46``)
+     - both
+     - cor_chan SIGNOFF PASS; cor_top in detailed routing after antenna repair at the session's end
+     - cor_chan +2.037 (sign-off); cor_top +0.403 at global route
+     - 0
+     - cor_chan +0.032 (sign-off)
+     - 0
+     - cor_chan 0; cor_top 0 before antenna repair
+     - cor_chan 388,737
+     - `Release run <release.rst>`_
