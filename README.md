@@ -13,15 +13,15 @@ and +0.403 ns of setup in the flow with the fitted parasitics, and its detailed 
 route after the flow's antenna repair was still running when the session ended, so the top has no sign-off run on this
 layout. Every open item stands with its figure in `signoff/pending`.
 
-## Release 1.0
+## Release
 
-Release 1.0 is the commit that carries this README. Its flow, constraints, RTL and bench are those of commit
-`9fffd46`, on which `make signoff` ran from a clean checkout ([release run](runs/release.rst)); later commits change
-only documents and run records. The release rests on that run: the partition is signed off, and the top is not.
-Pending, with their figures in `signoff/pending`: the top's sign-off on the area-map layout, the flow-to-sign-off
-slack agreement (0.2 ns asked, 0.39 ns at the 95th percentile after the fit), the top's densest placement bin (88.7%
-against 59.1%), the routed partition's densest bin (66.4% against 65%) and the east FIFO bank's clock lead (1.035 ns
-against 1.0 ns at the tree).
+No release has been made. A release is the commit on which `make signoff` ran from a clean checkout to its end
+with every step's status recorded. The run at commit `9fffd46` ([release run](runs/release.rst)) signed off the
+partition but stopped in the top's detailed routing, so it does not make one. Pending, with their figures in
+`signoff/pending`: the top's sign-off on the area-map layout, the flow-to-sign-off slack agreement (0.2 ns asked,
+0.39 ns at the 95th percentile after the fit), the top's densest placement bin (88.7% against 59.1%), the routed
+partition's densest bin (66.4% against 65%) and the east FIFO bank's clock lead (1.035 ns against 1.0 ns at the
+tree).
 
 ## Targets and measured results
 
