@@ -445,6 +445,16 @@ dict for {key free} $free_bins {
   }
 }
 set limit [expr {$stage eq "placed" ? $bin_limit / $growth_typical : $bin_limit}]
+if {[info exists ::env(BIN_MAP)] && $::env(BIN_MAP) ne ""} {
+  dict for {key free} $free_bins {
+    set used [expr {[dict exists $used_bins $key] ? [dict get $used_bins $key] : 0.0}]
+    lassign $key column row_bin
+    if {100.0 * $used / $free >= $::env(BIN_MAP)} {
+      puts [format "bin %4.0f %4.0f  %5.1f%% of %5.0f um2 free" [expr {$core_x0 + $column * $bin_size}] \
+        [expr {$core_y0 + $row_bin * $bin_size}] [expr {100.0 * $used / $free}] $free]
+    }
+  }
+}
 result density [expr {$counted > 0 && $densest <= $limit}] [format \
   "densest of %d bins of %.0f um is %.1f%% at %s, limit %.1f%%" $counted $bin_size $densest $densest_at $limit]
 

@@ -265,6 +265,38 @@ for {set round 1} {$round <= 3 && ![leads_in_window $lead_branches $corner]} {in
     estimate_parasitics -placement
   }
 }
+
+# SERIES TRIM
+# A branch still ahead of the window after its moves and sizes gets one buffer in series at the SRAM's clock pin,
+# kept only if the lead then lies in the window. Without it the east result bank of the area-map top led by
+# 1.035 ns, since no tree net and no buffer size came nearer.
+foreach branch $lead_branches {
+  lassign $branch pin buffer_name clock
+  if {[sram_lead $pin $clock $corner] <= $::env(SRAM_CLOCK_LEAD_MAX_NS)} {
+    continue
+  }
+  set buffer [$block findInst $buffer_name]
+  lassign [$buffer getLocation] x y
+  set trim_name ${buffer_name}_trim
+  set branch_net [[[$buffer findITerm X] getNet] getName]
+  set pin_name [get_full_name $pin]
+  insert_buffer -buffer_cell sg13g2_buf_2 -net $branch_net -load_pins [list $pin_name] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name $trim_name -net_name ${trim_name}_net
+  estimate_parasitics -placement
+  set lead [sram_lead $pin $clock $corner]
+  if {$lead < $::env(SRAM_CLOCK_LEAD_MIN_NS)} {
+    disconnect_pin ${trim_name}_net $pin_name
+    connect_pin $branch_net $pin_name
+    delete_instance $trim_name
+    delete_net ${trim_name}_net
+    estimate_parasitics -placement
+    utl::info FLW 916 [format "%s: a series buffer gave %.3f ns, below the window, and was removed" \
+      [get_full_name $pin] $lead]
+  }
+}
+detailed_placement
+
 proc report_leads {branches corner when} {
   foreach branch $branches {
     lassign $branch pin buffer_name clock
