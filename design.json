@@ -65,6 +65,7 @@
       "+test=prefetch",
       "+test=reconfig",
       "+test=backpressure",
+      "+test=drops",
       "+test=config",
       "+test=errors",
       "+test=resets +seed=11",

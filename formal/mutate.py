@@ -14,7 +14,7 @@ RTL = ROOT / "rtl"
 class Mutant:
     # A mutant is one edit of one module. Every module on the way down from the proof's unit is copied
     # under the name NAME_mutant, so that the original and the mutated unit can stand in one design.
-    def __init__(self, unit, path, module, old, new, differ, instance=None):
+    def __init__(self, unit, path, module, old, new, differ, instance=None, models=None):
         self.unit = unit
         self.path = path            # modules from the unit down to the mutated one
         self.module = module
@@ -22,6 +22,7 @@ class Mutant:
         self.new = new
         self.differ = differ        # registers that may legitimately differ between the two copies
         self.instance = instance    # (parent, text, replacement) for a mutant in one instance of a loop
+        self.models = models or {}  # RTL files that the proof reads as a model from formal/ instead
 
 
 MUTANTS = {
@@ -132,6 +133,77 @@ MUTANTS = {
         instance=("cor_chan", "    cor_unit u_unit (", "    cor_unit_mutant #(.MUTATED(unit == 10)) u_unit ("),
     ),
 
+    # the Q twin of unit_acc_i, drawn in unit 1
+    "unit_acc_q": Mutant(
+        unit="cor_chan",
+        path=["cor_chan", "cor_unit"],
+        module="cor_unit",
+        old="""  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_i <= '0;
+      acc_q <= '0;
+    end else if (load) begin
+      acc_i <= 20'(word_i);
+      acc_q <= 20'(word_q);
+    end else begin
+      acc_i <= acc_i + 20'(word_i);
+      acc_q <= acc_q + 20'(word_q);
+    end
+  end
+""",
+        new="""  if (MUTATED) begin : g_mutated
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        acc_i <= '0;
+      end else if (load) begin
+        acc_i <= 20'(word_i);
+      end else begin
+        acc_i <= acc_i + 20'(word_i);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (load) begin
+        acc_q <= 20'(word_q);
+      end else begin
+        acc_q <= acc_q + 20'(word_q);
+      end
+    end
+  end else begin : g_original
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        acc_i <= '0;
+        acc_q <= '0;
+      end else if (load) begin
+        acc_i <= 20'(word_i);
+        acc_q <= 20'(word_q);
+      end else begin
+        acc_i <= acc_i + 20'(word_i);
+        acc_q <= acc_q + 20'(word_q);
+      end
+    end
+  end
+""",
+        differ=["g_unit[1].u_unit.acc_q"],
+        instance=("cor_chan", "    cor_unit u_unit (", "    cor_unit_mutant #(.MUTATED(unit == 1)) u_unit ("),
+    ),
+
+    # sign-off mutant 102, in velocity 1 alone, with the NCOs' chip steps free
+    "prefetch_shifted": Mutant(
+        unit="cor_replica",
+        path=["cor_replica", "cor_prefetch"],
+        module="cor_prefetch",
+        old="      assign shifted = (selected_fill && filled[buffer] == 3'(slot + 1)) ? fill_data : "
+            "words[buffer][slot < DEPTH - 1 ? slot + 1 : slot];\n",
+        new="      assign shifted = (selected_fill && (filled[buffer] == 3'(slot + 1) "
+            "|| MUTATED && buffer == 1 && slot == DEPTH - 1)) ? fill_data : "
+            "words[buffer][slot < DEPTH - 1 ? slot + 1 : slot];\n",
+        differ=["g_velocity[1].u_prefetch.words"],
+        instance=("cor_replica", "    cor_prefetch #(\n      .LAGS_PER_PASS (N),\n",
+                  "    cor_prefetch_mutant #(\n      .MUTATED       (velocity == 1),\n      .LAGS_PER_PASS (N),\n"),
+        models={"cor_nco.sv": "nco_free.sv"},
+    ),
+
     # sign-off mutant 93, in port 0 alone
     "capture_read_bank": Mutant(
         unit="cor_chan",
@@ -178,6 +250,8 @@ MUTANTS = {
 # A fault that does change the unit's outputs, planted on top of a survivor to see its proof fail.
 PLANTED = {
     "unit_load": ("    load <= pair_first;\n", "    load <= 1'b0;\n"),
+    "unit_acc_q": ("      if (load) begin\n        acc_q <= 20'(word_q);\n",
+                   "      if (load) begin\n        acc_q <= 20'(word_q) + 20'd1;\n"),
 }
 
 # Sources of each unit, in the order that read_slang needs them.
@@ -233,9 +307,11 @@ def add_switch(text, name):
     return text.replace(match.group(0), f"{match.group(0)} #(\n  parameter bit MUTATED = 1'b1\n)", 1)
 
 
-def yosys_list(unit, commands):
+def yosys_list(mutant, commands):
     # names that a yosys selection lists in the flattened unit, with the proof models in place
-    sources = " ".join(str(RTL / name) for name in SOURCES[unit])
+    unit = mutant.unit
+    sources = " ".join(str(FORMAL / mutant.models[name]) if name in mutant.models else str(RTL / name)
+                       for name in SOURCES[unit])
     with tempfile.NamedTemporaryFile(suffix=".txt") as listing:
         script = (f"read_slang {sources} {FORMAL / 'models.sv'} --top {unit} "
                   "--blackboxed-module formal_init --blackboxed-module formal_any; "
@@ -249,17 +325,17 @@ def yosys_list(unit, commands):
     return [line.strip().split("/", 1)[1] for line in lines if line.strip().startswith(f"{unit}/")]
 
 
-def registers(unit):
-    names = sorted({name for name in yosys_list(unit, "select -list t:$*dff* t:$*latch* %u %x:+[Q] t:* %d")
+def registers(mutant):
+    names = sorted({name for name in yosys_list(mutant, "select -list t:$*dff* t:$*latch* %u %x:+[Q] t:* %d")
                     if "$" not in name})
     if not names:
-        raise SystemExit(f"mutate: no registers found in {unit}")
+        raise SystemExit(f"mutate: no registers found in {mutant.unit}")
     return names
 
 
-def srams(unit):
+def srams(mutant):
     suffix = ".u_model.value"
-    return sorted(name[:-len(suffix)] for name in yosys_list(unit, "select -list w:*.u_model.value")
+    return sorted(name[:-len(suffix)] for name in yosys_list(mutant, "select -list w:*.u_model.value")
                   if name.endswith(suffix))
 
 
@@ -271,7 +347,7 @@ def equalities(mutant):
     # powers up at any value.
     lines.append("// REGISTERS")
     lines.append("always_comb begin")
-    names = [name for name in registers(mutant.unit)
+    names = [name for name in registers(mutant)
              if not any(name == skip or name.startswith(skip + ".") for skip in mutant.differ)]
     lines.append("  if (init) begin")
     for name in names:
@@ -287,7 +363,7 @@ def equalities(mutant):
     # address in one cycle return one value.
     lines.append("// SRAMS")
     lines.append("always_comb begin")
-    for path in srams(mutant.unit):
+    for path in srams(mutant):
         model = f"{path}.u_model"
         lines.append(f"  assert (orig.{model}.write == mutant.{model}.write);")
         lines.append(f"  if (orig.{model}.write)")
@@ -312,7 +388,7 @@ def main(argv=None):
         folder.mkdir(parents=True, exist_ok=True)
         header = f"// generated by formal/mutate.py from rtl/{mutant.module}.sv ({name}); do not edit\n"
         if planted:
-            header += "// planted fault: " + planted[1].strip() + "\n"
+            header += "".join(f"// planted fault: {line.strip()}\n" for line in planted[1].strip().splitlines())
         (folder / "mutant.sv").write_text(header + "\n".join(mutated_sources(mutant, planted)))
         (folder / "equal.svh").write_text(equalities(mutant))
         print(f"{name}: {folder}")

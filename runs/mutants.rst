@@ -114,9 +114,9 @@ How the proofs are built
   the modules from the proof's unit down to the mutated one from ``rtl/`` under the name ``NAME_mutant``, applies
   sign-off's mutation as a text edit, and stops when the text to change is not found exactly once, so that an RTL
   change cannot leave a stale copy behind. The copy is generated, says so in its first line, and is not committed.
-  Mutant 29 is switched on in unit 10 alone, 93 in port 0 alone and 94 in bank 1 alone, as sign-off drew them. A
-  proof on ``cor_chan`` covers every partition, since the four are the same module and the proof's inputs are free or
-  proven for all four.
+  Mutant 29 is switched on in unit 10 alone, its Q twin of the later draw in unit 1 alone, 93 in port 0 alone and
+  94 in bank 1 alone, as sign-off drew them. A proof on ``cor_chan`` covers every partition, since the four are the
+  same module and the proof's inputs are free or proven for all four.
 - Each ``formal/NAME.sv`` holds the original unit and the mutated copy on shared inputs and asserts that their outputs
   are equal in every cycle. To make the proof inductive it also asserts that every register which the mutant leaves
   alone is equal in both copies (generated from Yosys's register list into ``equal.svh``), and a few relations that
@@ -148,6 +148,7 @@ Why each survivor changes nothing
   the sums are 0, so loading and adding give the same sum.
 - 29: the I sum of unit 10 differs from a reset until the first word of a pass loads it. Until then nothing is copied
   to the unload register, and while a pass is read its first word is on its way, one stage behind the read address.
+  The same holds for the Q sum of unit 1 (6 in the later draw).
 - 93: the extra reads of bank 0 come only while the correlator reads bank 1, in cycles that the capture leaves free.
   The bank's output register then differs only until the next read of bank 0 by the correlator or the capture, which
   reloads it before its next use, because the second pair of a word always follows the first in the next cycle.
@@ -165,12 +166,57 @@ Why each survivor changes nothing
 The survivor that stays listed
 ------------------------------
 
-Mutant 101 writes only slots at or above the fill level of buffer 1 of velocity 1, and the code window reads such a
-slot only when the prefetch has run dry. Whether it can run dry depends on the rates and drifts of all four
-velocities over a whole pass, so a proof needs the legal settings of *Dipladenia-COR interface*, section Replica, as
-an assumption on the packet contents. No unit checks that range, so the assumption could not be proven on a driver
-and the proof would not count. We did not attempt it, and the mutant stays listed with the simulations above as its
-only evidence.
+Mutant 101 (102 in the later draw) writes only slots at or above the fill level of buffer 1 of velocity 1, and the
+code window reads such a slot only when the prefetch has run dry. We attempted a proof and did not complete it, so the
+mutant stays listed.
+
+The attempt replaced each NCO of ``cor_replica`` by a model whose word step (0 to 3 chips, every value of the NCO's
+2-bit field) and sample steps and straddles are free in every cycle, with the RTL's window start and pop logic. The
+model covers every rate and drift, legal or not, so the proof needed no assumption on the settings. The proof was
+split in three:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 56 24
+
+   * - Proof
+     - Statement
+     - Result
+   * - ``replica_map_start``
+     - A map start that the sequencer spaces (``map_start_spacing.svh``) finds the generator idle, or in pass 31 at
+       word 474 or later.
+     - PASS, smtbmc yices, k-induction, 1 s
+   * - ``prefetch_supply``
+     - While stage 3 holds a word from buffer 1 of velocity 1, the seven window chips lie in filled slots of that
+       buffer: two slots, or one when the offset is at most 9.
+     - not proven, abc pdr TIMEOUT at 1,201 s
+   * - ``prefetch_shifted``
+     - The mutant changes no output of ``cor_replica``, given the statement above and spaced map starts. Only slots at
+       or above the fill level differ, and buffer 1 never takes more words than it has slots.
+     - PASS, smtbmc yices, k-induction, 57 s
+
+The middle proof is where it stopped:
+
+- abc pdr ran to the 20-minute limit. It restarted 12 times and never got past frames 46 and 47, about 23 cycles of
+  the multiclock model, which is the length of the map-start lead.
+- A second pdr run, with a clock that toggles at every step and helper assertions (arbiter wait, word count of each
+  buffer, generator timeline), got to frame RUNPDR_FRAME and also timed out.
+- k-induction over 12 cycles fails from unreachable states, for example the previous map's buffer still asking for
+  five words during the cut, or the active buffer empty in the middle of a pass.
+
+Closing it needs invariants that we did not write: at most one word asked and one in flight for the active buffer
+(pops come at least 5 cycles apart, and the rotating arbiter grants a requesting velocity within 4 cycles), the chip
+budget of the tail and of the cut (16 x (filled + asked) - offset >= 3 x remaining words + 7), and the refill of the
+idle buffer during a pass. The two passing proofs and the NCO model were scratch files and were not kept, because
+without the middle step they prove nothing about the mutant.
+
+The bounded evidence is:
+
+- A bounded check of the middle statement from reset, free steps and spaced map starts, through a map start and the
+  first windows: no failure in 72 steps (up to 36 cycles).
+- A scratch monitor over the twelve bench runs: while stage 3 held a word, the active buffer of every velocity had at
+  least one filled slot, and never exactly one while a weighted window chip lay in the next slot.
+- The simulations of the first draw under "Search for a test".
 
 A planted fault
 ---------------
@@ -194,6 +240,25 @@ relation of the load flags (``unit_load.sv``, line 60), four steps into the trac
     unit_load              PASS          2 s
     make: *** [Makefile:175: formal] Error 1
 
+The checks added with the later draw were each seen to fail once:
+
+- ``unit_acc_q`` with a planted fault on top of the mutant, the Q sum of unit 1 loaded one too high
+  (``mutate.py --plant unit_acc_q``). The induction step fails at the relation of the Q sums, so the proof does not
+  pass and ``make formal`` would fail on it:
+
+  ::
+
+      summary:   failed assertion unit_acc_q_proof._witness_.check_4722 at unit_acc_q.sv:109.9-110.86
+      DONE (UNKNOWN, rc=4)
+
+- The run ``drops`` on mutant 97, as shown under "Reply queue entry 2".
+- ``bench.legal_settings`` in a scratch copy of the bench whose random rate of velocity 2 was raised by 2\ :sup:`30`
+  (run ``backpressure``):
+
+  ::
+
+      BENCH FAIL bench.legal_settings: map 0 velocity 2: rate 2124896010 to 2124898057 over a pass (cycle 16942)
+
 What was not checked
 --------------------
 
@@ -208,14 +273,102 @@ The draw after the registered read-back select
 Sign-off draws its mutants from the RTL, so the decoder change moved the draw.
 The CI set of sign-off (``--only lock,design,bench,coverage,mutants``) on the RTL with the registered read-back select and the exact bench checks passes its mutants step, and lists ten survivors: the eight above under new numbers (6 of them now 16, 22, 29, 93, 94, 96, 102 and 104) and two new ones.
 The proofs above still hold for the eight, since they act on units that the change did not touch.
+The exact changes below are those of ``mutants/mutants.csv`` of that run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 8 52 40
 
-   * - New survivor
-     - Status
-   * - ``cor_unit`` ``acc_q`` never reset
-     - Listed. It is the Q twin of ``acc_i`` (proof ``unit_acc_i``); no proof of its own has been run.
-   * - ``cor_pkt_decoder`` one write enable of the reply queue inverted (queue bit 89, slot 1 bit 39)
-     - Listed. The bit is ``DROP_COUNT[7]`` in a status beat and 0 in a read-back, so only a map with 128 or more dropped passes and a status reply in slot 1 shows it; no test reaches that count.
+   * - Number
+     - Change
+     - Outcome
+   * - 6
+     - ``u_chan3.g_unit[1].u_unit.acc_q`` is never reset (``rtl/cor_unit.sv:76``)
+     - proven, ``unit_acc_q``
+   * - 97
+     - bit 89 of the write enable of ``u_decoder.queue`` inverted (``rtl/cor_pkt_decoder.sv:460``, Yosys's
+       ``$bwmux``, pin S)
+     - caught by the new run ``drops``
+   * - 102
+     - mutant 101 of the first draw
+     - still listed, see "The survivor that stays listed"
+
+Q sum of unit 1
+~~~~~~~~~~~~~~~
+
+``formal/unit_acc_q.sv`` is the proof of ``unit_acc_i`` with the mutant moved to the Q sum of unit 1, where sign-off
+drew it, and ``formal/mutate.py`` writes its copy under the same name. The same relation holds: the Q sums differ only
+from a reset until the first word of a pass loads them. We ran it alone with sby on CPUs 12 to 14, not through
+``make formal``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 40 20
+
+   * - Proof
+     - Result
+     - Engine
+     - Run time
+   * - ``unit_acc_q``
+     - PASS
+     - smtbmc yices, k-induction
+     - 349 s
+
+Reply queue entry 2
+~~~~~~~~~~~~~~~~~~~
+
+Yosys lays out ``queue[4]`` with entry 3 in bits 49:0, so bit 89 is bit 39 of entry 2. In a STATUS beat that bit is
+``DROP_COUNT[7]``, and in a read-back it is always 0. With its enable inverted, the bit of entry 2 is loaded at every
+write of another entry and held when entry 2 itself is written. A STATUS beat in entry 2 then carries bit 39 of the
+beat written before it, which shows only after at least 128 dropped passes.
+
+The new bench run ``drops`` holds ``res_ready`` low from map 0 to the first write of pass 15 of map 4, so that 136
+passes are dropped. It then sends a one-word read-back of ``DROP_COUNT`` and a STATUS header, which puts the STATUS
+beat into entry 2 right behind the read-back. The run is registered in ``design.json``. The partition's bench leaves
+it out, since the decoder is not in the partition. The top's bench now has twelve runs, which is the most that
+sign-off accepts.
+
+We built the mutated design of the CI-set run (its ``mutants/mutated.v``) with the new bench and ran ``drops`` with
+the mutant switched on and off:
+
+::
+
+    +test=drops +signoff_mutant=97
+    BENCH FAIL replies.status: expected f08800000000, seen f50800000000 under mask f0ffffffffff (cycle 99015)
+
+    +test=drops
+    passes dropped at the FIFO: 136
+    BENCH PASS
+
+A first version of the run, which put the STATUS beat into entry 1, passed with the mutant on. This confirms the entry
+order above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Bench step (``signoff run signoff/cor_top.toml --only design,bench``)
+     - Before
+     - After
+   * - runs, all passing
+     - 11
+     - 12
+   * - ``drops``: cycles, Verilator wall time
+     -
+     - 99,079, 1.42 s
+   * - ``rtl_simulation_s``
+     - 6.796
+     - 6.957
+
+The "before" figures are those of the CI-set run above, and the "after" ones are from the bench step of the work tree
+with the new run.
+
+CI_SET_AFTER
+
+Legal settings in the bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench also fails (``bench.legal_settings``) when a map that it runs has a velocity whose rate leaves the legal
+range of *Dipladenia-COR interface*, section Replica, at the first or the last sample of a pass. The weights are
+unspecified outside that range, so a comparison with the bench's model would check behaviour that the interface does
+not define. The rate moves linearly over a pass, so its two ends bound it. All twelve runs pass the check.

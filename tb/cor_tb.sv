@@ -38,6 +38,8 @@ module cor_tb;
   localparam int PT_ACCEPT_AFTER_RELEASE = 2;
   localparam int RESET_CYCLES = 2;
   localparam longint CYCLE_LIMIT = 250000;
+  localparam longint RATE_LOW = 64'd1 << 28;     // 0.125 chips a sample
+  localparam longint RATE_HIGH = (64'd3 << 29) - 1;
 
   // REGISTERS AND OPCODES
   localparam logic [7:0] REG_CTRL = 8'h00;
@@ -442,8 +444,25 @@ module cor_tb;
         map.beat[index] = result_beat(map.map_sequence, index / PASS_WORDS, index % PASS_WORDS);
   endfunction
 
+  // Weights are specified only while rate(n) stays legal over a pass, so every map that runs must
+  // have legal settings. The rate moves linearly, so its first and last samples bound it.
+  function automatic void check_legal(settings_t settings, int number);
+    for (int velocity = 0; velocity < 4; velocity++) begin
+      longint first_rate;
+      longint last_rate;
+      first_rate = longint'(settings.rate[velocity]);
+      last_rate = first_rate + 2047 * longint'(signed'(settings.drift[velocity]));
+      if (first_rate < RATE_LOW || first_rate > RATE_HIGH || last_rate < RATE_LOW || last_rate > RATE_HIGH)
+        fail("bench.legal_settings", $sformatf("map %0d velocity %0d: rate %0d to %0d over a pass", number, velocity,
+             first_rate, last_rate));
+    end
+  endfunction
+
   function automatic void expect_map(settings_t early, settings_t other, bit has_other);
     expected_map map;
+    check_legal(early, maps_expected);
+    if (has_other)
+      check_legal(other, maps_expected);
     map = new();
     map.map_sequence = maps_started % 8;
     map.number = maps_expected;
@@ -1695,6 +1714,37 @@ module cor_tb;
              drop_kept_most - (FIFO_WORDS - PASS_WORDS));
   endtask
 
+  // DROPPED PASSES
+  // res_ready stays low from map 0 to pass 15 of map 4, so that more than 127 passes are dropped
+  // and bit 7 of the 8-bit DROP_COUNT field of STATUS is set. The STATUS beat then goes to entry 2
+  // of the decoder's reply queue right behind a read-back, whose bit 39 is 0, so that a 1 must be
+  // written over a 0 in that entry.
+  task automatic run_drops();
+    longint last_pair;
+    int padding;
+    probes_on = 0;
+    bring_up();
+    configure(random_settings());
+    drops_allowed = 1;
+    for (int index = 0; index < 5; index++)
+      add_interval(index == 0 ? 4 : 0);
+    wait_intervals(1);
+    last_pair = interval_ends[0];
+    ready_low(fifo_write_cycle(last_pair, 0) - 20, fifo_write_cycle(last_pair + 4 * INTERVAL_PAIRS, 15) + 16);
+    wait_quiet();
+    if (missing_passes < 128 || missing_passes > 255)
+      fail("bench.setup", $sformatf("%0d passes were dropped, not 128 to 255", missing_passes));
+
+    // The queue takes the replies in turn from entry 0 after the reset.
+    padding = (2 - replies_received) & 3;
+    if (padding == 0)
+      padding = 4;
+    reg_read(REG_DROP_COUNT, padding);
+    status_read();
+    wait_quiet();
+    $display("passes dropped at the FIFO: %0d", missing_passes);
+  endtask
+
   // CONFIGURATION AND READ-BACK
   task automatic run_config();
     settings_t first;
@@ -2079,6 +2129,7 @@ module cor_tb;
     case (test_name)
       "workload", "edges", "neg128", "prefetch", "reconfig": run_case(test_name);
       "backpressure": run_backpressure();
+      "drops": run_drops();
       "config": run_config();
       "errors": run_errors();
       "resets": run_resets();

@@ -76,12 +76,12 @@ export GRT_METAL3_ADJUSTMENT = 0.1
 # 28 tracks) where the strip's wires change level between the west FIFO bank and the code SRAM.
 export GRT_METAL5_ADJUSTMENT = 0.0
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/boundary_antennas.tcl
-# Antennas: after global routing the flow repairs again with 30% of margin below each ratio limit (see
-# flow/common/post_global_route.tcl). Without it, the first area-map route found 84 nets over the limit after
-# detailed routing; their 102 diodes made the router start again, and that route had not ended 63 minutes
-# later. One round after detailed routing stays as a bound, and sign-off's antenna check judges what is left.
-export ANTENNA_RATIO_MARGIN = 30
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+# Antennas after detailed routing: each violating gate gets one diode beside it and only those nets are routed
+# again (flow/cor_top/post_detail_route.tcl), in place of the flow's own repair, which routes the whole top again.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/post_detail_route.tcl
+export ANTENNA_DIODE_ROUNDS = 2
+export ANTENNA_ROUTE_ITERATIONS = 30
 # TopMetal2 carries the supply alone.
 export MAX_ROUTING_LAYER = TopMetal1
 
