@@ -360,7 +360,7 @@ eco-cor_top: final-cor_top
 	$(call orfs,cor_top,do-6_report do-gds FLOW_VARIANT=eco)
 
 # Every step runs even when an earlier one fails, so that one run shows every miss; the target fails at the end
-# if any step failed, and build/signoff_steps.txt lists each step's status. The partition's sign-off runs on
+# if any step failed, and build/signoff_steps.txt lists each step's status and wall time. The partition's sign-off runs on
 # SIDE_CPUS beside the top's flow, which needs only the partition's views, and the top's sign-off waits for it.
 # Both sign-off runs write their figures to runs/signoff.csv.
 SIDE_CPUS ?= 8-14
@@ -369,17 +369,19 @@ SIGNOFF_STEPS := "$(MAKE) final-cor_top" wait-cor_chan "signoff run signoff/cor_
   "$(MAKE) correlation" "$(MAKE) flat-timing" "$(MAKE) hold-share" "$(MAKE) ir-map" "$(MAKE) scan-shift" \
   "$(MAKE) xcheck" "$(MAKE) audit" "$(MAKE) floorplan-final-check" "$(MAKE) views" "$(MAKE) integration-tables"
 signoff: views-cor_chan
-	@failed=0; : > $(BUILD)/signoff_steps.txt; \
+	@failed=0; begin=$$(date +%s); : > $(BUILD)/signoff_steps.txt; \
 	taskset -c $(SIDE_CPUS) $(CHAN_SIGNOFF_RUN) > $(BUILD)/signoff_cor_chan.log 2>&1 & chan=$$!; \
 	for step in $(SIGNOFF_STEPS); do \
+	  start=$$(date +%s); \
 	  if [ "$$step" = wait-cor_chan ]; then \
 	    step="$(CHAN_SIGNOFF_RUN)"; echo "== $$step"; \
 	    if wait $$chan; then status=pass; else status=FAIL; failed=1; fi; tail -60 $(BUILD)/signoff_cor_chan.log; \
 	  else \
 	    echo "== $$step"; if $$step; then status=pass; else status=FAIL; failed=1; fi; \
 	  fi; \
-	  echo "$$status  $$step" >> $(BUILD)/signoff_steps.txt; \
-	done; cat $(BUILD)/signoff_steps.txt; exit $$failed
+	  echo "$$status  $$(( $$(date +%s) - start )) s  $$step" >> $(BUILD)/signoff_steps.txt; \
+	done; echo "total  $$(( $$(date +%s) - begin )) s" >> $(BUILD)/signoff_steps.txt; \
+	cat $(BUILD)/signoff_steps.txt; exit $$failed
 
 # The flow's global-route slack at its worst hundred endpoints against sign-off's, within 0.2 ns.
 .PHONY: correlation floorplan-final-check
