@@ -252,6 +252,7 @@ PLANTED = {
     "unit_load": ("    load <= pair_first;\n", "    load <= 1'b0;\n"),
     "unit_acc_q": ("      if (load) begin\n        acc_q <= 20'(word_q);\n",
                    "      if (load) begin\n        acc_q <= 20'(word_q) + 20'd1;\n"),
+    "prefetch_shifted": ("MUTATED && buffer == 1 && slot == DEPTH - 1", "MUTATED && buffer == 1 && slot == 0"),
 }
 
 # Sources of each unit, in the order that read_slang needs them.

@@ -81,9 +81,10 @@ Outcome
        ``scan_mode`` low there)
      - smtbmc yices, k-induction, 413 s and 2 s
    * - 101
-     - still listed
-     - none, see below
-     -
+     - proven
+     - ``prefetch_shifted``: ``cor_replica`` with free NCO steps, the filled window that ``prefetch_supply`` proves
+       and the map starts that ``replica_map_start`` proves, see "The prefetch survivor"
+     - smtbmc yices, k-induction, 62 s, 33 s and 1 s
    * - 103
      - proven
      - ``replica_pass_next``: ``cor_replica`` with the map start spacing that ``sequencer_map_start`` proves of
@@ -91,14 +92,14 @@ Outcome
      - smtbmc yices, k-induction, 270 s and under 1 s
 
 The times are from one run of ``make formal CPUS=12,13 -j2`` at commit ``08da6b3``, which took 15 minutes on two
-cores. Every proof has a limit of 20 minutes, and the target fails unless every proof reports PASS.
+cores, except those of 101, which come from single sby runs on CPUs 12 to 14 in the work tree after that commit.
+Every proof has a limit of 20 minutes, and the target fails unless every proof reports PASS.
 
 Search for a test
 -----------------
 
 We first looked for a stimulus within the specification that shows each survivor at a port of ``cor_top``, and found
-none. No directed test was added, so ``tb/`` and ``tests/cases/`` are unchanged. These scratch runs were made and not
-kept:
+none. No directed test was added for the first draw. These scratch runs were made and not kept:
 
 - Sign-off's compiled mutant bench with each survivor switched on, over the four randomized runs (``backpressure``,
   ``config``, ``errors``, ``resets``) with seeds 1 to 12: 384 runs, all BENCH PASS.
@@ -138,6 +139,13 @@ How the proofs are built
   in every cycle and the unload count no longer follows the pops. The other proofs leave both free.
 - Every assumption can be met by some input in every state (no map start, no capture pair, no pop, equal SRAM
   values), so no proof can pass on a dead end.
+- The proofs of 101 read ``formal/nco_free.sv`` in place of ``rtl/cor_nco.sv``. It keeps the NCO's window start and
+  offset logic and makes the word step (0 to 3 chips, every value of the NCO's 2-bit field), the sample steps and the
+  straddles free in every cycle. It therefore covers the NCO at every rate and drift, legal or not, and the proofs
+  need no assumption on the settings. In ``prefetch_shifted`` both copies see the same free values.
+- ``prefetch_supply`` runs on a clock that toggles at every step (``formal/step_clock.v``). Every input is free in
+  every step, so no behaviour of the single clock is lost, and the induction needs no steps in which the clock
+  stands still.
 
 Why each survivor changes nothing
 ---------------------------------
@@ -159,21 +167,18 @@ Why each survivor changes nothing
   decoder, replica generator, result buffer and pass-through cut out (their outputs free, which only widens what is
   checked), and the script of ``unload_acc_valid`` checks that ``cor_top`` reads ``acc_valid`` nowhere else, so
   ``acc_valid`` is left out of the partition's compared outputs.
+- 101: the extra refill words land only in slots at or above the fill level of buffer 1, and the window of velocity
+  1 reads only filled slots, because the buffer always holds its next words in time (see "The prefetch survivor").
 - 103: the generator runs its last pass of a map by the time that the next map start can come, 16,366 cycles after
   the previous one, and in the last pass the condition is already false, so the dropped ``map_start`` term never
   counts.
 
-The survivor that stays listed
-------------------------------
+The prefetch survivor
+---------------------
 
 Mutant 101 (102 in the later draw) writes only slots at or above the fill level of buffer 1 of velocity 1, and the
-code window reads such a slot only when the prefetch has run dry. We attempted a proof and did not complete it, so the
-mutant stays listed.
-
-The attempt replaced each NCO of ``cor_replica`` by a model whose word step (0 to 3 chips, every value of the NCO's
-2-bit field) and sample steps and straddles are free in every cycle, with the RTL's window start and pop logic. The
-model covers every rate and drift, legal or not, so the proof needed no assumption on the settings. The proof was
-split in three:
+code window reads such a slot only when the prefetch has run dry. The proof is in three parts, each on ``cor_replica``
+with the NCO model above:
 
 .. list-table::
    :header-rows: 1
@@ -184,39 +189,39 @@ split in three:
      - Result
    * - ``replica_map_start``
      - A map start that the sequencer spaces (``map_start_spacing.svh``) finds the generator idle, or in pass 31 at
-       word 474 or later.
+       word 474 or later (``map_start_tail.svh``).
      - PASS, smtbmc yices, k-induction, 1 s
    * - ``prefetch_supply``
-     - While stage 3 holds a word from buffer 1 of velocity 1, the seven window chips lie in filled slots of that
-       buffer: two slots, or one when the offset is at most 9.
-     - not proven, abc pdr TIMEOUT at 1,201 s
+     - Under such map starts, while stage 3 holds a word from buffer 1 of velocity 1, the seven window chips lie in
+       filled slots of that buffer: two slots, or one when the offset is at most 9 (``prefetch_filled.svh``).
+     - PASS, smtbmc yices, k-induction over 48 steps, 33 s
    * - ``prefetch_shifted``
-     - The mutant changes no output of ``cor_replica``, given the statement above and spaced map starts. Only slots at
-       or above the fill level differ, and buffer 1 never takes more words than it has slots.
-     - PASS, smtbmc yices, k-induction, 57 s
+     - Under spaced map starts and the filled window, the mutant changes no output of ``cor_replica``. Only slots
+       at or above the fill level differ, and buffer 1 never holds more words than it has slots.
+     - PASS, smtbmc yices, k-induction, 62 s
 
-The middle proof is where it stopped:
+``prefetch_supply`` carries the argument of the design, written as assertions that the induction proves together:
 
-- abc pdr ran to the 20-minute limit. It restarted 12 times and never got past frames 46 and 47, about 23 cycles of
-  the multiclock model, which is the length of the map-start lead.
-- A second pdr run, with a clock that toggles at every step and helper assertions (arbiter wait, word count of each
-  buffer, generator timeline), got to frame RUNPDR_FRAME and also timed out.
-- k-induction over 12 cycles fails from unreachable states, for example the previous map's buffer still asking for
-  five words during the cut, or the active buffer empty in the middle of a pass.
+- Each buffer's filled slots, asked words and reads in flight add up to five from a load with fetch until its first
+  pop without a refill.
+- Velocity 1 waits at most until the rotating turn comes round to it, so it gets a grant within 4 cycles. Pops come
+  at least 5 cycles apart, because the offset is at most 2 after a pop and moves at most 3 chips a cycle. So in the
+  passes after the first the active buffer has at most two words asked or in flight.
+- Once the active buffer pops without refills (the tail, or the cut before a new map's first word), 16 x (its slots
+  and words on their way) - offset >= 3 x (its remaining uses) + 4, where the uses end at the last word of the pass
+  or at the swap in lead 22.
+- The idle buffer gets a grant at least every 60 cycles (100 for the first one in pass 0), because all
+  grants of velocity 1 in between go to the active buffer, which asks once for each pop. So it is full long before its
+  swap, about 500 cycles after its load. The new map's buffer, which has only the 22 cycles of the lead, is covered by
+  the 48 steps of the induction.
 
-Closing it needs invariants that we did not write: at most one word asked and one in flight for the active buffer
-(pops come at least 5 cycles apart, and the rotating arbiter grants a requesting velocity within 4 cycles), the chip
-budget of the tail and of the cut (16 x (filled + asked) - offset >= 3 x remaining words + 7), and the refill of the
-idle buffer during a pass. The two passing proofs and the NCO model were scratch files and were not kept, because
-without the middle step they prove nothing about the mutant.
+We got there in steps. abc pdr on the property alone ran to its 20-minute limit (TIMEOUT at 1,201 s) without getting
+past frames 46 and 47 of the multiclock model, and again with the first few assertions added (TIMEOUT, frame 47).
+k-induction without the assertions failed from unreachable states, for example the previous map's buffer still asking
+for five words during the cut, or the active buffer empty in the middle of a pass. Each counterexample became one of
+the assertions.
 
-The bounded evidence is:
-
-- A bounded check of the middle statement from reset, free steps and spaced map starts, through a map start and the
-  first windows: no failure in 72 steps (up to 36 cycles).
-- A scratch monitor over the twelve bench runs: while stage 3 held a word, the active buffer of every velocity had at
-  least one filled slot, and never exactly one while a weighted window chip lay in the next slot.
-- The simulations of the first draw under "Search for a test".
+The bench check of legal settings (below) is not needed by the proof, which holds for every setting.
 
 A planted fault
 ---------------
@@ -251,6 +256,30 @@ The checks added with the later draw were each seen to fail once:
       summary:   failed assertion unit_acc_q_proof._witness_.check_4722 at unit_acc_q.sv:109.9-110.86
       DONE (UNKNOWN, rc=4)
 
+- ``prefetch_shifted`` with a planted fault that writes the refill word into slot 0 instead of slot 4
+  (``mutate.py --plant prefetch_shifted``). The induction step fails at the relation of the filled slots:
+
+  ::
+
+      summary:   failed assertion prefetch_shifted_proof._witness_.check_3775 at prefetch_shifted.sv:144.11-144.65
+      DONE (UNKNOWN, rc=4)
+
+- ``prefetch_supply`` on a scratch copy of ``rtl/cor_replica.sv`` whose ``REACH`` is two words longer, so that the tail
+  drops refills too early. It fails at the chip budget:
+
+  ::
+
+      summary:   failed assertion prefetch_supply_proof._witness_.check_1995 at prefetch_supply.sv:271.9-271.30
+      DONE (UNKNOWN, rc=4)
+
+- ``replica_map_start`` with a scratch copy of ``map_start_spacing.svh`` that lets map starts come 16,300 cycles apart.
+  It fails at the map start:
+
+  ::
+
+      summary:   failed assertion replica_map_start_proof._witness_.check_1684 at replica_map_start.sv:69.7-69.30
+      DONE (UNKNOWN, rc=4)
+
 - The run ``drops`` on mutant 97, as shown under "Reply queue entry 2".
 - ``bench.legal_settings`` in a scratch copy of the bench whose random rate of velocity 2 was raised by 2\ :sup:`30`
   (run ``backpressure``):
@@ -265,7 +294,10 @@ What was not checked
 - The proofs cover ``LAGS_PER_PASS`` = 4 only.
 - The SRAM model is the project's, not the kit's. It relies on the kit's output holding between reads, which the
   kit's behavioural model does.
-- ``make formal`` is not part of CI, because it takes longer than CI's budget.
+- ``make formal`` is not part of CI, because it takes longer than CI's budget. It was not rerun with the four new
+  proofs, which were run one by one with sby.
+- The proofs of 101 check the prefetch against the NCO model, which covers every output of the NCO that the 2-bit step
+  field allows. They do not check the NCO's own arithmetic, which the bench compares with the reference model.
 
 The draw after the registered read-back select
 ----------------------------------------------
@@ -291,7 +323,7 @@ The exact changes below are those of ``mutants/mutants.csv`` of that run.
      - caught by the new run ``drops``
    * - 102
      - mutant 101 of the first draw
-     - still listed, see "The survivor that stays listed"
+     - proven, see "The prefetch survivor"
 
 Q sum of unit 1
 ~~~~~~~~~~~~~~~
@@ -363,7 +395,38 @@ order above.
 The "before" figures are those of the CI-set run above, and the "after" ones are from the bench step of the work tree
 with the new run.
 
-CI_SET_AFTER
+The CI set of sign-off on the work tree (``taskset -c 12-14 signoff run signoff/cor_top.toml --only
+lock,design,bench,coverage,mutants``) passes every step, and its mutants step now lists 97 as caught by ``drops``:
+
+::
+
+    97,control,caught,test=drops,"rtl/cor_pkt_decoder.sv:460: bit 1 of 'queue[queue_tail] <= selected_beat' ...
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - CI set of sign-off
+     - Before
+     - After
+   * - mutants caught, all modules
+     - 26 of 30
+     - 26 of 30
+   * - mutants caught, control logic
+     - 14 of 20
+     - 15 of 20
+   * - survivors
+     - 10
+     - 9
+   * - lines and branches covered
+     - 99.76% and 99.42%
+     - 99.76% and 99.42%
+   * - ``rtl_simulation_s``
+     - 6.796
+     - 7.429
+
+The mutants step took 1,119 s, longer than usual, because proofs ran on the same three cores. Eight of the nine
+survivors are those of the first draw, all proven above, and 6 is proven by ``unit_acc_q``.
 
 Legal settings in the bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
