@@ -5,6 +5,23 @@ estimate_parasitics -placement
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH_UM) -slew_margin $::env(SLEW_MARGIN) \
   -cap_margin $::env(CAP_MARGIN) -verbose
 
+# HELD INPUTS
+# Repair skips a net that the constraints hold by case analysis, while sign-off still judges its slew. The top's
+# scan_mode port fed twelve loads over 1,779 um and read 2.6 ns at sign-off (limit 2.507 ns), so each port listed
+# in HELD_INPUTS as NAME:VALUE is repaired once with its case analysis lifted.
+if {[info exists ::env(HELD_INPUTS)]} {
+  foreach held $::env(HELD_INPUTS) {
+    lassign [split $held :] port value
+    unset_case_analysis [get_ports $port]
+  }
+  repair_design -max_wire_length $::env(MAX_WIRE_LENGTH_UM) -slew_margin $::env(SLEW_MARGIN) \
+    -cap_margin $::env(CAP_MARGIN)
+  foreach held $::env(HELD_INPUTS) {
+    lassign [split $held :] port value
+    set_case_analysis $value [get_ports $port]
+  }
+}
+
 # PASS-THROUGH REPEATERS
 # The bus's repeaters come out in columns of one per bit at the same x, which crowd their bins. Each bit's chain
 # is moved by up to 105 um along the bus, eight steps apart by bit, which keeps every segment under 900 um.

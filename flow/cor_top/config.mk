@@ -67,6 +67,9 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/release_fences.tcl
 
+# Held by case analysis in both modes, and repaired with it lifted (flow/common/post_resize.tcl)
+export HELD_INPUTS = scan_mode:0
+
 # ROUTING
 # The top's wires run along the strip, on Metal3 and Metal5, the only horizontal layers. Global routing of the
 # first routed top, with 0.2 on Metal3 and 0.15 on Metal5, ended with 147 overflows, all horizontal, beside the

@@ -287,9 +287,20 @@ proc fence {name insts x0 y0 x1 y1 density} {
   return [list $x0 $y0 $x1 $y1]
 }
 
-# Pin registers: the flops that an SRAM's outputs reach through at most two gates, with those gates.
+# Pin registers: the flops that an SRAM's outputs reach through at most two gates, with those gates, and the tie
+# cells that hold the SRAM's unused inputs. The ties carry their unit's name, and in the unit's rectangle those of
+# the west FIFO bank lay 1,000 um from its pins (3.9 ns of slew at sign-off, against 0.595 ns).
 proc pin_registers {sram} {
   set found {}
+  foreach iterm [$sram getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+          lappend found [$driver getInst]
+        }
+      }
+    }
+  }
   set front {}
   foreach iterm [$sram getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
