@@ -343,12 +343,14 @@ final-cor_top: cells
 	$(call orfs,cor_top,finish)
 
 # The timing ECO on the routed top (flow/cor_top/eco.tcl) works in a variant of its own, whose 6_final files
-# would then stand for the top. It repairs against sign-off's extraction of the base variant. Its first working
-# run made setup worse, so neither sign-off nor 'make signoff' uses it yet.
+# then stand for the top (sign-off with -D top_results=build/cor_top/results/ihp-sg13g2/cor_top/eco). It repairs
+# the classes in ECO_REPAIRS against sign-off's extraction of the base variant, and starts from the routed base
+# database, which it does not rebuild.
 ECO_RESULTS := $(BUILD)/cor_top/results/ihp-sg13g2/cor_top/eco
 ECO_PARASITICS_RUN := $(BUILD)/cor_top/eco_parasitics
 .PHONY: eco-cor_top
-eco-cor_top: final-cor_top
+eco-cor_top: cells
+	test -s $(call results,cor_top)/6_final.odb
 	rm -rf $(ECO_RESULTS) $(BUILD)/cor_top/logs/ihp-sg13g2/cor_top/eco $(BUILD)/cor_top/reports/ihp-sg13g2/cor_top/eco
 	mkdir -p $(ECO_RESULTS) $(BUILD)/cor_top/logs/ihp-sg13g2/cor_top/eco $(BUILD)/cor_top/reports/ihp-sg13g2/cor_top/eco
 	for ext in odb sdc; do cp $(call results,cor_top)/6_final.$$ext $(ECO_RESULTS)/5_eco_in.$$ext; done

@@ -93,11 +93,15 @@ export MAX_ROUTING_LAYER = TopMetal1
 export FLOW_INPUT_HOLD_MARGIN = 0.1
 
 # TIMING ECO
+# The classes that the ECO repairs. On the area-map top sign-off passed every electrical and setup item and
+# missed hold at fast by 1.3 ps at one scan input, so the ECO repairs hold alone, to a small margin on sign-off's
+# extraction, and touches as few nets as it can.
+export ECO_REPAIRS = hold
+export ECO_HOLD_MARGIN = 0.01
 # The ECO repairs setup to this margin on the extracted routed wires, so that its own rerouting keeps it met.
 export ECO_SETUP_MARGIN = 0.1
 # Percent kept below the slew and capacitance limits: on the first routed top sign-off found 50 pins over the
 # 300 fF limit (up to 466 fF) where the flow's own extraction found 36.
 export ECO_ELECTRICAL_MARGIN = 25
-# Rounds of antenna repair after the ECO's route, and the router's iteration limit for each route.
-export ECO_ANTENNA_ROUNDS = 2
+# The router's iteration limit for the ECO's route
 export ECO_ROUTE_ITERATIONS = 30

@@ -68,9 +68,15 @@ source [file join [file dirname [file normalize [info script]]] .. common pre_gl
 global_route -start_incremental
 # Sign-off's extraction of the first routed top read up to 30% more on some long nets than the flow's, so
 # slew and capacitance are repaired with a margin.
-repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN) -match_cell_footprint
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -match_cell_footprint
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint
+if {"electrical" in $::env(ECO_REPAIRS)} {
+  repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN) -match_cell_footprint
+}
+if {"setup" in $::env(ECO_REPAIRS)} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -match_cell_footprint
+}
+if {"hold" in $::env(ECO_REPAIRS)} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -match_cell_footprint
+}
 detailed_placement
 check_placement -verbose
 
@@ -93,15 +99,12 @@ utl::info FLW 931 "$changed nets changed by the ECO are rerouted"
 global_route -end_incremental
 
 # ROUTING
-# Antenna repair runs after the first route only when ECO_ANTENNA_ROUNDS allows: on the first ECO the diodes'
-# reroute went from 7,499 violations to 79 and then stayed over 30 minutes in one worker of one iteration.
+# Antennas are repaired as after the flow's own route: a diode beside each violating gate, and only its net
+# routed again.
 set route_args [list -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1 \
   -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)]
 detailed_route {*}$route_args
-for {set round 0} {$round < $::env(ECO_ANTENNA_ROUNDS) && [check_antennas]} {incr round} {
-  repair_antennas
-  detailed_route {*}$route_args
-}
+source [file join [file dirname [file normalize [info script]]] post_detail_route.tcl]
 check_antennas -report_file $::env(REPORTS_DIR)/7_eco_antennas.log
 
 filler_placement $::env(FILL_CELLS)
