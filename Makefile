@@ -342,24 +342,30 @@ integration-tables:
 final-cor_top: cells
 	$(call orfs,cor_top,finish)
 
-# The timing ECO on the routed top (flow/cor_top/eco.tcl) works in a variant of its own, whose 6_final files
-# then stand for the top (sign-off with -D top_results=build/cor_top/results/ihp-sg13g2/cor_top/eco). It repairs
-# the classes in ECO_REPAIRS against sign-off's extraction of the base variant, and starts from the routed base
-# database, which it does not rebuild.
+# The timing ECO on the routed top (flow/cor_top/eco.tcl) works in a variant of its own. It keeps the routed
+# base files as 6_routed.*, repairs the classes in ECO_REPAIRS against sign-off's extraction of them, and then
+# copies its own 6_final files over the base variant's, so that sign-off and every later step read the ECO's top.
+# It starts from the routed database, which it does not rebuild.
 ECO_RESULTS := $(BUILD)/cor_top/results/ihp-sg13g2/cor_top/eco
 ECO_PARASITICS_RUN := $(BUILD)/cor_top/eco_parasitics
 .PHONY: eco-cor_top
+TOP_FINAL_FILES := odb sdc def v spef gds
 eco-cor_top: cells
 	test -s $(call results,cor_top)/6_final.odb
+	if [ ! -s $(call results,cor_top)/6_routed.odb ]; then \
+	  for ext in $(TOP_FINAL_FILES); do cp $(call results,cor_top)/6_final.$$ext $(call results,cor_top)/6_routed.$$ext; done; \
+	fi
+	for ext in $(TOP_FINAL_FILES); do cp $(call results,cor_top)/6_routed.$$ext $(call results,cor_top)/6_final.$$ext; done
 	rm -rf $(ECO_RESULTS) $(BUILD)/cor_top/logs/ihp-sg13g2/cor_top/eco $(BUILD)/cor_top/reports/ihp-sg13g2/cor_top/eco
 	mkdir -p $(ECO_RESULTS) $(BUILD)/cor_top/logs/ihp-sg13g2/cor_top/eco $(BUILD)/cor_top/reports/ihp-sg13g2/cor_top/eco
-	for ext in odb sdc; do cp $(call results,cor_top)/6_final.$$ext $(ECO_RESULTS)/5_eco_in.$$ext; done
-	$(PINNED) signoff run signoff/cor_top.toml --only parasitics -D top_results=$(call results,cor_top) --out $(ECO_PARASITICS_RUN)
+	for ext in odb sdc; do cp $(call results,cor_top)/6_routed.$$ext $(ECO_RESULTS)/5_eco_in.$$ext; done
+	$(PINNED) signoff run signoff/cor_top.toml --only parasitics --out $(ECO_PARASITICS_RUN)
 	$(call orfs,cor_top,run FLOW_VARIANT=eco RUN_SCRIPT=$(ROOT)/flow/cor_top/eco.tcl RUN_LOG_NAME_STEM=7_eco \
 	  ECO_PARASITICS=$(ECO_PARASITICS_RUN)/parasitics)
 	test -s $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(call orfs,cor_top,do-6_report do-gds FLOW_VARIANT=eco)
+	for ext in $(TOP_FINAL_FILES); do cp $(ECO_RESULTS)/6_final.$$ext $(call results,cor_top)/6_final.$$ext; done
 
 # Every step runs even when an earlier one fails, so that one run shows every miss; the target fails at the end
 # if any step failed, and build/signoff_steps.txt lists each step's status and wall time. The partition's sign-off runs on
@@ -367,7 +373,7 @@ eco-cor_top: cells
 # Both sign-off runs write their figures to runs/signoff.csv.
 SIDE_CPUS ?= 8-14
 CHAN_SIGNOFF_RUN := signoff run signoff/cor_chan.toml --record
-SIGNOFF_STEPS := "$(MAKE) final-cor_top" wait-cor_chan "signoff run signoff/cor_top.toml --record" \
+SIGNOFF_STEPS := "$(MAKE) final-cor_top" "$(MAKE) eco-cor_top" wait-cor_chan "signoff run signoff/cor_top.toml --record" \
   "$(MAKE) correlation" "$(MAKE) flat-timing" "$(MAKE) hold-share" "$(MAKE) ir-map" "$(MAKE) scan-shift" \
   "$(MAKE) xcheck" "$(MAKE) audit" "$(MAKE) floorplan-final-check" "$(MAKE) views" "$(MAKE) integration-tables"
 signoff: views-cor_chan
