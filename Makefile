@@ -372,10 +372,11 @@ eco-cor_top: cells
 # SIDE_CPUS beside the top's flow, which needs only the partition's views, and the top's sign-off waits for it.
 # Both sign-off runs write their figures to runs/signoff.csv.
 SIDE_CPUS ?= 8-14
+COMMIT := $(shell git -C $(ROOT) rev-parse --short HEAD 2>/dev/null)
 CHAN_SIGNOFF_RUN := signoff run signoff/cor_chan.toml --record
 SIGNOFF_STEPS := "$(MAKE) final-cor_top" "$(MAKE) eco-cor_top" wait-cor_chan "signoff run signoff/cor_top.toml --record" \
   "$(MAKE) correlation" "$(MAKE) flat-timing" "$(MAKE) hold-share" "$(MAKE) ir-map" "$(MAKE) scan-shift" \
-  "$(MAKE) xcheck" "$(MAKE) audit" "$(MAKE) floorplan-final-check" "$(MAKE) views" "$(MAKE) integration-tables"
+  "$(MAKE) xcheck" "$(MAKE) audit" "$(MAKE) floorplan-final-check" "$(MAKE) views" "$(MAKE) integration-tables RUN=make-signoff-$(COMMIT)"
 signoff: views-cor_chan
 	@failed=0; begin=$$(date +%s); : > $(BUILD)/signoff_steps.txt; \
 	taskset -c $(SIDE_CPUS) $(CHAN_SIGNOFF_RUN) > $(BUILD)/signoff_cor_chan.log 2>&1 & chan=$$!; \

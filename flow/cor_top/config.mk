@@ -94,10 +94,10 @@ export FLOW_INPUT_HOLD_MARGIN = 0.1
 
 # TIMING ECO
 # The classes that the ECO repairs. On the area-map top sign-off passed every electrical and setup item and
-# missed hold at fast by 1.3 ps at one scan input, so the ECO repairs hold alone, to a small margin on sign-off's
-# extraction, and touches as few nets as it can.
+# missed hold at fast by 1.3 ps at one scan input, so the ECO repairs hold alone. Flat timing across both levels
+# read that path 34 ps worse than sign-off (-0.035 ns), so the margin on sign-off's extraction is 0.05 ns.
 export ECO_REPAIRS = hold
-export ECO_HOLD_MARGIN = 0.01
+export ECO_HOLD_MARGIN = 0.05
 # The ECO repairs setup to this margin on the extracted routed wires, so that its own rerouting keeps it met.
 export ECO_SETUP_MARGIN = 0.1
 # Percent kept below the slew and capacitance limits: on the first routed top sign-off found 50 pins over the
