@@ -7,7 +7,7 @@ Every finding was worked through again against the plan before it was accepted, 
 A second review of the fixed plan, made the same way, gave the cases S-1 to S-4.
 
 Each row names the testbench run or flow run that covers it, and the checks of that run that catch the fault.
-The testbench runs are those of the bench step of sign-off (``signoff run signoff/cor_top.toml --only design,bench``), where all eleven pass.
+The testbench runs are those of the bench step of sign-off (``signoff run signoff/cor_top.toml --only design,bench``), where all twelve pass.
 A row stays open until its run exists and passes.
 
 .. list-table::

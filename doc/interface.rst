@@ -136,12 +136,12 @@ The flow's stitching report and the scan shift simulation of those netlists give
      - 12,048
    * - ``scan_in[16]``, top
      - ``clk_core``
-     - 1,970
-     - 1,970
+     - 1,995
+     - 1,995
    * - ``scan_in[17]``, top
      - ``clk_core``
-     - 1,969
-     - 1,969
+     - 1,995
+     - 1,995
    * - ``scan_in[18]``, top
      - ``clk_pt``
      - 342
@@ -149,10 +149,10 @@ The flow's stitching report and the scan shift simulation of those netlists give
    * - all 19 chains
      -
      -
-     - 16,329
+     - 16,380
 
-The top's first core chain sets 1,970 shift cycles, so a pattern takes 1,971 cycles, or 78.84 us at 40 ns.
-A test of n patterns takes 1,971n + 1,970 cycles, the last term unloading the final response.
+The top's core chains set 1,995 shift cycles (scan shift check of the release run), so a pattern takes 1,996 cycles, or 79.84 us at 40 ns.
+A test of n patterns takes 1,996n + 1,995 cycles, the last term unloading the final response.
 The partition chains alone would take 754 cycles a pattern.
 With the ports assigned as above, balancing gains nothing.
 The two top core chains are already even, and no flip-flop can move to a partition chain or to chain 18 without crossing a level or a clock domain.

@@ -1,11 +1,100 @@
-Release run
-===========
+Release runs
+============
+
+Each run is ``make signoff NUM_CORES=8 CPUS=0-7 SIDE_CPUS=8-14`` from a clean checkout (an empty ``build/`` link), with the flows on cores 0 to 7 and the partition's sign-off on cores 8 to 14 beside the top's flow.
+A release is the commit of a run that ended with every step's status recorded.
+
+Run at 4e8de7f
+--------------
+
+``make signoff NUM_CORES=8 CPUS=0-7 SIDE_CPUS=8-14`` ran from a clean checkout of commit ``4e8de7f`` to its end in 110 minutes (``real 110m15s``), with the antenna hook, the SRAM trim, the banks' ties in their pin bands and the repaired ``scan_mode`` net.
+The partition's flow, views and sign-off repeated the run at ``9fffd46`` figure for figure (``SIGNOFF PASS cor_chan: 29 passed``).
+Its step list (``build/signoff_steps.txt``):
+
+::
+
+    pass  3188 s  make final-cor_top
+    pass  0 s  signoff run signoff/cor_chan.toml --record
+    FAIL  1806 s  signoff run signoff/cor_top.toml --record
+    pass  21 s  make correlation
+    FAIL  302 s  make flat-timing
+    pass  2 s  make hold-share
+    pass  5 s  make ir-map
+    pass  110 s  make scan-shift
+    pass  1 s  make xcheck
+    pass  2 s  make audit
+    FAIL  7 s  make floorplan-final-check
+    pass  253 s  make views
+    FAIL  114 s  make integration-tables
+    total  5811 s
+
+The top's sign-off passed every check but slack, which missed hold at fast by 1.3 ps at one endpoint:
+
+::
+
+    fail hold/func/fast_1p32V_m40C: -0.001313 ns (at least 0), u_replica/g_velocity[0].u_nco/rate_high_delayed[14]$_DFF_PN0_/Q to u_sequencer/cap_data[6]$_DFF_PN0_/SCD; 1 of 9470 endpoints miss, by 0.001313 ns in all
+    PASS  drc          3 of 3 items passed, 1801 s
+    SIGNOFF FAIL cor_top (not signed off): 29 passed; failed: slack
+
+The path is a scan hop from the replica's oscillator to the sequencer's capture register, already behind three hold buffers.
+Flat timing across both levels read the same path at -0.035 ns and one more top path at -0.003 ns (``u_replica/g_velocity[0].u_nco/rate_low[10]`` to ``u_result/pin_word[65]``); the clock reaches both ends through the top's tree only, and flat timing puts 30 ps more skew between them than sign-off does (launch 16 ps earlier, capture 14 ps later). We did not trace why.
+The routed floorplan check failed on densities as before (partition 66.4% beside bank 1, top strip bins up to 88.7%), and the integration tables stopped because the step gave no run name.
+
+.. list-table:: Top at sign-off, run at ``4e8de7f`` (ns)
+   :header-rows: 1
+
+   * - Mode
+     - Setup slow
+     - Setup typ
+     - Setup fast
+     - Hold slow
+     - Hold typ
+     - Hold fast
+   * - func
+     - +0.484
+     - +1.784
+     - +2.485
+     - +0.105
+     - +0.068
+     - -0.001
+   * - shift
+     - +16.139
+     - +17.552
+     - +18.346
+     - +0.105
+     - +0.068
+     - -0.001
+
+TNS is -0.0013 ns in each mode at fast and 0 elsewhere.
+Flow stages of the top at 8 threads: synthesis 20 s, floorplan 21 s, placement 5 min 27 s (3 min 34 s of it repair), clock tree 5 min 53 s, global route 2 min 45 s, detailed route 25 min 11 s in 13 passes (20,620 violations after the first, 0 after the 13th), antenna hook 10 min 39 s (58 diodes, the farthest 27.5 um from its gate, then 1 diode; 0 violations), final report and GDS under 2 minutes; 53 minutes in all.
+Global routing ended with no overflow (26.6% of the resources used), and the clock tree put the SRAMs 0.956, 0.943 and 0.948 ns ahead of the registers' mean arrival (3.711 ns) at slow.
+
+Own checks of this run: correlation at the worst 100 endpoints, mean 0.072 ns and largest 0.163 ns (limit 0.2 ns); hold buffers 0.43% of the partition's cell area and 1.95% of the top's; static IR of the top 0.172% (VDD) and 0.222% (VSS), 0.236% and 0.266% with the partition's; every scan chain shifted (19 chains, 16,380 flops); every netlist and DEF audited clean.
+The widest cross-rectangle paths at sign-off, read with sign-off's slow extraction: the replica's prefetch arbitration (``g_velocity[3].u_prefetch/wanted[4]`` through the code SRAM arbiter to ``g_velocity[0].u_prefetch/address[5]``, 19 cells) at +0.922 ns, and the weight register's inputs at +1.795 ns, so neither was registered.
+
+Hold ECO
+--------
+
+``make eco-cor_top`` on that run's routed top (by hand in a checkout of ``520ce04`` beside it, with the ECO's hold margin at 0.01 ns) read the miss on sign-off's extraction exactly:
+
+::
+
+    [INFO FLW-0930] routed, before the ECO: setup 0.260 ns (TNS 0.00), hold -0.001 ns
+    [INFO RSZ-0032] Inserted 1 hold buffers.
+    [INFO FLW-0931] 2 nets changed by the ECO are rerouted
+    [INFO FLW-0943] antenna repair ends after 0 rounds with 0 gate pins over a ratio limit
+
+It took 9 minutes with its report and GDS, and sign-off of its database passed every check but ``record`` (which compared the figures with the first full pass's, since that run did not record), with setup +0.484 ns at slow and hold +0.034 ns at fast.
+Because flat timing reads the path 34 ps worse than sign-off, the ECO's margin became 0.05 ns, and ``make signoff`` runs the ECO after the top's flow and signs off its database.
+
+Run at 9fffd46
+--------------
 
 ``make signoff`` ran from a clean checkout of commit ``9fffd46`` (an empty ``build/`` link), with ``NUM_CORES=8``, the flows on cores 0 to 7 and the partition's sign-off on cores 8 to 14 beside the top's flow.
 Two earlier clean runs stopped short and taught the last two fixes: at ``d37f572`` the partition's gate simulation failed in every run on the bench's asynchronous-clear check at the power-on reset (the check now leaves that reset out), and at ``7f7cec4`` the top's global routing ended with one Metal5 overflow in the bend between the west FIFO bank and the code SRAM (Metal5 now keeps no reserve).
 
-Partition
----------
+Partition, run at 9fffd46
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/cor_chan.toml --record`` gave ``SIGNOFF PASS cor_chan: 29 passed``.
 
@@ -36,8 +125,8 @@ Partition
 Port-register skew 0.493 ns (limit 0.5 ns), power 36.3 mW, IR drop 0.064%, cell area 388,737 um2 on a 1,086,125 um2 die, 22,201 placed cells, DRC and LVS clean, latency 11 cycles and 16,384 cycles a map in the bench.
 The floorplan check passes at placement (49.0%, densest bin 59.0%) and fails after routing on one bin beside bank 1's pins (66.4% against 65%, utilization 51.9%).
 
-Top
----
+Top, run at 9fffd46
+~~~~~~~~~~~~~~~~~~~
 
 The top was laid out on its area map and routed globally with no overflow.
 The flow read +0.403 ns of setup at slow after its repair on global-route parasitics with the fitted layer values, worst at ``u_result/res_data[25]``, and met hold at 0.05 ns of margin after 1 hold buffer.
@@ -46,8 +135,8 @@ Detailed routing went from 21,540 violations to 0 in 17 passes.
 The flow's antenna repair then added diodes and routed again, and that route was at 239 violations in its 8th pass when the session ended.
 The top's sign-off and the project's checks of the routed top (correlation, flat timing, hold share, IR, scan shift, audit, routed floorplan check, views, integration tables) did not run; ``make xcheck`` (four-state reset simulation of the RTL) passed in the run before.
 
-What was not run
-----------------
+Not run at 9fffd46
+~~~~~~~~~~~~~~~~~~
 
 The top has no sign-off on this layout, so its setup, hold, electrical, DRC, LVS and IR figures in the README are those of the flow or of the first full pass, marked so.
 ``make formal`` ran in its own session (``runs/mutants.rst``), not in this run.

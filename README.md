@@ -5,60 +5,64 @@ over the repetitions of a 1,024-chip code into one 512x64 SRAM bank while the ot
 stretched replicas of the code, for 128 lags and four velocity hypotheses a map. It is built on IHP SG13G2 with the
 restricted cell list at 115 MHz, as a top level `cor_top` with four hardened partitions `cor_chan` and 11 SRAMs.
 
-![cor_top placed on its area map](runs/img/cor_top_closure_place.png)
+![cor_top routed on its area map](runs/img/cor_top_release_route.png)
 
-The design is **not signed off**. `make signoff` from a clean checkout at commit `9fffd46` gave SIGNOFF PASS for the
-partition `cor_chan` (29 checks). The top `cor_top`, laid out on its new area map, routed globally with no overflow
-and +0.403 ns of setup in the flow with the fitted parasitics, and its detailed routing reached 0 violations; the
-route after the flow's antenna repair was still running when the session ended, so the top has no sign-off run on this
-layout. Every open item stands with its figure in `signoff/pending`.
+The design is **not signed off** at its release. `make signoff` from a clean checkout at commit `4e8de7f` ran to its
+end: SIGNOFF PASS for the partition `cor_chan` (29 checks), and SIGNOFF FAIL for the top `cor_top` on one hold
+endpoint at the fast corner, 1.3 ps short, with every other check passed (DRC, LVS, antenna, electrical, IR, setup
++0.484 ns at slow). The hold ECO on that run's routed top closed the miss with one buffer, and sign-off of the ECO's
+database passed every check (run record *Release runs*, section Hold ECO); `make signoff` now runs that ECO, but
+has not yet been run from a clean checkout with it. Every open item stands with its figure in `signoff/pending`.
 
 ## Release
 
-No release has been made. A release is the commit on which `make signoff` ran from a clean checkout to its end
-with every step's status recorded. The run at commit `9fffd46` ([release run](runs/release.rst)) signed off the
-partition but stopped in the top's detailed routing, so it does not make one. Pending, with their figures in
-`signoff/pending`: the top's sign-off on the area-map layout, the flow-to-sign-off slack agreement (0.2 ns asked,
-0.39 ns at the 95th percentile after the fit), the top's densest placement bin (88.7% against 59.1%), the routed
-partition's densest bin (66.4% against 65%) and the east FIFO bank's clock lead (1.035 ns against 1.0 ns at the
-tree).
+Release 1.0 is commit `4e8de7f`, on which `make signoff` ran from a clean checkout to its end in 110 minutes with
+every step's status recorded ([release runs](runs/release.rst)). At this release the top misses hold by 1.3 ps at
+one endpoint, flat timing across both levels misses hold at fast by 35 ps on the same path, the routed floorplan
+check fails on density at both levels, and the integration tables' step stopped for want of a run name. The
+ECO and the step's run name are in later commits.
 
 ## Targets and measured results
 
-Figures come from `make signoff` run from a clean checkout (an empty `build/` link) at commit `9fffd46`, recorded
-in [the release run](runs/release.rst), unless the row names another run.
+Figures come from the release run (`make signoff` from a clean checkout at commit `4e8de7f`, recorded in
+[release runs](runs/release.rst)) unless the row names another run.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | PASS, 29 checks | release run, `9fffd46` |
-| Partition setup, func, slow / typ / fast | slack >= 0 at 8.695 ns | +2.037 / +3.345 / +3.629 ns (shift +16.06 ns at slow) | release run, `9fffd46` |
-| Partition hold, slow / typ / fast | slack >= 0 | +0.153 / +0.076 / +0.032 ns | release run, `9fffd46` |
-| Partition port-register skew | at most 0.5 ns | 0.493 ns | release run, `9fffd46` |
-| Partition outline | die at most 1,087,000 um2 | 1,623.36 x 669.06 um, 1,086,125 um2 | release run, `9fffd46` |
-| Partition utilization | 52% | 51.9% routed (388,737 um2), 49.0% placed; densest bin 59.0% placed, 66.4% routed (limit 65%) | release run, `9fffd46` |
-| Partition power, IR | 1.5% a level | 36.3 mW; 0.064% | release run, `9fffd46` |
-| Top sign-off | SIGNOFF PASS | not run on the area-map layout (routing unfinished); first full pass FAIL | release run, `9fffd46`; [first full pass](runs/first_full_pass.rst) |
-| Top setup, func, slow | slack >= 0 | +0.403 ns in the flow at global route with the fitted parasitics; first full pass -2.066 ns at sign-off | release run, `9fffd46` |
-| Top global-route overflow | none | 0 | release run, `9fffd46` |
-| Top outline | 2:1, die at most 6,126,000 um2 | 3,484.80 x 1,742.58 um, 6,072,543 um2 | release run, `9fffd46` |
-| Flow against sign-off slack | within 0.2 ns at the worst 100 paths | 95th percentile 0.39 ns, mean -0.15 ns (first-pass top after the fit) | [parasitics fit](runs/rc_fit.rst), `84d90f6` |
-| SRAM clock lead, slow | 0.9 to 1.0 ns | partition banks in window (sign-off clocks pass); top 0.972, 0.961, 1.035 ns at the tree | release run, `9fffd46` |
-| Map rate | 16,384 cycles a map | 16,384 (`bench_map_cycles`) | release run, `9fffd46` |
-| Latency, last read to first result | 13 cycles at most | 11 (`bench_pass_latency`) | release run, `9fffd46` |
-| Hold buffers | under 8% of cell area | not measured on the release layout; first full pass 0.87% and 0.96% | [first full pass](runs/first_full_pass.rst) |
-| Static IR drop | 3% a rail, 1.5% a level | partition 0.064%; top not measured on the release layout (first full pass 0.190% and 0.209%) | release run; [first full pass](runs/first_full_pass.rst) |
-| Scan test time at 25 MHz | | 1,971 cycles, 78.84 us a pattern (longest chain 1,970) | *Dipladenia-COR interface*, Scan test time |
+| Partition sign-off | SIGNOFF PASS | PASS, 29 checks | release run, `4e8de7f` |
+| Partition setup, func, slow / typ / fast | slack >= 0 at 8.695 ns | +2.037 / +3.345 / +3.629 ns (shift +16.06 ns at slow) | release run, `4e8de7f` |
+| Partition hold, slow / typ / fast | slack >= 0 | +0.153 / +0.076 / +0.032 ns | release run, `4e8de7f` |
+| Partition port-register skew | at most 0.5 ns | 0.493 ns | release run, `4e8de7f` |
+| Partition outline | die at most 1,087,000 um2 | 1,623.36 x 669.06 um, 1,086,125 um2 | release run, `4e8de7f` |
+| Partition utilization | 52% | 51.9% routed (388,737 um2), 49.0% placed; densest bin 59.0% placed, 66.4% routed (limit 65%) | release run, `4e8de7f` |
+| Partition power, IR | 1.5% a level | 36.3 mW; 0.064% (VDD), 0.045% (VSS) | release run, `4e8de7f` |
+| Top sign-off | SIGNOFF PASS | FAIL on slack alone (hold, fast, -0.0013 ns at 1 of 9,470 endpoints); after the hold ECO, every check passes | release run, `4e8de7f`; hold ECO, `520ce04` |
+| Top setup, func, slow / typ / fast | slack >= 0 | +0.484 / +1.784 / +2.485 ns (shift +16.139 ns at slow); TNS 0 | release run, `4e8de7f` |
+| Top hold, slow / typ / fast | slack >= 0 | +0.105 / +0.068 / -0.0013 ns; +0.034 ns at fast after the hold ECO | release run, `4e8de7f`; hold ECO, `520ce04` |
+| Flat timing across levels, fast hold | slack >= 0 | top -0.035 ns (the same scan hop), partition +0.008 ns; setup +0.371 ns at slow | release run, `4e8de7f` |
+| Top global-route overflow | none | 0 | release run, `4e8de7f` |
+| Top outline | 2:1, die at most 6,126,000 um2 | 3,484.80 x 1,742.58 um, 6,072,543 um2; 589,121 um2 of cells | release run, `4e8de7f` |
+| Top antennas | none at sign-off | 0 (58 diodes, then 1, after detailed routing) | release run, `4e8de7f` |
+| Flow against sign-off slack | within 0.2 ns at the worst 100 paths | mean 0.072 ns, largest 0.163 ns | release run, `4e8de7f` |
+| SRAM clock lead, slow | 0.9 to 1.0 ns | top 0.956, 0.943, 0.948 ns at the tree; partition banks in window (sign-off clocks pass) | release run, `4e8de7f` |
+| Map rate | 16,384 cycles a map | 16,384 (`bench_map_cycles`) | release run, `4e8de7f` |
+| Latency, last read to first result | 13 cycles at most | 11 (`bench_pass_latency`) | release run, `4e8de7f` |
+| Hold buffers | under 8% of cell area | 0.43% partition, 1.95% top | release run, `4e8de7f` |
+| Static IR drop | 3% a rail, 1.5% a level | top 0.172% / 0.222%, with the partition 0.236% / 0.266% (VDD / VSS) | release run, `4e8de7f` |
+| Power, slow corner activity of the bench | | top 188.8 mW (partition power from its Liberty view), partition 36.3 mW | release run, `4e8de7f` |
+| Scan test time at 25 MHz | | 1,996 cycles, 79.84 us a pattern (longest chain 1,995) | release run, `4e8de7f`; *Dipladenia-COR interface*, Scan test time |
 
 ## What is closed and what is open
 
-- Closed: the partition on its 177-row outline through GDS with SIGNOFF PASS from a clean checkout; the fit of the
-  flow's parasitics to sign-off's extraction; the repair margins derived from it; the top's area map, reviewed
-  (*Design review*, FR-1 to FR-7); the registered read-back select; the exact bench checks of the FIFO threshold,
-  map running, the code overlap, counter wraps and resets; formal proofs of seven mutant survivors; the interface's
-  outcomes where requests meet; `make views` and the integration notes.
-- Open: everything in `signoff/pending`; the top's own checks (flat timing, hold share, IR, scan shift, audit) on the
-  area-map layout, which need its routing; two mutant survivors of the new draw and one old one (runs/mutants.rst);
-  the integration tables, still from the first full pass.
+- Closed: the partition on its 177-row outline with SIGNOFF PASS from a clean checkout; the top on its area map
+  through GDS from a clean checkout, with DRC, LVS, antennas, electrical checks, IR and setup passed at sign-off;
+  antennas repaired after detailed routing by one diode a violating gate and an incremental reroute (10 minutes,
+  where the flow's own repair rerouted the whole top and did not converge); the SRAM clock leads in their window;
+  the flow-to-sign-off slack agreement (0.163 ns at worst over the worst 100 paths); hold-buffer share, IR and scan
+  shift of both levels; the three mutant survivors (two proofs, one bench run); the hold ECO as a scripted stage.
+- Open: everything in `signoff/pending`; `make signoff` from a clean checkout with the hold ECO in it; flat timing
+  across levels at fast (-0.035 ns before the ECO); densest bins of the routed partition (66.4%) and of the top's
+  strip (88.7%).
 
 ## RTL changes since the freeze
 
@@ -100,6 +104,7 @@ audit, the parasitics fit, the views' read-back and the own checks, `signoff run
 lock,design,bench,coverage,mutants`, the partition flow through placement with the placed-design check, early
 sign-off of both levels and the floorplan check. It takes about ten minutes.
 
-`make signoff` rebuilds both levels to GDS, signs off both levels and runs the project's own checks, the hand-off
-views (`make views`) and the integration tables; it takes about two and a half hours and runs outside CI.
+`make signoff` rebuilds both levels to GDS, runs the top's hold ECO, signs off both levels and runs the project's own
+checks, the hand-off views (`make views`, written to `build/views/`) and the integration tables; at 8 threads it took
+110 minutes without the ECO (release run), and runs outside CI.
 `make formal` runs the mutant proofs (about 15 minutes) and also stays outside CI.
