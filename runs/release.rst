@@ -72,6 +72,8 @@ Global routing ended with no overflow (26.6% of the resources used), and the clo
 Own checks of this run: correlation at the worst 100 endpoints, mean 0.072 ns and largest 0.163 ns (limit 0.2 ns); hold buffers 0.43% of the partition's cell area and 1.95% of the top's; static IR of the top 0.172% (VDD) and 0.222% (VSS), 0.236% and 0.266% with the partition's; every scan chain shifted (19 chains, 16,380 flops); every netlist and DEF audited clean.
 The widest cross-rectangle paths at sign-off, read with sign-off's slow extraction: the replica's prefetch arbitration (``g_velocity[3].u_prefetch/wanted[4]`` through the code SRAM arbiter to ``g_velocity[0].u_prefetch/address[5]``, 19 cells) at +0.922 ns, and the weight register's inputs at +1.795 ns, so neither was registered.
 
+After the run, ``make integration-tables RUN=make-signoff-4e8de7f`` in the same checkout wrote ``doc/integration_tables.rst`` from its views (15 tables), and its ``runs/signoff.csv`` is the project's.
+
 Hold ECO
 --------
 
