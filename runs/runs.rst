@@ -187,3 +187,73 @@ unless the row says sign-off. Area is placed standard-cell area without fill.
      - cor_chan 0; cor_top 0 before antenna repair
      - cor_chan 388,737
      - `Release run <release.rst>`_
+   * - top route without the flow's antenna repair (``top_a1``, release run's global route)
+     - cor_top
+     - GDS, sign-off
+     - +0.409 (sign-off)
+     - 0
+     - +0.020 (sign-off)
+     - 0
+     - 0; 84 antenna nets
+     - 550,000 placed
+     - `Top sign-off <top_signoff.rst>`_, Antennas and Sign-off: electrical 105 pins, antenna 84 nets
+   * - antenna hook on ``top_a1``
+     - cor_top
+     - detailed route
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0; 84 then 2 diodes, 0 antenna nets, 941 s
+     - n/a
+     - `Top sign-off <top_signoff.rst>`_, Antennas
+   * - SRAM trim on the release placement (``top_ct``, 4 threads)
+     - cor_top
+     - clock tree
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Top sign-off <top_signoff.rst>`_, SRAM clock lead: east bank 1.035 to 0.927 ns
+   * - partition placement blockage below bank 1 (``chan_d1``, two trials, 4 threads)
+     - cor_chan
+     - placement
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 367,273 placed
+     - `Top sign-off <top_signoff.rst>`_, Partition density: densest bin 62.3% and 74.0%, kept the signed-off partition
+   * - ties in the pin bands, ``scan_mode`` repaired (``top_p2``)
+     - cor_top
+     - placement
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 547,858 placed
+     - `Top sign-off <top_signoff.rst>`_, Electrical: ties within 20 um of their pins
+   * - make signoff from a clean checkout (``4e8de7f``), release 1.0
+     - both
+     - cor_chan SIGNOFF PASS; cor_top SIGNOFF FAIL on one hold endpoint
+     - cor_top +0.484 (sign-off)
+     - 0
+     - cor_top -0.0013 at fast (sign-off)
+     - 0
+     - 0 (sign-off DRC pass)
+     - cor_top 589,121
+     - `Release runs <release.rst>`_
+   * - hold ECO on the release run's routed top (``520ce04``)
+     - cor_top
+     - GDS, sign-off
+     - +0.484 (sign-off)
+     - 0
+     - +0.034 at fast (sign-off)
+     - n/a
+     - 0 (sign-off DRC pass)
+     - 1 hold buffer added
+     - `Release runs <release.rst>`_, Hold ECO
