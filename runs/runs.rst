@@ -195,7 +195,7 @@ unless the row says sign-off. Area is placed standard-cell area without fill.
      - +0.020 (sign-off)
      - 0
      - 0; 84 antenna nets
-     - 550,000 placed
+     - 547,003 placed
      - `Top sign-off <top_signoff.rst>`_, Antennas and Sign-off: electrical 105 pins, antenna 84 nets
    * - antenna hook on ``top_a1``
      - cor_top
