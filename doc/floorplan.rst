@@ -105,8 +105,8 @@ The bus repeaters between the stages lie outside the fences and are counted in t
      - 1,844.64 to 2,086.08
      - 680.40 to 869.40
      - 0.55
-   * - west and east banks' output registers, along their pins
-     - 144, 96
+   * - west and east banks' output registers and the ties of their unused inputs, along their pins
+     - 144, 96 (registers and their gates; the ties add about 100 a bank)
      - under each bank
      - 918.54 to 933.66
      - 0.43
