@@ -106,7 +106,7 @@ The bus repeaters between the stages lie outside the fences and are counted in t
      - 680.40 to 869.40
      - 0.55
    * - west and east banks' output registers and the ties of their unused inputs, along their pins
-     - 144, 96 (registers and their gates; the ties add about 100 a bank)
+     - 144, 96 (registers and their gates), and 158 ties a bank
      - under each bank
      - 918.54 to 933.66
      - 0.43
