@@ -222,6 +222,19 @@ floorplan-check-test: cells
 	  echo "floorplan-check-test: the check did not reject the turned bank"; exit 1; \
 	fi
 
+# The top's check must reject a pass-through stage moved into the SRAMs' x ranges. It needs the placed top,
+# so it runs by hand and not in ci.
+MOVED := $(BUILD)/cor_top/moved_stage/3_place.odb
+.PHONY: floorplan-top-check-test
+floorplan-top-check-test: cells
+	mkdir -p $(dir $(MOVED))
+	ODB=$(call results,cor_top)/3_place.odb OUT=$(MOVED) $(PINNED) openroad -no_init -exit $(ROOT)/tests/cases/move_stage.tcl
+	@report=$$(STAGE=placed $(call check_floorplan,$(ROOT)/flow/cor_top/config.mk,$(MOVED)) 2>&1); \
+	status=$$?; echo "$$report" | grep "FAIL"; \
+	if [ $$status -ne 1 ] || ! grep -q "^pass-through FAIL  stage 1" <<<"$$report"; then \
+	  echo "floorplan-top-check-test: the check did not reject the moved stage"; exit 1; \
+	fi
+
 # PROJECT CHECKS
 
 .PHONY: flat-timing hold-share ir-map scan-shift xcheck own-checks own-checks-test own-checks-quick-test

@@ -625,7 +625,9 @@ if {$level eq "partition"} {
       $group [llength $misplaced] [llength $boxes] $edge $low $high [lrange $misplaced 0 4]]
   }
 
-  # Pass-through stages: stage 1 loads pt_in, stage 2 drives pt_out, each near its quarter of the die.
+  # Pass-through stages: stage 1 loads pt_in, stage 2 drives pt_out. Each sits near its end of the die, in logic
+  # area clear of the SRAMs' x ranges (Dipladenia-COR architecture, Floorplan): stage 1 west of every SRAM, stage 2
+  # east of every SRAM, at the strip's mid-height.
   set stages {{} {}}
   foreach bterm [$block getBTerms] {
     if {[string match pt_in* [$bterm getName]]} {
@@ -643,7 +645,16 @@ if {$level eq "partition"} {
     }
   }
   set strip_middle [expr {($strip_bottom + $strip_top) / 2}]
-  foreach number {1 2} members $stages target [list [expr {$die_width / 4}] [expr {3 * $die_width / 4}]] {
+  set sram_west $die_width
+  set sram_east 0.0
+  foreach inst [macros] {
+    if {[[$inst getMaster] getName] ne "cor_chan"} {
+      lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+      set sram_west [expr {min($sram_west, $x0)}]
+      set sram_east [expr {max($sram_east, $x1)}]
+    }
+  }
+  foreach number {1 2} members $stages {
     set sum_x 0.0
     set sum_y 0.0
     foreach inst $members {
@@ -658,8 +669,11 @@ if {$level eq "partition"} {
     }
     set x [expr {$sum_x / $count}]
     set y [expr {$sum_y / $count}]
-    result pass-through [expr {abs($x - $target) <= 0.05 * $die_width && abs($y - $strip_middle) <= 0.25 * ($strip_top - $strip_bottom)}] \
-      [format "stage %d: %d registers centred at %.0f %.0f, aim %.0f %.0f" $number $count $x $y $target $strip_middle]
+    set outside [expr {$number == 1 ? $x < $sram_west : $x > $sram_east}]
+    set side [expr {$number == 1 ? [format "west of %.0f" $sram_west] : [format "east of %.0f" $sram_east]}]
+    result pass-through [expr {$outside && abs($y - $strip_middle) <= 0.25 * ($strip_top - $strip_bottom)}] \
+      [format "stage %d: %d registers centred at %.0f %.0f, aim %s (every SRAM's x range), y %.0f" \
+        $number $count $x $y $side $strip_middle]
   }
 }
 
