@@ -222,11 +222,20 @@ floorplan-check-test: cells
 	  echo "floorplan-check-test: the check did not reject the turned bank"; exit 1; \
 	fi
 
-# The top's check must reject a pass-through stage moved into the SRAMs' x ranges. It needs the placed top,
-# so it runs by hand and not in ci.
+# The top's check must reject a pass-through stage moved into the SRAMs' x ranges, and a gate on a partition's
+# scan port, whose partition pin keeps its antenna diode. It needs the placed and the routed top, so it runs
+# by hand and not in ci.
 MOVED := $(BUILD)/cor_top/moved_stage/3_place.odb
+LOADED := $(BUILD)/cor_top/loaded_scan/6_final.odb
 .PHONY: floorplan-top-check-test
 floorplan-top-check-test: cells
+	mkdir -p $(dir $(LOADED))
+	ODB=$(call results,cor_top)/6_final.odb OUT=$(LOADED) $(PINNED) openroad -no_init -exit $(ROOT)/tests/cases/load_scan_port.tcl
+	@report=$$(STAGE=final $(call check_floorplan,$(ROOT)/flow/cor_top/config.mk,$(LOADED)) 2>&1); \
+	status=$$?; echo "$$report" | grep "FAIL"; \
+	if [ $$status -ne 1 ] || ! grep -q "^scan *FAIL  1 partition chain ports not joined straight to a partition {scan_in\[0\]}" <<<"$$report"; then \
+	  echo "floorplan-top-check-test: the check did not reject the gate on scan_in[0]"; exit 1; \
+	fi
 	mkdir -p $(dir $(MOVED))
 	ODB=$(call results,cor_top)/3_place.odb OUT=$(MOVED) $(PINNED) openroad -no_init -exit $(ROOT)/tests/cases/move_stage.tcl
 	@report=$$(STAGE=placed $(call check_floorplan,$(ROOT)/flow/cor_top/config.mk,$(MOVED)) 2>&1); \
@@ -411,9 +420,12 @@ correlation:
 	$(PINNED) sta -no_init -no_splash -exit $(ROOT)/scripts/correlation.tcl
 
 # Utilization and density by region on both routed levels.
+# Both levels are checked even when the first fails.
 floorplan-final-check: cells
-	$(call check_floorplan,$(ROOT)/flow/cor_chan/config.mk,$(call results,cor_chan)/6_final.odb)
-	$(call check_floorplan,$(ROOT)/flow/cor_top/config.mk,$(call results,cor_top)/6_final.odb)
+	@status=0; \
+	$(call check_floorplan,$(ROOT)/flow/cor_chan/config.mk,$(call results,cor_chan)/6_final.odb) || status=1; \
+	$(call check_floorplan,$(ROOT)/flow/cor_top/config.mk,$(call results,cor_top)/6_final.odb) || status=1; \
+	exit $$status
 
 # LAYER PARASITICS
 

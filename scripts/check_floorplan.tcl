@@ -176,7 +176,8 @@ proc input_iterm {inst} {
   return NULL
 }
 
-# Loads of a net, looking through repeaters: a list of {kind object} with kind iterm or bterm.
+# Loads of a net, looking through repeaters and leaving out antenna diodes: a list of {kind object} with kind
+# iterm or bterm.
 proc loads {net} {
   set found {}
   set pending [list $net]
@@ -193,7 +194,9 @@ proc loads {net} {
         continue
       }
       set inst [$iterm getInst]
-      if {[is_repeater $inst]} {
+      if {[master_type $inst] eq "CORE_ANTENNACELL"} {
+        continue
+      } elseif {[is_repeater $inst]} {
         lappend pending [[output_iterm $inst] getNet]
       } else {
         lappend found [list iterm $iterm]
