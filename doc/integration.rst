@@ -7,9 +7,9 @@ It runs on ``clk_core`` at 115 MHz and on ``clk_pt`` at 125 MHz, which never mee
 Its function, registers and port timing are specified in *Dipladenia-COR specification* and *Dipladenia-COR interface*.
 These notes give what the chip needs to place, connect, time, test and power the macro.
 
-The design is not signed off (section Known limits).
+Both levels are signed off at release 1.0; the routed floorplan check's density item stays open at both levels (section Known limits).
 Every figure from a run in the tables below is written by ``make integration-tables RUN=...`` into a generated file, and each caption names the run and the verdicts of the sign-off runs behind it.
-The tables now come from the first full pass (run record *First full pass*), and they will be made again from the final run.
+The tables come from the release run, ``make signoff`` from a clean checkout at ``a9d7645`` (run record *Release runs*).
 
 Pins
 ----

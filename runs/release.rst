@@ -4,6 +4,108 @@ Release runs
 Each run is ``make signoff NUM_CORES=8 CPUS=0-7 SIDE_CPUS=8-14`` from a clean checkout (an empty ``build/`` link), with the flows on cores 0 to 7 and the partition's sign-off on cores 8 to 14 beside the top's flow.
 A release is the commit of a run that ended with every step's status recorded.
 
+Run at a9d7645, release 1.0
+---------------------------
+
+``make signoff NUM_CORES=8 CPUS=0-7 SIDE_CPUS=8-14`` ran from a clean checkout of commit ``a9d7645`` to its end in 177 minutes (10,598 s), with the hold ECO in the run.
+Both levels signed off: ``SIGNOFF PASS cor_chan: 29 passed`` and ``SIGNOFF PASS cor_top: 30 passed``.
+Its step list (``build/signoff_steps.txt``):
+
+::
+
+    pass  5992 s  make final-cor_top
+    pass  827 s  make eco-cor_top
+    pass  0 s  signoff run signoff/cor_chan.toml --record
+    pass  2728 s  signoff run signoff/cor_top.toml --record
+    pass  30 s  make correlation
+    pass  383 s  make flat-timing
+    pass  4 s  make hold-share
+    pass  4 s  make ir-map
+    pass  129 s  make scan-shift
+    pass  1 s  make xcheck
+    pass  3 s  make audit
+    FAIL  11 s  make floorplan-final-check
+    pass  327 s  make views
+    pass  159 s  make integration-tables RUN=make-signoff-a9d7645
+    total  10598 s
+
+The partition's flow and views ran before the first step and are not in the list; its sign-off ran beside the top's flow on cores 8 to 14 and had ended when the top's flow did.
+The machine of this run was slower than the one of the run at ``4e8de7f``: the same top flow took 100 minutes against 53, and every figure below repeated that run's to within 2 ps where nothing changed.
+
+.. list-table:: Sign-off slack, run at ``a9d7645`` (ns, worst endpoint; TNS 0 everywhere)
+   :header-rows: 1
+
+   * - Level, mode
+     - Setup slow
+     - Setup typ
+     - Setup fast
+     - Hold slow
+     - Hold typ
+     - Hold fast
+   * - cor_chan, func
+     - +2.037
+     - +3.345
+     - +3.629
+     - +0.153
+     - +0.076
+     - +0.032
+   * - cor_chan, shift
+     - +16.064
+     - +17.561
+     - +18.390
+     - +0.153
+     - +0.076
+     - +0.032
+   * - cor_top, func
+     - +0.482
+     - +1.783
+     - +2.484
+     - +0.105
+     - +0.067
+     - +0.043
+   * - cor_top, shift
+     - +16.137
+     - +17.551
+     - +18.345
+     - +0.105
+     - +0.067
+     - +0.043
+
+The top's worst setup path runs from the ``res_ready`` input to ``u_result/res_data[5]`` (+0.482 ns at slow, the input's budget at its port); its worst hold path is the scan hop that missed at ``4e8de7f``, ``u_replica/g_velocity[0].u_nco/rate_high_delayed[14]`` to ``u_sequencer/cap_data[6]``, now +0.043 ns at fast, followed by ``g_velocity[0].u_nco/drift_active[10]`` to ``u_result/pin_word[70]`` at +0.052 ns.
+The top's DRC took 2,722 s of its sign-off, LVS 1,021 s and IR 807 s; the antenna, electrical (19 items) and every slack item (36) passed.
+
+Top flow stages at 8 threads on this machine: synthesis 40 s, floorplan 43 s, placement 11 min 19 s (7 min 13 s of it repair), clock tree 10 min 51 s, global route 6 min 46 s with no overflow (26.6% of the resources used), detailed route with the antenna hook 65 min 46 s, final report and GDS about 3 minutes.
+Detailed routing went from 20,620 violations to 0 in 13 passes; the antenna hook then found 58 gate pins over a ratio limit, placed 58 diodes (the farthest 27.5 um from its gate), routed those nets again (1,979 violations to 0 in 5 passes), found 1 more, placed 1 diode 1.7 um from its gate, and ended with 0 violations after the second round.
+
+The hold ECO read the routed top on sign-off's extraction and repaired to 0.05 ns:
+
+::
+
+    [INFO FLW-0930] routed, before the ECO: setup 0.260 ns (TNS 0.00), hold -0.001 ns
+    [INFO RSZ-0046] Found 15 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 8 hold buffers.
+    [INFO FLW-0931] 80 nets changed by the ECO are rerouted
+    [INFO FLW-0943] antenna repair ends after 0 rounds with 0 gate pins over a ratio limit
+
+Its detailed placement moved cells by 15.7 um at most, and its route went from 361 violations to 0 in 5 passes; the step took 827 s with its report and GDS.
+Sign-off then read +0.043 ns where the ECO aimed at 0.05 ns, since the reroute changed the wires it had extracted.
+
+Own checks of this run: correlation at the worst 100 endpoints, mean 0.073 ns and largest 0.163 ns (limit 0.2 ns); flat timing of both levels with both netlists and sign-off's parasitics, top setup +0.371 ns (func, slow) and hold +0.008 ns at fast in both modes, partition +1.985 ns and +0.008 ns; hold buffers 0.43% of the partition's cell area (186 buffers) and 1.98% of the top's (1,284); static IR of the top 0.172% (VDD) and 0.222% (VSS), 0.236% and 0.266% with the partition's; all 19 scan chains shifted (16,380 flops, top chains of 1,995, 1,995 and 342); four-state reset simulation passed; every routed netlist and DEF of both levels audited clean; views written to ``build/views``; the integration tables written from them (``doc/integration_tables.rst``), whose SRAM clock leads repeat the run at ``4e8de7f``.
+
+SRAM clock leads: the tree put the top's SRAMs 0.956, 0.943 and 0.948 ns ahead of the registers' mean arrival at slow (the east bank within the 0.9 to 1.0 ns window since its series buffer), but on the routed views (``doc/integration_tables.rst``) the leads are 0.940 (code SRAM), 0.904 (west bank) and 0.871 ns (east bank), and the partition's banks 1.023 and 1.025 ns, so the east bank and both partition banks lie outside the window on the routed layout.
+The bound does not bind there: read by ``sta`` on this run's views (top netlist, the partition's Liberty views, the slow and fast SPEF, func), the east bank's read paths keep +2.378 ns of setup at slow and its write paths +2.516 ns, with hold at least +0.144 ns at fast (west bank +2.229, +1.705 and +0.287 ns; code SRAM +3.428, +5.870 and +0.150 ns); the partition's bank paths are inside its sign-off, which passed every slack item.
+
+The routed floorplan check failed.
+At this commit it stopped after the partition, on its density item (66.4% in the bin at x 409, y 408 um, against 65%), and did not reach the top.
+Run by hand on this run's databases with the check of ``a4a1e1c``, which checks both levels whatever the first gives, the top failed three items, of which two were the check's own faults, since fixed: the pass-through stages were aimed at the die's quarters, where the architecture puts them near the die's ends clear of the SRAMs' x ranges, and the antenna diode at each partition scan pin was counted as a second load of the port.
+With those fixes only density fails at both levels: the partition's bin above, and the top's densest bin 91.0% at x 1820, y 1011 um (the north mouth, at the strip's top edge), with the top at 53.6% of its rows.
+
+Placement and routing of the top, run at ``a9d7645``:
+
+.. image:: img/cor_top_a9d7645_place.png
+
+.. image:: img/cor_top_a9d7645_route.png
+
 Run at 4e8de7f
 --------------
 
@@ -73,6 +175,12 @@ Own checks of this run: correlation at the worst 100 endpoints, mean 0.072 ns an
 The widest cross-rectangle paths at sign-off, read with sign-off's slow extraction: the replica's prefetch arbitration (``g_velocity[3].u_prefetch/wanted[4]`` through the code SRAM arbiter to ``g_velocity[0].u_prefetch/address[5]``, 19 cells) at +0.922 ns, and the weight register's inputs at +1.795 ns, so neither was registered.
 
 After the run, ``make integration-tables RUN=make-signoff-4e8de7f`` in the same checkout wrote ``doc/integration_tables.rst`` from its views (15 tables), and its ``runs/signoff.csv`` is the project's.
+
+Placement and routing of the top, run at ``4e8de7f``:
+
+.. image:: img/cor_top_release_place.png
+
+.. image:: img/cor_top_release_route.png
 
 Hold ECO
 --------

@@ -237,7 +237,7 @@ unless the row says sign-off. Area is placed standard-cell area without fill.
      - n/a
      - 547,858 placed
      - `Top sign-off <top_signoff.rst>`_, Electrical: ties within 20 um of their pins
-   * - make signoff from a clean checkout (``4e8de7f``), release 1.0
+   * - make signoff from a clean checkout (``4e8de7f``)
      - both
      - cor_chan SIGNOFF PASS; cor_top SIGNOFF FAIL on one hold endpoint
      - cor_top +0.484 (sign-off)
@@ -257,3 +257,13 @@ unless the row says sign-off. Area is placed standard-cell area without fill.
      - 0 (sign-off DRC pass)
      - 1 hold buffer added
      - `Release runs <release.rst>`_, Hold ECO
+   * - make signoff from a clean checkout (``a9d7645``), release 1.0
+     - both
+     - cor_chan SIGNOFF PASS; cor_top SIGNOFF PASS after the hold ECO; routed floorplan check FAIL on density
+     - cor_top +0.482 (sign-off)
+     - 0
+     - cor_top +0.043 at fast (sign-off)
+     - 0
+     - 0 (sign-off DRC pass)
+     - cor_top 589,257
+     - `Release runs <release.rst>`_, Run at a9d7645

@@ -15,16 +15,16 @@ cor_chan,timed_endpoints,15464
 cor_chan,wire_length_um,1.21346e+06
 cor_top,bench_map_cycles,16384
 cor_top,bench_pass_latency,11
-cor_top,cell_area_um2,589121
+cor_top,cell_area_um2,589257
 cor_top,core_area_um2,5.92416e+06
 cor_top,die_area_um2,6.07254e+06
 cor_top,excepted_endpoints,12
 cor_top,exceptions,7
-cor_top,hold_slack_ns,-0.001325
+cor_top,hold_slack_ns,0.043216
 cor_top,max_delays_ns,4
 cor_top,period_ns,8.695
 cor_top,power_mw,188.8
-cor_top,setup_slack_ns,0.483762
+cor_top,setup_slack_ns,0.482062
 cor_top,synth_cells,26856
 cor_top,timed_endpoints,23774
-cor_top,wire_length_um,3.08289e+06
+cor_top,wire_length_um,3.08313e+06

@@ -5,64 +5,63 @@ over the repetitions of a 1,024-chip code into one 512x64 SRAM bank while the ot
 stretched replicas of the code, for 128 lags and four velocity hypotheses a map. It is built on IHP SG13G2 with the
 restricted cell list at 115 MHz, as a top level `cor_top` with four hardened partitions `cor_chan` and 11 SRAMs.
 
-![cor_top routed on its area map](runs/img/cor_top_release_route.png)
+![cor_top routed on its area map](runs/img/cor_top_a9d7645_route.png)
 
-The design is **not signed off** at its release. `make signoff` from a clean checkout at commit `4e8de7f` ran to its
-end: SIGNOFF PASS for the partition `cor_chan` (29 checks), and SIGNOFF FAIL for the top `cor_top` on one hold
-endpoint at the fast corner, 1.3 ps short, with every other check passed (DRC, LVS, antenna, electrical, IR, setup
-+0.484 ns at slow). The hold ECO on that run's routed top closed the miss with one buffer, and sign-off of the ECO's
-database passed every check (run record *Release runs*, section Hold ECO); `make signoff` now runs that ECO, but
-has not yet been run from a clean checkout with it. Every open item stands with its figure in `signoff/pending`.
+Both levels are signed off at release 1.0: `make signoff` from a clean checkout at commit `a9d7645` ran to its end
+with SIGNOFF PASS for the partition `cor_chan` (29 checks) and for the top `cor_top` (30 checks, after the hold ECO
+that the run makes). Every own check of that run passed but the routed floorplan check, which fails on density at
+both levels: the densest 100 um bin of the partition reads 66.4% and of the top 91.0%, against the check's 65%.
+Those two items stand with their figures and causes in `signoff/pending`.
 
 ## Release
 
-Release 1.0 is commit `4e8de7f`, on which `make signoff` ran from a clean checkout to its end in 110 minutes with
-every step's status recorded ([release runs](runs/release.rst)). At this release the top misses hold by 1.3 ps at
-one endpoint, flat timing across both levels misses hold at fast by 35 ps on the same path, the routed floorplan
-check fails on density at both levels, and the integration tables' step stopped for want of a run name. The
-ECO and the step's run name are in later commits.
+Release 1.0 is commit `a9d7645`, on which `make signoff` ran from a clean checkout to its end in 177 minutes with
+every step's status and wall time recorded ([release runs](runs/release.rst), Run at a9d7645). Its one failed step is
+the routed floorplan check. At that commit the check also misjudged two items of the top (the pass-through stages'
+aim and the antenna diodes at the partitions' scan pins), fixed in `a4a1e1c`; run again on the release databases
+with the fix, it fails on density alone. An earlier run at `4e8de7f` ran to its end as well, with the top 1.3 ps
+short of hold at one endpoint; the ECO in `make signoff` closed that.
 
 ## Targets and measured results
 
-Figures come from the release run (`make signoff` from a clean checkout at commit `4e8de7f`, recorded in
+Figures come from the release run (`make signoff` from a clean checkout at commit `a9d7645`, recorded in
 [release runs](runs/release.rst)) unless the row names another run.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | PASS, 29 checks | release run, `4e8de7f` |
-| Partition setup, func, slow / typ / fast | slack >= 0 at 8.695 ns | +2.037 / +3.345 / +3.629 ns (shift +16.06 ns at slow) | release run, `4e8de7f` |
-| Partition hold, slow / typ / fast | slack >= 0 | +0.153 / +0.076 / +0.032 ns | release run, `4e8de7f` |
-| Partition port-register skew | at most 0.5 ns | 0.493 ns | release run, `4e8de7f` |
-| Partition outline | die at most 1,087,000 um2 | 1,623.36 x 669.06 um, 1,086,125 um2 | release run, `4e8de7f` |
-| Partition utilization | 52% | 51.9% routed (388,737 um2), 49.0% placed; densest bin 59.0% placed, 66.4% routed (limit 65%) | release run, `4e8de7f` |
-| Partition power, IR | 1.5% a level | 36.3 mW; 0.064% (VDD), 0.045% (VSS) | release run, `4e8de7f` |
-| Top sign-off | SIGNOFF PASS | FAIL on slack alone (hold, fast, -0.0013 ns at 1 of 9,470 endpoints); after the hold ECO, every check passes | release run, `4e8de7f`; hold ECO, `520ce04` |
-| Top setup, func, slow / typ / fast | slack >= 0 | +0.484 / +1.784 / +2.485 ns (shift +16.139 ns at slow); TNS 0 | release run, `4e8de7f` |
-| Top hold, slow / typ / fast | slack >= 0 | +0.105 / +0.068 / -0.0013 ns; +0.034 ns at fast after the hold ECO | release run, `4e8de7f`; hold ECO, `520ce04` |
-| Flat timing across levels, fast hold | slack >= 0 | top -0.035 ns (the same scan hop), partition +0.008 ns; setup +0.371 ns at slow | release run, `4e8de7f` |
-| Top global-route overflow | none | 0 | release run, `4e8de7f` |
-| Top outline | 2:1, die at most 6,126,000 um2 | 3,484.80 x 1,742.58 um, 6,072,543 um2; 589,121 um2 of cells | release run, `4e8de7f` |
-| Top antennas | none at sign-off | 0 (58 diodes, then 1, after detailed routing) | release run, `4e8de7f` |
-| Flow against sign-off slack | within 0.2 ns at the worst 100 paths | mean 0.072 ns, largest 0.163 ns | release run, `4e8de7f` |
-| SRAM clock lead, slow | 0.9 to 1.0 ns | top 0.956, 0.943, 0.948 ns at the tree; partition banks in window (sign-off clocks pass) | release run, `4e8de7f` |
-| Map rate | 16,384 cycles a map | 16,384 (`bench_map_cycles`) | release run, `4e8de7f` |
-| Latency, last read to first result | 13 cycles at most | 11 (`bench_pass_latency`) | release run, `4e8de7f` |
-| Hold buffers | under 8% of cell area | 0.43% partition, 1.95% top | release run, `4e8de7f` |
-| Static IR drop | 3% a rail, 1.5% a level | top 0.172% / 0.222%, with the partition 0.236% / 0.266% (VDD / VSS) | release run, `4e8de7f` |
-| Power, slow corner activity of the bench | | top 188.8 mW (partition power from its Liberty view), partition 36.3 mW | release run, `4e8de7f` |
-| Scan test time at 25 MHz | | 1,996 cycles, 79.84 us a pattern (longest chain 1,995) | release run, `4e8de7f`; *Dipladenia-COR interface*, Scan test time |
+| Partition sign-off | SIGNOFF PASS | PASS, 29 checks | release run, `a9d7645` |
+| Partition setup, func, slow / typ / fast | slack >= 0 at 8.695 ns | +2.037 / +3.345 / +3.629 ns (shift +16.064 ns at slow); TNS 0 | release run, `a9d7645` |
+| Partition hold, slow / typ / fast | slack >= 0 | +0.153 / +0.076 / +0.032 ns, both modes; TNS 0 | release run, `a9d7645` |
+| Partition port-register skew | at most 0.5 ns | 0.493 ns (not read again in the release run) | run at `9fffd46` |
+| Partition outline | die at most 1,087,000 um2 | 1,623.36 x 669.06 um, 1,086,125 um2 | release run, `a9d7645` |
+| Partition utilization | 52% | 51.9% routed (388,737 um2); densest bin 66.4% routed (floorplan check's limit 65%) | release run, `a9d7645` |
+| Partition power, IR | 1.5% a level | 36.3 mW; 0.064% (VDD), 0.045% (VSS) | release run, `a9d7645` |
+| Top sign-off | SIGNOFF PASS | PASS, 30 checks | release run, `a9d7645` |
+| Top setup, func, slow / typ / fast | slack >= 0 | +0.482 / +1.783 / +2.484 ns (shift +16.137 ns at slow); TNS 0 | release run, `a9d7645` |
+| Top hold, slow / typ / fast | slack >= 0 | +0.105 / +0.067 / +0.043 ns, both modes; TNS 0 | release run, `a9d7645` |
+| Flat timing across levels | slack >= 0 | top setup +0.371 ns at slow, hold +0.008 ns at fast; partition +1.985 ns, +0.008 ns | release run, `a9d7645` |
+| Top global-route overflow | none | 0 (26.6% of the resources used) | release run, `a9d7645` |
+| Top outline | 2:1, die at most 6,126,000 um2 | 3,484.80 x 1,742.58 um, 6,072,543 um2; 589,257 um2 of cells, 53.6% of the rows; densest bin 91.0% routed (floorplan check's limit 65%) | release run, `a9d7645` |
+| Top antennas | none at sign-off | 0 (58 diodes, then 1, after detailed routing) | release run, `a9d7645` |
+| Flow against sign-off slack | within 0.2 ns at the worst 100 paths | mean 0.073 ns, largest 0.163 ns | release run, `a9d7645` |
+| SRAM clock lead, slow | 0.9 to 1.0 ns | top 0.956, 0.943, 0.948 ns at the tree; routed 0.940, 0.904, 0.871 ns, partition banks 1.023, 1.025 ns (bank paths keep over 1.7 ns of setup and 0.14 ns of hold) | release run, `a9d7645` |
+| Map rate | 16,384 cycles a map | 16,384 (`bench_map_cycles`) | release run, `a9d7645` |
+| Latency, last read to first result | 13 cycles at most | 11 (`bench_pass_latency`) | release run, `a9d7645` |
+| Hold buffers | under 8% of cell area | 0.43% partition, 1.98% top | release run, `a9d7645` |
+| Static IR drop | 3% a rail, 1.5% a level | top 0.172% / 0.222%, with the partition 0.236% / 0.266% (VDD / VSS) | release run, `a9d7645` |
+| Power, slow corner activity of the bench | | top 188.8 mW (partition power from its Liberty view), partition 36.3 mW | release run, `a9d7645` |
+| Scan test time at 25 MHz | | 1,996 cycles, 79.84 us a pattern (longest chain 1,995) | release run, `a9d7645`; *Dipladenia-COR interface*, Scan test time |
 
 ## What is closed and what is open
 
-- Closed: the partition on its 177-row outline with SIGNOFF PASS from a clean checkout; the top on its area map
-  through GDS from a clean checkout, with DRC, LVS, antennas, electrical checks, IR and setup passed at sign-off;
-  antennas repaired after detailed routing by one diode a violating gate and an incremental reroute (10 minutes,
-  where the flow's own repair rerouted the whole top and did not converge); the SRAM clock leads in their window;
-  the flow-to-sign-off slack agreement (0.163 ns at worst over the worst 100 paths); hold-buffer share, IR and scan
-  shift of both levels; the three mutant survivors (two proofs, one bench run); the hold ECO as a scripted stage.
-- Open: everything in `signoff/pending`; `make signoff` from a clean checkout with the hold ECO in it; flat timing
-  across levels at fast (-0.035 ns before the ECO); densest bins of the routed partition (66.4%) and of the top's
-  strip (88.7%).
+- Closed: both levels signed off from a clean checkout, the top on its area map after the hold ECO as a scripted
+  stage (8 hold buffers, 80 nets rerouted, 14 minutes); antennas repaired after detailed routing by one diode a
+  violating gate and an incremental reroute, where the flow's own repair rerouted the whole top and did not
+  converge; flat timing across both levels in both modes; the flow-to-sign-off slack agreement; hold-buffer share,
+  IR, scan shift, audit and four-state reset simulation of both levels; the three mutant survivors (two proofs, one
+  bench run).
+- Open: everything in `signoff/pending`, the densest bins of the routed partition (66.4%) and of the top (91.0%)
+  against the floorplan check's 65%.
 
 ## RTL changes since the freeze
 
@@ -106,5 +105,5 @@ sign-off of both levels and the floorplan check. It takes about ten minutes.
 
 `make signoff` rebuilds both levels to GDS, runs the top's hold ECO, signs off both levels and runs the project's own
 checks, the hand-off views (`make views`, written to `build/views/`) and the integration tables; at 8 threads it took
-110 minutes without the ECO (release run), and runs outside CI.
+177 minutes with the ECO (release run, with each stage's time in its record), and runs outside CI.
 `make formal` runs the mutant proofs (about 15 minutes) and also stays outside CI.
