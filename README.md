@@ -101,7 +101,7 @@ The test command, run by CI:
 It runs the reference model's self-test, the elaboration check of `LAGS_PER_PASS`, the expected failures of the cell
 audit, the parasitics fit, the views' read-back and the own checks, `signoff run signoff/cor_top.toml --only
 lock,design,bench,coverage,mutants`, the partition flow through placement with the placed-design check, early
-sign-off of both levels and the floorplan check. It takes about ten minutes.
+sign-off of both levels and the floorplan check. It took 12.5 minutes from a clean clone at release 1.0.
 
 `make signoff` rebuilds both levels to GDS, runs the top's hold ECO, signs off both levels and runs the project's own
 checks, the hand-off views (`make views`, written to `build/views/`) and the integration tables; at 8 threads it took
