@@ -18,7 +18,7 @@ Those two items stand with their figures and causes in `signoff/pending`.
 Release 1.0 is commit `a9d7645`, on which `make signoff` ran from a clean checkout to its end in 177 minutes with
 every step's status and wall time recorded ([release runs](runs/release.rst), Run at a9d7645). Its one failed step is
 the routed floorplan check. At that commit the check also misjudged two items of the top (the pass-through stages'
-aim and the antenna diodes at the partitions' scan pins), fixed in `a4a1e1c`; run again on the release databases
+aim and the antenna diodes at the partitions' scan pins), fixed in `903606e`; run again on the release databases
 with the fix, it fails on density alone. An earlier run at `4e8de7f` ran to its end as well, with the top 1.3 ps
 short of hold at one endpoint; the ECO in `make signoff` closed that.
 
