@@ -99,6 +99,7 @@ The routed floorplan check failed.
 At this commit it stopped after the partition, on its density item (66.4% in the bin at x 409, y 408 um, against 65%), and did not reach the top.
 Run by hand on this run's databases with the check of ``903606e``, which checks both levels whatever the first gives, the top failed three items, of which two were the check's own faults, since fixed: the pass-through stages were aimed at the die's quarters, where the architecture puts them near the die's ends clear of the SRAMs' x ranges, and the antenna diode at each partition scan pin was counted as a second load of the port.
 With those fixes only density fails at both levels: the partition's bin above, and the top's densest bin 91.0% at x 1820, y 1011 um (the north mouth, at the strip's top edge), with the top at 53.6% of its rows.
+Read by cell, the partition's bin holds at placement 22 capture flops, 8 fanout flops, 5 flops of unit 15 and bank 1's tie cells; after placement it gains 19 hold buffers of the capture unit (172 um2, in chains of up to three from ``pair_data`` to ``later_pair``, nets that also feed scan hops) and four clock buffers, which take it from under 55% to 66.4%.
 
 Placement and routing of the top, run at ``a9d7645``:
 
