@@ -27,7 +27,10 @@ if {$level eq "cor_top"} {
   set chan_instances [setting CHAN_INSTANCES ""]
 }
 
-set stdcell_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+# The cells' Liberty is the platform's copy, which the flow and sign-off read. The kit's own copy is a later
+# revision with other pin capacitance ranges and tables, which moved the top's clock arrivals at fast by up to 16 ps
+# against sign-off's.
+set stdcell_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set srams {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
 # The SRAMs have no -40 C view, so the fast corner takes their -55 C one.
