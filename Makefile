@@ -84,10 +84,20 @@ final-cor_chan: cells
 	$(call orfs,cor_chan,finish)
 
 # One timing view a session, since a session with several corners gives every view the slow clock-to-output.
+# The flow's abstract step writes the LEF. Its timing views would count the clock port's driving cell into every
+# arc (18 ps at fast on the release run), so they are written again from the flow's SDC without it.
+# Timing view of the partition: $(call chan_model,CORNER,LIBRARY LIST)
+chan_model = LEVEL=cor_chan LIBS="$(call orfs_value,cor_chan,$(2))" ODB=$(call results,cor_chan)/6_final.odb \
+  SDC=$(call results,cor_chan)/6_final.sdc SPEF=$(call results,cor_chan)/6_final.spef WORK=$(BUILD)/cor_chan/model \
+  LIB=$(call results,cor_chan)/cor_chan_$(1).lib $(PINNED) openroad -no_init -no_splash -threads 1 -exit \
+  $(ROOT)/scripts/views/abstract_model.tcl > $(BUILD)/cor_chan/model_$(1).log 2>&1 || { tail $(BUILD)/cor_chan/model_$(1).log; exit 1; }
+
 views-cor_chan: final-cor_chan
 	$(call orfs,cor_chan,generate_abstract CORNERS=fast)
-	$(call orfs,cor_chan,do-generate_abstract CORNERS=slow)
-	$(call orfs,cor_chan,do-generate_abstract CORNERS=typ)
+	mkdir -p $(BUILD)/cor_chan/model
+	$(call chan_model,fast,FAST_LIB_FILES)
+	$(call chan_model,slow,SLOW_LIB_FILES)
+	$(call chan_model,typ,TYP_LIB_FILES)
 
 # TOP
 
