@@ -314,13 +314,15 @@ VIEWS_DIR ?= $(BUILD)/views
 TOP_RESULTS ?= $(call results,cor_top)
 CHAN_SIGNOFF ?= $(BUILD)/signoff/cor_chan
 TOP_SIGNOFF ?= $(BUILD)/signoff/cor_top
+# The tools' logs name the machine's paths, so they stay out of the views folder.
+VIEWS_LOGS ?= $(BUILD)/views_logs
 
 # Kit and macro views of a level: $(call views_kit,LEVEL)
 views_kit = --tech-lef "$(call orfs_value,$(1),TECH_LEF)" --slow-libs "$(call orfs_value,$(1),SLOW_LIB_FILES)" \
   --typ-libs "$(call orfs_value,$(1),TYP_LIB_FILES)" --fast-libs "$(call orfs_value,$(1),FAST_LIB_FILES)"
 # Views of a level: $(call views_write,LEVEL,RESULTS,SIGN-OFF RUN,OPTIONS)
 views_write = $(PINNED) python3 $(ROOT)/scripts/views/views.py write --level $(1) --results $(2) --signoff-run $(3) \
-  --out $(VIEWS_DIR) --audit "$(AUDIT)" $(call views_kit,$(1)) $(4) \
+  --out $(VIEWS_DIR) --logs $(VIEWS_LOGS) --audit "$(AUDIT)" $(call views_kit,$(1)) $(4) \
   --lefs "$(call orfs_value,$(1),TECH_LEF) $(call orfs_value,$(1),SC_LEF) $(call orfs_value,$(1),ADDITIONAL_LEFS)"
 
 .PHONY: views views-test
@@ -330,14 +332,16 @@ views:
 	$(call views_write,cor_top,$(TOP_RESULTS),$(TOP_SIGNOFF)) || status=1; \
 	exit $$status
 
-# The read-back must reject a missing GDS, an empty Liberty file, a truncated LEF and a truncated SPEF.
+# The read-back must reject a missing GDS, an empty Liberty file, a truncated LEF, a truncated SPEF and an audit
+# report that names a file by its absolute path.
 VIEWS_CASE := $(ROOT)/tests/cases/views_broken
 VIEWS_TEST_LOGS ?= $(BUILD)/views_test
 views-test:
 	@report=$$($(PINNED) python3 $(ROOT)/scripts/views/views.py check --level views_broken --folder $(VIEWS_CASE) \
 	  --logs $(VIEWS_TEST_LOGS) --modes func $(call views_kit,cor_chan) 2>&1); status=$$?; echo "$$report" | grep "^FAIL"; \
 	missed=0; for message in "views_broken.gds: missing" "views_broken_typ.lib: empty" \
-	  "views_broken.lef: read_lef: ODB-0292" "views_broken_slow.spef: read_spef views_broken_slow.spef"; do \
+	  "views_broken.lef: read_lef: ODB-0292" "views_broken_slow.spef: read_spef views_broken_slow.spef" \
+  "views_broken_audit.txt: names /var/cache/"; do \
 	  grep -qF "FAIL: $$message" <<<"$$report" || { echo "views-test: no '$$message'"; missed=1; }; \
 	done; \
 	if [ $$status -ne 1 ] || [ $$missed -ne 0 ]; then echo "views-test: the read-back did not reject the broken views"; exit 1; fi

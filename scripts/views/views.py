@@ -47,12 +47,12 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def run(command, log, env=None):
+def run(command, log, env=None, cwd=None):
     """Runs a tool with its output in LOG; returns the exit status and the output."""
     log.parent.mkdir(parents=True, exist_ok=True)
     try:
         done = subprocess.run(command, capture_output=True, text=True, timeout=SESSION_LIMIT_S,
-                              env={**os.environ, **(env or {})})
+                              env={**os.environ, **(env or {})}, cwd=cwd)
         output, status = done.stdout + done.stderr, done.returncode
     except subprocess.TimeoutExpired:
         output, status = f"FAIL: {command[0]} ran past {SESSION_LIMIT_S} s\n", 1
@@ -63,9 +63,26 @@ def run(command, log, env=None):
 
 
 def shown(path):
-    """A path inside the project as the project names it."""
+    """A path inside the project as the project names it, and any other by its name alone."""
     path = Path(os.path.abspath(path))
-    return str(path.relative_to(ROOT)) if path.is_relative_to(ROOT) else str(path)
+    return str(path.relative_to(ROOT)) if path.is_relative_to(ROOT) else path.name
+
+
+def machine_folders():
+    """Folders whose names differ between machines and runs, each ending in a slash."""
+    folders = {ROOT, (ROOT / "build").resolve(), Path("/work"), Path("/var/cache"), Path.home()}
+    folders |= {Path(os.environ[name]) for name in ("PDK_ROOT", "FLOW_HOME") if os.environ.get(name)}
+    return sorted({str(folder).rstrip("/") + "/" for folder in folders} - {"/"})
+
+
+def machine_path(text, folders):
+    """The first absolute path into one of FOLDERS that TEXT names, with its line, or ""."""
+    roots = b"|".join(re.escape(folder.encode()) for folder in folders)
+    found = re.search(rb"(?<![\w.\-/\\|])(?:" + roots + rb")[^\s\"';:,()]*", text)
+    if not found:
+        return ""
+    line = text.count(b"\n", 0, found.start()) + 1
+    return f"names {found.group().decode(errors='replace')} on line {line}"
 
 
 def failures(output):
@@ -117,7 +134,7 @@ def write(arguments):
     results = Path(arguments.results)
     signoff_run = Path(arguments.signoff_run)
     out = Path(arguments.out) / level
-    logs = Path(arguments.out) / "logs"
+    logs = Path(arguments.logs)
     modes = modes_of(level)
     views = names(level, modes)
     problems = []
@@ -167,13 +184,19 @@ def write(arguments):
                 problems.append(f"{lib}: write_timing_model failed ({'; '.join(failures(output)) or 'see ' + str(log)})")
 
     # Approved cells and IR maps
-    audit = shlex.split(arguments.audit) + [str(out / views["netlist"]), str(results / "6_final.def")]
-    status, output = run(audit, logs / f"{level}_audit.log")
-    (out / views["audit"]).write_text(output)
-    if status:
+    # Each tool runs beside the file it names, so that its report names the file alone.
+    audit, statuses = "", []
+    for name, folder in ((views["netlist"], out), ("6_final.def", results)):
+        log = logs / f"{level}_audit_{Path(name).suffix[1:]}.log"
+        status, output = run(shlex.split(arguments.audit) + [name], log, cwd=folder)
+        audit += output
+        statuses.append(status)
+    (out / views["audit"]).write_text(audit)
+    if any(statuses):
         problems.append(f"{views['audit']}: the approved-cell audit failed")
-    status, output = run([sys.executable, str(ROOT / "scripts/ir_map.py"), "map", "--ir", str(signoff_run / "ir"),
-                          "--png", str(out / views["ir_map"])], logs / f"{level}_ir.log")
+    status, output = run([sys.executable, str(ROOT / "scripts/ir_map.py"), "map", "--ir",
+                          str((signoff_run / "ir").resolve()), "--png", views["ir_map"]], logs / f"{level}_ir.log",
+                         cwd=out)
     (out / views["ir_report"]).write_text(output)
     if status:
         problems.append(f"{views['ir_map']}: no IR map ({'; '.join(failures(output))})")
@@ -357,6 +380,17 @@ def check(level, folder, modes, arguments, header, logs, manifest):
         good = header_bytes.startswith(b"\x89PNG\r\n\x1a\n") and header_bytes[12:16] == b"IHDR"
         note("ir_map", "python: PNG header", "pass: PNG" if good else "FAIL: not a PNG")
 
+    # Machine paths
+    # A view names its files relative to the views folder or by name alone, so that two runs of one commit write the
+    # same bytes. The SDC's helper lies where the sign-off tool is installed, which is the same on every machine.
+    folders = machine_folders() + [str(folder.resolve()).rstrip("/") + "/"]
+    for kind, path in present.items():
+        if kind in ("gds", "ir_map"):
+            continue
+        found = machine_path(path.read_bytes(), folders)
+        if found:
+            note(kind, "python: no machine paths", f"FAIL: {found}")
+
     for kind in views:
         if kind not in results:
             note(kind, "-", "FAIL: not read back, since a view it needs failed")
@@ -369,6 +403,9 @@ def check(level, folder, modes, arguments, header, logs, manifest):
         digest = sha256(path) if path.is_file() else "-"
         reader, outcome = results[kind]
         lines.append(f"{name}  {size}  {digest}  {reader}  {outcome}")
+    found = machine_path("\n".join(lines).encode(), folders) if manifest.parent == folder else ""
+    if found:
+        problems.append(f"{manifest.name}: {found}")
     manifest.parent.mkdir(parents=True, exist_ok=True)
     manifest.write_text("\n".join(lines) + "\n")
     return problems
@@ -390,6 +427,7 @@ def main():
     writing.add_argument("--lefs", required=True, help="technology, cell and macro LEF files")
     writing.add_argument("--audit", required=True, help="the approved-cell audit command")
     writing.add_argument("--abstract", action="store_true", help="copy the flow's own abstract and models")
+    writing.add_argument("--logs", required=True, help="folder for the tools' logs, outside the views")
     checking = commands.choices["check"]
     checking.add_argument("--folder", required=True)
     checking.add_argument("--modes", nargs="+", default=["func", "shift"])
@@ -404,7 +442,7 @@ def main():
             folder, logs = Path(arguments.folder), Path(arguments.logs)
             manifest = logs / "MANIFEST"
             problems = check(arguments.level, folder, {mode: None for mode in arguments.modes}, arguments,
-                             [f"level {arguments.level}", f"views {folder}"], logs, manifest)
+                             [f"level {arguments.level}", f"views {shown(folder)}"], logs, manifest)
     except (Failure, OSError, tomllib.TOMLDecodeError) as error:
         print(f"FAIL: {error}")
         return 1
