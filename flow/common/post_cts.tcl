@@ -126,12 +126,214 @@ proc remove_unloaded {net_name} {
   }
 }
 
+# BRANCH BALANCE
+# The builder balances the trees below the clock gates against the ungated register tree with its own delay
+# model, which comes short of the timer's. On the release run's partition the ungated registers arrived 0.37 ns
+# (slow) ahead of the capture gate's, and the hold repair filled the capture unit's pair_data to later_pair paths
+# with buffer chains. A register branch more than CLOCK_BRANCH_LIMIT_NS ahead of its clock's mean at slow gets
+# buffers in series at its top, and a gated branch as far behind moves its gate up the tree.
+proc flop_master {inst} {
+  string match "sg13g2_*df*" [[$inst getMaster] getName]
+}
+
+proc driven_net {inst} {
+  foreach output [$inst getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+      return [$output getNet]
+    }
+  }
+  return "NULL"
+}
+
+# 1 when every sink below NET, through buffers, is a flip-flop. Dummy loads drive nothing and count as none.
+proc only_flops_below {net} {
+  upvar #0 flops_below known
+  if {[info exists known($net)]} {
+    return $known($net)
+  }
+  set known($net) 0
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set inst [$load getInst]
+    if {[flop_master $inst]} {
+      continue
+    }
+    set below [driven_net $inst]
+    if {$below eq "NULL"} {
+      continue
+    }
+    if {![string match "sg13g2_buf_*" [[$inst getMaster] getName]] || ![only_flops_below $below]} {
+      return 0
+    }
+  }
+  set known($net) 1
+}
+
+# Branches of the clock trees as {root {clock pins}}: the root is the clock gate above the flip-flops, or the
+# highest tree net that carries flip-flops alone.
+proc register_branches {} {
+  global flops_below
+  array unset flops_below
+  set branches {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {![flop_master $inst]} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set top $net
+    while 1 {
+      set driver ""
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver $candidate
+        }
+      }
+      if {$driver eq "" || ![string match "sg13g2_buf_*" [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+      if {$net eq "NULL" || ![only_flops_below $net]} {
+        break
+      }
+      set top $net
+    }
+    set root [expr {$driver ne "" && ![string match "sg13g2_buf_*" [[[$driver getInst] getMaster] getName]] ?
+      [list gate [$driver getInst]] : [list net $top]}]
+    dict lappend branches $root $pin
+  }
+  return $branches
+}
+
+# The timer updates arrivals only when a slack is asked for.
+proc branch_mean {pins corner} {
+  sta::worst_slack_cmd max
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [clock_arrival_at $pin $corner]}]
+  }
+  expr {$total / [llength $pins]}
+}
+
+# Early branches are delayed first and late gates moved against the mean that results, since a delay moves the
+# mean and a buffer is the finer step.
+set branch_count 0
+for {set round 1} {$round <= 2} {incr round} {
+  foreach side {early late} {
+    set branches [register_branches]
+    set means {}
+    foreach {root pins} $branches {
+      lassign $root kind object
+      set clock [get_name [lindex [get_property [lindex $pins 0] clocks] 0]]
+      if {![dict exists $means $clock]} {
+        dict set means $clock [mean_clock_arrival $clock $corner]
+      }
+      set target [dict get $means $clock]
+      set offset [expr {[branch_mean $pins $corner] - $target}]
+      if {abs($offset) <= $::env(CLOCK_BRANCH_LIMIT_NS) || ($offset < 0) != ($side eq "early")} {
+        continue
+      }
+      utl::info FLW 917 [format "branch of %s %s is %.3f ns off the mean arrival %.3f ns at %s" $kind \
+        [$object getName] $offset $target $corner]
+
+      # Early branch
+      # Buffers go in series at the branch's top net, beside its driver, while each one brings the mean nearer.
+      if {$side eq "early"} {
+        # The net goes to the buffer as the timer's object: a name below the hierarchy is not found.
+        set top [expr {$kind eq "gate" ? [driven_net $object] : $object}]
+        foreach candidate [$top getITerms] {
+          if {[$candidate isOutputSignal]} {
+            set driver $candidate
+            set driver_pin [get_pins [$candidate getName "/"]]
+            lassign [[$candidate getInst] getLocation] x y
+          }
+        }
+        while {$offset < -$::env(CLOCK_BRANCH_LIMIT_NS) / 2} {
+          set buffer_name branch_delay_$branch_count
+          insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $driver_pin] -buffer_name $buffer_name \
+            -net_name branch_delay_net_$branch_count -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+          # The new buffer is the one load of the driver's net, under a name that the tool may have made unique.
+          set buffer ""
+          foreach load [[$driver getNet] getITerms] {
+            if {[$load isInputSignal] && [string match "*branch_delay_*" [[$load getInst] getName]]} {
+              set buffer [$load getInst]
+            }
+          }
+          if {$buffer eq ""} {
+            utl::error FLW 919 "no buffer could be inserted below [get_full_name $driver_pin]"
+          }
+          estimate_parasitics -placement
+          set target [mean_clock_arrival $clock $corner]
+          set shifted [expr {[branch_mean $pins $corner] - $target}]
+          if {abs($shifted) >= abs($offset)} {
+            set input [[$buffer findITerm A] getNet]
+            set output [driven_net $buffer]
+            foreach load [$output getITerms] {
+              if {[$load isInputSignal]} {
+                $load disconnect
+                $load connect $input
+              }
+            }
+            delete_instance [$buffer getName]
+            delete_net [$output getName]
+            estimate_parasitics -placement
+            break
+          }
+          set offset $shifted
+          incr branch_count
+        }
+      }
+
+      # Late gated branch
+      # The gate's clock pin moves to the tree net above it that is nearest the time it needs.
+      if {$side eq "late" && $kind eq "gate"} {
+        set gate_pin [$object findITerm CLK]
+        set current [$gate_pin getNet]
+        sta::worst_slack_cmd max
+        set candidates [tree_nets_above $current $corner]
+        set arrival [clock_arrival_at [get_pins [$gate_pin getName "/"]] $corner]
+        set delay [expr {$arrival - [lindex $candidates 0 1]}]
+        set chosen [nearest_net $candidates $delay [expr {$arrival - $offset}] $current]
+        if {$chosen ne "" && $chosen ne $current} {
+          set current_name [$current getName]
+          $gate_pin disconnect
+          $gate_pin connect $chosen
+          remove_unloaded $current_name
+          estimate_parasitics -placement
+        }
+      }
+    }
+  }
+}
+set means {}
+foreach {root pins} [register_branches] {
+  lassign $root kind object
+  set clock [get_name [lindex [get_property [lindex $pins 0] clocks] 0]]
+  if {![dict exists $means $clock]} {
+    dict set means $clock [mean_clock_arrival $clock $corner]
+  }
+  set target [dict get $means $clock]
+  utl::info FLW 918 [format "branch of %s %s: %d registers, mean arrival %.3f ns against %.3f ns at %s" $kind \
+    [$object getName] [llength $pins] [branch_mean $pins $corner] $target $corner]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# SRAM branches
+# Routing moves each lead by about SRAM_CLOCK_LEAD_ROUTING_NS from the tree's estimate, so the tree aims the lead
+# and its window that much short. The registers' branches run deeper than an SRAM's own, and extraction reads
+# their long trunk wires and short leaf nets differently from the placement estimate.
+set lead_aim [expr {$::env(SRAM_CLOCK_LEAD_NS) - $::env(SRAM_CLOCK_LEAD_ROUTING_NS)}]
+set lead_min [expr {$::env(SRAM_CLOCK_LEAD_MIN_NS) - $::env(SRAM_CLOCK_LEAD_ROUTING_NS)}]
+set lead_max [expr {$::env(SRAM_CLOCK_LEAD_MAX_NS) - $::env(SRAM_CLOCK_LEAD_ROUTING_NS)}]
 set lead_count 0
 set lead_branches {}
 foreach macro $macros {
   foreach pin [get_pins -of_objects $macro -filter "is_register_clock==1"] {
     set clock [get_name [lindex [get_property $pin clocks] 0]]
-    set target [expr {[mean_clock_arrival $clock $corner] - $::env(SRAM_CLOCK_LEAD_NS)}]
+    set target [expr {[mean_clock_arrival $clock $corner] - $lead_aim}]
 
     # Walk from the pin up to the root, and take the net nearest the target
     set iterm [sta::sta_to_db_pin $pin]
@@ -139,7 +341,7 @@ foreach macro $macros {
     set root [branch_root $leaf $corner]
     set chosen [nearest_net [tree_nets_above $leaf $corner] $branch_delay $target]
     if {$chosen eq ""} {
-      utl::warn FLW 911 "[get_full_name $pin]: no tree net is $::env(SRAM_CLOCK_LEAD_NS) ns ahead of the registers"
+      utl::warn FLW 911 "[get_full_name $pin]: no tree net is $lead_aim ns ahead of the registers"
       continue
     }
 
@@ -207,28 +409,28 @@ proc tree_nets_below {net corner depth} {
 
 # A move or a removed buffer shifts the other branches a little, so moves and sizes repeat, up to three rounds,
 # until every lead is in the window.
-proc leads_in_window {branches corner} {
+proc leads_in_window {branches corner lead_min lead_max} {
   foreach branch $branches {
     lassign $branch pin buffer_name clock
     set lead [sram_lead $pin $clock $corner]
-    if {$lead < $::env(SRAM_CLOCK_LEAD_MIN_NS) || $lead > $::env(SRAM_CLOCK_LEAD_MAX_NS)} {
+    if {$lead < $lead_min || $lead > $lead_max} {
       return 0
     }
   }
   return 1
 }
-for {set round 1} {$round <= 3 && ![leads_in_window $lead_branches $corner]} {incr round} {
+for {set round 1} {$round <= 3 && ![leads_in_window $lead_branches $corner $lead_min $lead_max]} {incr round} {
   foreach branch $lead_branches {
     lassign $branch pin buffer_name clock
     set lead [sram_lead $pin $clock $corner]
-    if {$lead >= $::env(SRAM_CLOCK_LEAD_MIN_NS) && $lead <= $::env(SRAM_CLOCK_LEAD_MAX_NS)} {
+    if {$lead >= $lead_min && $lead <= $lead_max} {
       continue
     }
     set buffer [$block findInst $buffer_name]
     set current [[$buffer findITerm A] getNet]
     set candidates [tree_nets_above $current $corner]
     set delay [expr {[clock_arrival_at $pin $corner] - [lindex $candidates 0 1]}]
-    set target [expr {[mean_clock_arrival $clock $corner] - $::env(SRAM_CLOCK_LEAD_NS)}]
+    set target [expr {[mean_clock_arrival $clock $corner] - $lead_aim}]
     foreach below [tree_nets_below $current $corner 6] {
       if {[lindex $below 0] ne [[$buffer findITerm X] getNet]} {
         lappend candidates $below
@@ -247,7 +449,7 @@ for {set round 1} {$round <= 3 && ![leads_in_window $lead_branches $corner]} {in
   estimate_parasitics -placement
 
   # The branch buffer's size trims the lead by some tens of picoseconds: each branch keeps the size whose lead
-  # comes nearest SRAM_CLOCK_LEAD_NS.
+  # comes nearest the aim.
   foreach branch $lead_branches {
     lassign $branch pin buffer_name clock
     set best ""
@@ -255,7 +457,7 @@ for {set round 1} {$round <= 3 && ![leads_in_window $lead_branches $corner]} {in
     foreach size $::env(CTS_BUF_LIST) {
       replace_cell $buffer_name $size
       estimate_parasitics -placement
-      set error [expr {abs([sram_lead $pin $clock $corner] - $::env(SRAM_CLOCK_LEAD_NS))}]
+      set error [expr {abs([sram_lead $pin $clock $corner] - $lead_aim)}]
       if {$best eq "" || $error < $best_error} {
         set best $size
         set best_error $error
@@ -272,7 +474,7 @@ for {set round 1} {$round <= 3 && ![leads_in_window $lead_branches $corner]} {in
 # 1.035 ns, since no tree net and no buffer size came nearer.
 foreach branch $lead_branches {
   lassign $branch pin buffer_name clock
-  if {[sram_lead $pin $clock $corner] <= $::env(SRAM_CLOCK_LEAD_MAX_NS)} {
+  if {[sram_lead $pin $clock $corner] <= $lead_max} {
     continue
   }
   set buffer [$block findInst $buffer_name]
@@ -285,7 +487,7 @@ foreach branch $lead_branches {
     -buffer_name $trim_name -net_name ${trim_name}_net
   estimate_parasitics -placement
   set lead [sram_lead $pin $clock $corner]
-  if {$lead < $::env(SRAM_CLOCK_LEAD_MIN_NS)} {
+  if {$lead < $lead_min} {
     disconnect_pin ${trim_name}_net $pin_name
     connect_pin $branch_net $pin_name
     delete_instance $trim_name
@@ -300,8 +502,9 @@ detailed_placement
 proc report_leads {branches corner when} {
   foreach branch $branches {
     lassign $branch pin buffer_name clock
-    utl::info FLW 912 [format "%s leads the registers by %.3f ns at %s %s" [get_full_name $pin] \
-      [sram_lead $pin $clock $corner] $corner $when]
+    set lead [sram_lead $pin $clock $corner]
+    utl::info FLW 912 [format "%s leads the registers by %.3f ns at %s %s, %.3f ns expected routed" \
+      [get_full_name $pin] $lead $corner $when [expr {$lead + $::env(SRAM_CLOCK_LEAD_ROUTING_NS)}]]
   }
 }
 report_leads $lead_branches $corner "before repair"

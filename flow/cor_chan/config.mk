@@ -33,6 +33,11 @@ export SCAN_CHAINS = clk_core scan_in[0] scan_out[0] clk_core scan_in[1] scan_ou
 export PLACE_DENSITY = 0.50
 export GLOBAL_PLACEMENT_ARGS = -overflow 0.03
 
+# CLOCK TREE
+# On the release run both banks' routed clock leads exceeded the tree's 0.980 ns by 0.044 ns at slow. Extraction
+# makes the registers' deep branches later than the placement estimate does, and the banks' short ones no later.
+export SRAM_CLOCK_LEAD_ROUTING_NS = 0.044
+
 # REPAIR
 # Sign-off read a 664 um enable net from an sg13g2_nand3_1 to the correlator's clock gate at 2.52 ns of slew, over
 # the 2.51 ns limit, where global routing estimated 1.99 ns, inside the 20% margin. The repair after global routing

@@ -70,6 +70,13 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/release_fences.tcl
 # Held by case analysis in both modes, and repaired with it lifted (flow/common/post_resize.tcl)
 export HELD_INPUTS = scan_mode:0
 
+# CLOCK TREE
+# On the release run the routed SRAM clock leads of the top fell from the tree's by 0.016 (code SRAM), 0.039
+# (west bank) and 0.077 ns (east bank). Extraction reads the long trunk wires lighter than the placement estimate,
+# which brings the registers' mean arrival 0.082 ns earlier, while the SRAMs' own branches below it gain little
+# or nothing. The tree aims at the mean change.
+export SRAM_CLOCK_LEAD_ROUTING_NS = -0.044
+
 # ROUTING
 # The top's wires run along the strip, on Metal3 and Metal5, the only horizontal layers. Global routing of the
 # first routed top, with 0.2 on Metal3 and 0.15 on Metal5, ended with 147 overflows, all horizontal, beside the
