@@ -111,7 +111,7 @@ Partition rerun
 
 The tree, routing and final report were rerun on a copy of the release run's partition build (``make -C $FLOW_HOME ... do-cts``, ``do-route``, ``do-finish`` at 4 threads), and sign-off's slack and clock checks on the result (``signoff run signoff/cor_chan.toml --only slack,clocks``).
 The routed run was made with the hook before two later changes (early gated branches, and the lead aim of ``SRAM_CLOCK_LEAD_ROUTING_NS``); a tree-only rerun with the committed hook gave the same branch figures, 80 hold buffers at the tree instead of 81, and leads of 0.907 ns instead of 0.900 ns.
-Detailed routing took 27 minutes and ended with no violation.
+Detailed routing took 27 minutes before its antenna pass and ended with no violation.
 
 .. list-table::
    :header-rows: 1
@@ -162,7 +162,7 @@ Setup lost 0.23 ns on the bank read path because the lead is 0.09 ns shorter and
 Top tree
 --------
 
-The top's tree was rebuilt on a copy of the release run's ``3_place.odb`` with the committed hook (``do-cts`` at 4 threads, 31 minutes with 18 of them in the hook) and not routed.
+The top's tree was rebuilt on a copy of the release run's ``3_place.odb`` with the committed hook (``do-cts`` at 4 threads, 21 minutes with 18 of them in the hook) and not routed.
 The engine gate's branch (2,112 registers, 0.059 ns early) got no lasting buffer and we did not trace why, so the top's branches end within -0.042 and +0.087 ns of the mean (ungated tree late by 0.087 ns, which the hook cannot move).
 The hold repair after the tree inserted 1,141 buffers against 1,156 in the release run.
 
