@@ -70,7 +70,7 @@ Read on the release run's tree (placement parasitics) and at sign-off (its extra
 
 ``pair_data[11]`` took its clock through seven delay buffers of the builder, ``clkbuf_regs_0_clk_core`` and six levels of the ungated tree (1.916 ns early at slow on the tree), and ``later_pair[11]`` through eight delay buffers, the clock gate (0.196 ns at slow) and five levels below it (2.523 ns late).
 At fast the two registers were 0.26 ns apart, more than a clock-to-output of 0.123 ns covers against the 0.101 ns hold time and 0.05 ns uncertainty, and the hold repair after the tree added three ``sg13g2_buf_2`` to each of the 16 bits.
-The same skew explains the port-register skew of 0.493 ns (sign-off's ``port_skew_ns``), since every port register is on the ungated branch, the earliest at 1.824 ns against the mean of 2.317 ns.
+The same skew set the port-register skew of 0.493 ns (sign-off's ``port_skew_ns``). Sign-off's clock check counts all 3,012 registers in ``func``, and the earliest, on the ungated branch, arrived at 1.824 ns against the mean of 2.317 ns.
 
 Branch balance
 --------------
