@@ -59,7 +59,8 @@ foreach file [list $netlist $spef $chan_views/cor_chan_slow.lib] {
     exit 1
   }
 }
-set stdcell_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+# The cells' Liberty is the platform's copy, as in the flow and sign-off, not the kit's later revision.
+set stdcell_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 read_liberty $stdcell_lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach sram {RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
