@@ -195,6 +195,7 @@ formal-test:
 # FLOORPLAN CHECKS
 
 TURNED := $(BUILD)/check/turned_bank.odb
+WOKEN := $(BUILD)/check/clocked_spare.odb
 
 # Floorplan and scan targets of a placed level: $(call check_floorplan,CONFIG,DATABASE)
 check_floorplan = CONFIG=$(1) DESIGN=$(2) $(PINNED) openroad -no_init -exit $(ROOT)/scripts/check_floorplan.tcl
@@ -206,7 +207,7 @@ floorplan-cor_chan-check: cells
 floorplan-cor_top-check: cells
 	$(call check_floorplan,$(ROOT)/flow/cor_top/config.mk,$(call results,cor_top)/3_place.odb)
 
-# The check must reject a routing limit above TopMetal1 and a bank turned the wrong way.
+# The check must reject a routing limit above TopMetal1, a bank turned the wrong way and a spare flop on the clock.
 floorplan-check-test: cells
 	@report=$$($(call check_floorplan,$(ROOT)/tests/cases/floorplan_wrong_layer.mk,$(call results,cor_chan)/3_place.odb) 2>&1); \
 	status=$$?; echo "$$report" | grep "FAIL"; \
@@ -220,6 +221,12 @@ floorplan-check-test: cells
 	status=$$?; echo "$$report" | grep "FAIL"; \
 	if [ $$status -ne 1 ] || ! grep -q "^macros *FAIL  u_bank0/u_sram R0" <<<"$$report"; then \
 	  echo "floorplan-check-test: the check did not reject the turned bank"; exit 1; \
+	fi
+	ODB=$(call results,cor_chan)/3_place.odb OUT=$(WOKEN) $(PINNED) openroad -no_init -exit $(ROOT)/tests/cases/wake_spare.tcl
+	@report=$$(STAGE=placed $(call check_floorplan,$(ROOT)/flow/cor_chan/config.mk,$(WOKEN)) 2>&1); \
+	status=$$?; echo "$$report" | grep "FAIL"; \
+	if [ $$status -ne 1 ] || ! grep -q "^spares *FAIL .* 1 clocked or loaded spare_x[0-9]*_y[0-9]*_flop$$" <<<"$$report"; then \
+	  echo "floorplan-check-test: the check did not reject the clocked spare flop"; exit 1; \
 	fi
 
 # The top's check must reject a pass-through stage moved into the SRAMs' x ranges, and a gate on a partition's
@@ -275,6 +282,7 @@ own-checks-quick-test:
 	@out=$$(python3 $(ROOT)/scripts/ir_map.py map --ir $(ROOT)/tests/cases/ir_unparsed --png $(BUILD)/ir_map/unparsed.png); s=$$?; echo "$$out"; [ $$s -eq 1 ] && grep -q "not a number" <<<"$$out"
 	@out=$$(python3 $(ROOT)/scripts/ir_map.py sum --top $(ROOT)/tests/cases/ir_over_budget/top --partition $(ROOT)/tests/cases/ir_over_budget/partition); s=$$?; echo "$$out"; [ $$s -eq 1 ] && grep -q "VDD drops 3.200%" <<<"$$out"
 	@out=$$(python3 $(ROOT)/scripts/scan_shift/scan_shift.py --top scan_shift_unstitched --out $(BUILD)/scan_shift/unstitched $(ROOT)/tests/cases/scan_shift_unstitched.v); s=$$?; echo "$$out"; [ $$s -eq 1 ] && grep -q "scan_out\[1\] is tied" <<<"$$out"
+	@out=$$(python3 $(ROOT)/scripts/scan_shift/scan_shift.py --top scan_shift_spare --out $(BUILD)/scan_shift/spare $(ROOT)/tests/cases/scan_shift_spare.v); s=$$?; echo "$$out"; [ $$s -eq 1 ] && grep -q "3 of 4 scan flops, 1 spare flops left out" <<<"$$out" && grep -q "1 scan flops are on no chain" <<<"$$out"
 	@out=$$(python3 $(ROOT)/scripts/xcheck/xcheck.py --top xcheck_unreset --files tests/cases/xcheck_unreset.sv --out $(BUILD)/xcheck/unreset); s=$$?; echo "$$out"; [ $$s -eq 1 ] && grep -q "pkt_ready is unknown" <<<"$$out"
 	@out=$$(ENDPOINTS=$(ROOT)/tests/cases/correlation_unparsed.rpt sta -no_init -no_splash -exit $(ROOT)/scripts/correlation.tcl 2>&1); s=$$?; echo "$$out"; [ $$s -eq 1 ] && grep -q "unparsed line" <<<"$$out"
 

@@ -704,6 +704,26 @@ if {$level eq "top"} {
 
 set flops [lmap inst [$block getInsts] {expr {[is_flop $inst] ? $inst : [continue]}}]
 set scan_flops [lmap inst $flops {expr {[is_scan_flop $inst] ? $inst : [continue]}}]
+
+# Spare flops (flow/common/spare_cells.tcl) stay off the chains. A flop named as a spare counts as one only with
+# its clock on a tie cell and its output open, and otherwise fails here and stays among the chain flops.
+set spares {}
+set woken {}
+foreach inst $scan_flops {
+  if {![string match spare_* [$inst getName]]} {
+    continue
+  }
+  lassign [source_of [[$inst findITerm CLK] getNet]] kind object
+  set tied [expr {$kind eq "iterm" && [string match sg13g2_tie* [[[$object getInst] getMaster] getName]]}]
+  if {$tied && ![llength [loads [[$inst findITerm Q] getNet]]]} {
+    lappend spares $inst
+  } else {
+    lappend woken [$inst getName]
+  }
+}
+result spares [expr {![llength $woken]}] \
+  "[llength $spares] spare flops with clocks tied and outputs open, [llength $woken] clocked or loaded [lrange $woken 0 4]"
+set scan_flops [lmap inst $scan_flops {expr {$inst in $spares ? [continue] : $inst}}]
 set chains [dict get $settings SCAN_CHAINS]
 if {![llength $chains]} {
   result scan 1 "not stitched: [llength $scan_flops] of [llength $flops] flops are scan flops"

@@ -33,6 +33,11 @@ export SCAN_CHAINS = clk_core scan_in[0] scan_out[0] clk_core scan_in[1] scan_ou
 export PLACE_DENSITY = 0.50
 export GLOBAL_PLACEMENT_ARGS = -overflow 0.03
 
+# Spare cells for metal-only changes (flow/common/spare_cells.tcl). The release run's cell area grew 1.06 times
+# from global placement (365,440 um2) to routing (388,737 um2).
+export POST_GLOBAL_PLACE_TCL = $(COR_ROOT)/flow/common/spare_cells.tcl
+export SPARE_CELL_GROWTH = 1.06
+
 # REPAIR
 # Sign-off read a 664 um enable net from an sg13g2_nand3_1 to the correlator's clock gate at 2.52 ns of slew, over
 # the 2.51 ns limit, where global routing estimated 1.99 ns, inside the 20% margin. The repair after global routing

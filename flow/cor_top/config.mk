@@ -66,6 +66,9 @@ export GPL_TIMING_DRIVEN = 0
 # with a few hundred overflows.
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/release_fences.tcl
+# Spare cells are placed at the end of it. The release run's cell area grew 1.26 times from global placement
+# (469,001 um2) to routing (589,257 um2).
+export SPARE_CELL_GROWTH = 1.26
 
 # Held by case analysis in both modes, and repaired with it lifted (flow/common/post_resize.tcl)
 export HELD_INPUTS = scan_mode:0

@@ -10,3 +10,6 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
+
+# SPARE CELLS
+source [file join [file dirname [info script]] ../common/spare_cells.tcl]

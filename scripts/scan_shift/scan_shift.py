@@ -34,6 +34,7 @@ class Module:
         self.ports = {}       # name: (direction, width)
         self.cells = {}       # type: count
         self.scan_flops = 0
+        self.spare_flops = 0
         self.tied = set()     # scan outputs driven by a tie cell or a constant
 
 
@@ -41,6 +42,8 @@ def read_netlist(path, modules):
     text = re.sub(r"//[^\n]*|/\*.*?\*/", "", Path(path).read_text(), flags=re.S)
     for match in re.finditer(r"\bmodule\s+(\S+)\s*\((.*?)\)\s*;(.*?)\bendmodule\b", text, re.S):
         module = Module(match.group(1))
+        tie_nets = set()
+        spare_clocks = []
         for statement in match.group(3).split(";"):
             port = PORT.match(statement)
             if port:
@@ -54,17 +57,26 @@ def read_netlist(path, modules):
             cell = STATEMENT.match(statement)
             if cell and "tie" in cell.group(1):
                 module.tied.update(re.findall(r"\.\w+\(\s*(scan_out\[\d+\])\s*\)", statement))
+                tie_nets.update(re.findall(r"\.\w+\(\s*(\S+?)\s*\)", statement))
             if cell and cell.group(1) not in KEYWORDS:
                 module.cells[cell.group(1)] = module.cells.get(cell.group(1), 0) + 1
                 module.scan_flops += ".SCD(" in statement
+                clock = re.search(r"\.CLK\(\s*(\S+?)\s*\)", statement)
+                output = re.search(r"\.Q\(\s*[^)\s]", statement)
+                if ".SCD(" in statement and cell.group(2).startswith("spare_") and clock and not output:
+                    spare_clocks.append(clock.group(1))
+        # Spare flops (flow/common/spare_cells.tcl) stand outside the chains: named as spares, clock tied, output open.
+        spares = sum(clock in tie_nets for clock in spare_clocks)
+        module.scan_flops -= spares
+        module.spare_flops = spares
         modules[module.name] = module
     return modules
 
 
-def scan_flops(modules, name):
+def scan_flops(modules, name, kind="scan_flops"):
     module = modules[name]
-    return module.scan_flops + sum(count * scan_flops(modules, cell)
-                                   for cell, count in module.cells.items() if cell in modules)
+    return getattr(module, kind) + sum(count * scan_flops(modules, cell, kind)
+                                       for cell, count in module.cells.items() if cell in modules)
 
 
 def dut_instance(module):
@@ -169,7 +181,8 @@ def main():
     if run.returncode or not lines or lines[-1] != "SCAN PASS":
         print(f"FAIL: {arguments.top}: a chain is broken, or the simulation did not end")
         return 1
-    print(f"{arguments.top}: {chains} chains hold {sum(lengths)} of {flops} scan flops")
+    print(f"{arguments.top}: {chains} chains hold {sum(lengths)} of {flops} scan flops, "
+          f"{scan_flops(modules, arguments.top, 'spare_flops')} spare flops left out")
     if sum(lengths) != flops:
         print(f"FAIL: {flops - sum(lengths)} scan flops are on no chain")
         return 1

@@ -144,6 +144,9 @@ def write(arguments):
     for mode, sdc in modes.items():
         copy(sdc, out / views[f"sdc_{mode}"], problems)
 
+    # Spare cells, as the flow placed and listed them
+    copy(results / "spares.txt", out / f"{level}_spares.txt", problems)
+
     # Abstract and timing models
     # The partition's come from the flow's own abstract step. The top's model is written from sign-off's netlist
     # and parasitics, one corner a session, because with several corners loaded every model takes the slow delays.
