@@ -144,31 +144,99 @@ foreach name {pieces keepouts row_height site_width group_width rows_x0 rows_y0}
   set ::spare_$name [set $name]
 }
 
-# GRID
-# Grid points at the centres of equal cells over the rows' extent. The pitch starts from the rows' area a group
-# and is narrowed or widened until the points with a legal spot are within one of the count wanted.
-set pitch [expr {sqrt($row_area / $wanted)}]
-for {set round 0} {$round < 12} {incr round} {
-  set columns [expr {max(1, round(($rows_x1 - $rows_x0) / [ord::microns_to_dbu $pitch]))}]
-  set lines [expr {max(1, round(($rows_y1 - $rows_y0) / [ord::microns_to_dbu $pitch]))}]
-  set spots {}
-  for {set line 0} {$line < $lines} {incr line} {
-    for {set column 0} {$column < $columns} {incr column} {
-      set x [expr {$rows_x0 + int(($column + 0.5) * ($rows_x1 - $rows_x0) / $columns) - $group_width / 2}]
-      set y [expr {$rows_y0 + int(($line + 0.5) * ($rows_y1 - $rows_y0) / $lines) - $row_height}]
-      set found [spot $x $y]
-      if {[llength $found]} {
-        lappend spots $found
-        lassign $found x0 y0
-        lappend ::spare_keepouts [list $x0 $y0 [expr {$x0 + $group_width}] [expr {$y0 + 2 * $row_height}]]
+# LOGIC
+# Cell and row area in tiles of 10 um, from global placement. A grid point takes a group only where the cells fill
+# a quarter of the rows around it, which keeps spares off rows that hold no unit, such as the top's strip east of
+# the last replica slice.
+set tile [ord::microns_to_dbu 10]
+set ::spare_tile $tile
+set ::spare_cells [dict create]
+set ::spare_rows [dict create]
+
+proc add {name key value} {
+  upvar #0 $name tiles
+  dict set tiles $key [expr {([dict exists $tiles $key] ? [dict get $tiles $key] : 0.0) + $value}]
+}
+
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$inst isFixed] || ![string match CORE* [$master getType]] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+    continue
+  }
+  set box [$inst getBBox]
+  add ::spare_cells "[expr {([$box xMin] + [$box xMax]) / 2 / $tile}] [expr {([$box yMin] + [$box yMax]) / 2 / $tile}]" [master_area $master]
+}
+foreach piece $pieces {
+  lassign $piece y x0 x1
+  set row [expr {($y + $row_height / 2) / $tile}]
+  for {set column [expr {$x0 / $tile}]} {$column * $tile < $x1} {incr column} {
+    set overlap [expr {min($x1, ($column + 1) * $tile) - max($x0, $column * $tile)}]
+    add ::spare_rows "$column $row" [expr {[ord::dbu_to_microns $overlap] * [ord::dbu_to_microns $row_height]}]
+  }
+}
+
+proc filled {x y half} {
+  set cells 0.0
+  set rows 0.0
+  for {set column [expr {($x - $half) / $::spare_tile}]} {$column <= ($x + $half) / $::spare_tile} {incr column} {
+    for {set row [expr {($y - $half) / $::spare_tile}]} {$row <= ($y + $half) / $::spare_tile} {incr row} {
+      if {[dict exists $::spare_rows "$column $row"]} {
+        set rows [expr {$rows + [dict get $::spare_rows "$column $row"]}]
+      }
+      if {[dict exists $::spare_cells "$column $row"]} {
+        set cells [expr {$cells + [dict get $::spare_cells "$column $row"]}]
       }
     }
   }
-  set ::spare_keepouts $keepouts
-  if {abs([llength $spots] - $wanted) <= 1} {
+  return [expr {$rows > 0 ? $cells / $rows : 0.0}]
+}
+
+# GRID
+# Grid points at the centres of equal cells over the rows' extent, each moved to the nearest legal spot. The
+# number of lines follows from the rows' area a group, and the number of columns is then set until the spots
+# found are within one of the count wanted.
+proc grid_spots {columns lines pitch} {
+  set x0 $::spare_rows_x0
+  set y0 $::spare_rows_y0
+  set width [expr {$::spare_rows_x1 - $x0}]
+  set height [expr {$::spare_rows_y1 - $y0}]
+  set spots {}
+  for {set line 0} {$line < $lines} {incr line} {
+    for {set column 0} {$column < $columns} {incr column} {
+      set x [expr {$x0 + int(($column + 0.5) * $width / $columns)}]
+      set y [expr {$y0 + int(($line + 0.5) * $height / $lines)}]
+      if {[filled $x $y [ord::microns_to_dbu [expr {$pitch / 2}]]] < 0.25} {
+        continue
+      }
+      set found [spot [expr {$x - $::spare_group_width / 2}] [expr {$y - $::spare_row_height}]]
+      if {[llength $found]} {
+        lappend spots $found
+        lassign $found spot_x spot_y
+        lappend ::spare_keepouts [list $spot_x $spot_y [expr {$spot_x + $::spare_group_width}] \
+          [expr {$spot_y + 2 * $::spare_row_height}]]
+      }
+    }
+  }
+  set ::spare_keepouts $::spare_base_keepouts
+  return $spots
+}
+
+set ::spare_base_keepouts $keepouts
+set ::spare_rows_x1 $rows_x1
+set ::spare_rows_y1 $rows_y1
+set pitch [expr {sqrt($row_area / $wanted)}]
+set lines [expr {max(1, round(($rows_y1 - $rows_y0) / [ord::microns_to_dbu $pitch]))}]
+set columns [expr {max(1, round(($rows_x1 - $rows_x0) / [ord::microns_to_dbu $pitch]))}]
+set spots {}
+for {set round 0} {$round < 12} {incr round} {
+  set found [grid_spots $columns $lines $pitch]
+  if {abs([llength $found] - $wanted) < abs([llength $spots] - $wanted)} {
+    set spots $found
+  }
+  if {abs([llength $found] - $wanted) <= 1 || ![llength $found]} {
     break
   }
-  set pitch [expr {$pitch * sqrt(double([llength $spots]) / $wanted)}]
+  set columns [expr {max(1, round($columns * double($wanted) / [llength $found]))}]
 }
 if {![llength $spots]} {
   utl::error FLW 951 "no legal spot for a spare group"
