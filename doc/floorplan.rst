@@ -146,3 +146,38 @@ The code SRAM's read data is registered at the SRAM's pins, and the register the
 The pass-through bus's repeaters, one about every 800 um of each bit, are staggered along the bus by up to 105 um by bit, so that they do not stand in one column.
 
 The strip east of slice 3 (3,049 to 3,384 um) and the gap south of the decoder beside the code SRAM (1,076 to 1,141 um) hold no unit.
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells for metal-only changes.
+``flow/common/spare_cells.tcl`` places them once global placement ends, as the partition's ``POST_GLOBAL_PLACE_TCL`` and at the end of the top's ``flow/cor_top/release_fences.tcl``.
+Each group holds the cells below in two rows, 18.72 um wide, 134.3 um2 in all.
+Every input is tied and every output is left open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Use
+     - Inputs
+   * - ``sg13g2_sdfrbpq_1``
+     - scan flop, the design's own type
+     - all five on a tie-low cell of its own, so that it is held in reset and gets no clock
+   * - ``sg13g2_nand2_1``
+     - NAND
+     - on a tie-high cell
+   * - ``sg13g2_nor2_1``, ``sg13g2_inv_2``, ``sg13g2_buf_2``, ``sg13g2_mux2_1``
+     - NOR, inverter, buffer, multiplexer
+     - seven inputs on a tie-low cell
+
+We place them as follows.
+
+* The groups take 1% of the final cell area. ``SPARE_CELL_GROWTH`` in each level's ``config.mk`` is the growth of the cell area from global placement to routing in the release run, 1.06 at the partition and 1.26 at the top.
+* They stand on a regular grid of columns and lines over the rows. A grid point takes a group only where global placement has filled a quarter of the rows around it, so the top's empty strip east of the last replica slice gets none. The rows already leave out the banks' and SRAMs' keep-outs, the partitions and the channels.
+* Each group moves to the nearest site where both its rows exist and it touches no fixed cell, macro or blockage, and is placed FIRM, so that detailed placement moves the other cells around it.
+* The gates and their tie cells are dont_touch. The flop and its tie cell are not, since a dont_touch flop stops the clock tree builder (ODB-0370).
+* A group is named by its lower-left corner in microns, for example ``spare_x1043_y0246_nand``. The flow lists every spare cell with its place in ``spares.txt`` in the level's results folder, and ``make views`` copies that list to ``<level>_spares.txt``.
+
+The floorplan check's ``spares`` item and ``scripts/scan_shift`` leave a spare flop out of the chain count only if its name starts with ``spare_``, its clock comes from a tie cell and its output is open.
+A flop named as a spare that is clocked or loaded fails both (``tests/cases/wake_spare.tcl`` and ``tests/cases/scan_shift_spare.v``).
