@@ -179,5 +179,34 @@ We place them as follows.
 * The gates and their tie cells are dont_touch. The flop and its tie cell are not, since a dont_touch flop stops the clock tree builder (ODB-0370).
 * A group is named by its lower-left corner in microns, for example ``spare_x1043_y0246_nand``. The flow lists every spare cell with its place in ``spares.txt`` in the level's results folder, and ``make views`` copies that list to ``<level>_spares.txt``.
 
+The partition was run with them from synthesis to finish at commit ``09b46d3`` (the spare-cell run), and the top placed against the release run's partition views.
+The top's figures are at placement, where its cell area is about four fifths of the routed area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Cells
+     - Area (um2)
+     - Share of the cell area
+     - Utilization
+   * - ``cor_chan``, routed
+     - 30
+     - 270
+     - 4,028
+     - 1.03% of 391,783 um2
+     - 52.3% of the core less the banks
+   * - ``cor_top``, placed
+     - 44
+     - 396
+     - 5,908
+     - 1.07% of 553,766 um2
+     - 50.4% of the rows
+
+On the spare-cell run the routed partition's densest 100 um bin reads 64.7% (release run 66.4%), and sign-off passed every check of the groups gatesim, logic, layout, lvs and timing, with setup +2.108 ns at slow and hold +0.055 ns at fast.
+At placement, however, its densest bin reads 60.0% against the floorplan check's 59.1% (release run 59.0%).
+That bin holds no spare group. Detailed placement moves the cells that global placement had put under the groups into the rows next to them, and the bin gains them.
+
 The floorplan check's ``spares`` item and ``scripts/scan_shift`` leave a spare flop out of the chain count only if its name starts with ``spare_``, its clock comes from a tie cell and its output is open.
 A flop named as a spare that is clocked or loaded fails both (``tests/cases/wake_spare.tcl`` and ``tests/cases/scan_shift_spare.v``).
