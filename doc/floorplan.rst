@@ -205,8 +205,9 @@ The top's figures are at placement, where its cell area is about four fifths of 
      - 50.4% of the rows
 
 On the spare-cell run the routed partition's densest 100 um bin reads 64.7% (release run 66.4%), and sign-off passed every check of the groups gatesim, logic, layout, lvs and timing, with setup +2.108 ns at slow and hold +0.055 ns at fast.
-At placement, however, its densest bin reads 60.0% against the floorplan check's 59.1% (release run 59.0%).
-That bin holds no spare group. Detailed placement moves the cells that global placement had put under the groups into the rows next to them, and the bin gains them.
+At placement, however, its densest bin (1,009 308) reads 60.0% against the floorplan check's 59.1%, where the release run read 57.7% in that bin and 59.0% at its densest.
+That bin holds no spare group and read 59.3% after global placement, which is the same in both runs.
+It ends 225 um2 fuller than in the release run: nine cells came in (four repair buffers, four flops, one gate, 305 um2), one of the flops from under a spare group, and three left (80 um2).
 
 The floorplan check's ``spares`` item and ``scripts/scan_shift`` leave a spare flop out of the chain count only if its name starts with ``spare_``, its clock comes from a tie cell and its output is open.
 A flop named as a spare that is clocked or loaded fails both (``tests/cases/wake_spare.tcl`` and ``tests/cases/scan_shift_spare.v``).
