@@ -6,7 +6,7 @@ if {![llength $flops]} {
   exit 1
 }
 set clock [$block findBTerm clk_core]
-set pin [[lindex [lsort $flops] 0] findITerm CLK]
+set pin [[lindex $flops 0] findITerm CLK]
 $pin disconnect
 $pin connect [$clock getNet]
 write_db $::env(OUT)
