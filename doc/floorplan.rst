@@ -174,7 +174,7 @@ Every input is tied and every output is left open.
 We place them as follows.
 
 * The groups take 1% of the final cell area. ``SPARE_CELL_GROWTH`` in each level's ``config.mk`` is the growth of the cell area from global placement to routing in the release run, 1.06 at the partition and 1.26 at the top.
-* They stand on a regular grid of columns and lines over the rows. A grid point takes a group only where global placement has filled a quarter of the rows around it, so the top's empty strip east of the last replica slice gets none. The rows already leave out the banks' and SRAMs' keep-outs, the partitions and the channels.
+* They stand on a regular grid of columns and lines over the rows. A grid point takes a group only where global placement has filled between a quarter of the rows around it and the placer's target density (``PLACE_DENSITY``), so the top's empty strip east of the last replica slice gets none, and neither do crowded places such as the partition's fanout band, whose cells the group would push into the next bin. The rows already leave out the banks' and SRAMs' keep-outs, the partitions and the channels.
 * Each group moves to the nearest site where both its rows exist and it touches no fixed cell, macro or blockage, and is placed FIRM, so that detailed placement moves the other cells around it.
 * The gates and their tie cells are dont_touch. The flop and its tie cell are not, since a dont_touch flop stops the clock tree builder (ODB-0370).
 * A group is named by its lower-left corner in microns, for example ``spare_x1043_y0246_nand``. The flow lists every spare cell with its place in ``spares.txt`` in the level's results folder, and ``make views`` copies that list to ``<level>_spares.txt``.

@@ -147,7 +147,9 @@ foreach name {pieces keepouts row_height site_width group_width rows_x0 rows_y0}
 # LOGIC
 # Cell and row area in tiles of 10 um, from global placement. A grid point takes a group only where the cells fill
 # a quarter of the rows around it, which keeps spares off rows that hold no unit, such as the top's strip east of
-# the last replica slice.
+# the last replica slice. Nor does a point take one where the cells already fill the rows beyond the placer's
+# target density: the partition's fanout band, with groups just above and below one of its bins, pushed that bin
+# from 59.0% to 60.0% at placement, over the floorplan check's 59.1%.
 set tile [ord::microns_to_dbu 10]
 set ::spare_tile $tile
 set ::spare_cells [dict create]
@@ -205,7 +207,8 @@ proc grid_spots {columns lines pitch} {
     for {set column 0} {$column < $columns} {incr column} {
       set x [expr {$x0 + int(($column + 0.5) * $width / $columns)}]
       set y [expr {$y0 + int(($line + 0.5) * $height / $lines)}]
-      if {[filled $x $y [ord::microns_to_dbu [expr {$pitch / 2}]]] < 0.25} {
+      set fill [filled $x $y [ord::microns_to_dbu [expr {$pitch / 2}]]]
+      if {$fill < 0.25 || $fill > $::env(PLACE_DENSITY)} {
         continue
       }
       set found [spot [expr {$x - $::spare_group_width / 2}] [expr {$y - $::spare_row_height}]]
