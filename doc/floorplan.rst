@@ -4,7 +4,8 @@ Floorplan
 ``cor_top`` is a 2:1 die with the four ``cor_chan`` partitions in a 2 x 2 array around a central horizontal strip of top logic.
 The partitions' pin edges face the strip, and every core interface of the top meets at the strip's centre.
 This note gives the outline, the places of the SRAMs and the area map by which the top's own logic is placed.
-The flow draws all of it in ``flow/cor_top/floorplan.tcl`` from the netlist, and the figures below come from its log on the closure run.
+The flow draws all of it in ``flow/cor_top/floorplan.tcl`` from the netlist.
+The outline's figures below come from its log on the closure run, and the area map's from the trial named with them.
 
 Outline
 -------
@@ -50,13 +51,14 @@ SRAMs
 Each top SRAM lies against a strip edge, outside the partitions' pin regions, with its pins facing into the strip, and no two share an x range.
 
 * The code SRAM (256x16) lies against the south edge just west of ``u_chan0``'s pins, at x = 1,151.52 um.
-* The east FIFO bank (256x48) lies against the north edge just east of ``u_chan3``'s pins, at x = 2,096.16 um.
+* The east FIFO bank (256x48) lies against the north edge as far east as the far replica slice and the second pass-through stage leave room for, at x = 2,418.72 um, clear of ``u_chan3``'s pins.
 * The west FIFO bank lies against the north edge west of the code SRAM, at x = 469.44 um.
 
 Between the west bank and the code SRAM the strip's horizontal wires change level, since they pass below the bank and above the code SRAM, and the two leave only 124 um of straight strip between their keep-outs.
 Global routing of the first area map, with the bank 20 um from the code SRAM, overflowed at 104 places, all in that bend.
 The west bank therefore keeps up to 150 um from the code SRAM, as far west as the far replica slice and the first pass-through stage leave room for, which gives 85.6 um.
-This is the one place where the floorplan leaves an SRAM further from the centre than the x-range rule alone would.
+These are the two places where the floorplan leaves an SRAM further from the centre than the x-range rule alone would.
+The east bank's place widens the centre range (see *Area map*).
 Standard cells keep 10 um from every SRAM.
 
 Area map
@@ -67,12 +69,76 @@ Units are found by what they connect to (the packet, sample and result ports, th
 The global placer keeps each unit inside its rectangle, and the rectangles are released once global placement ends, so that repair and clock buffers go beside their loads.
 Each unit has one rectangle because the placer treats a region as its bounding box.
 
-The centre range between the two FIFO banks (1,076 to 2,086 um) must hold the decoder, the sequencer, the result buffer and the replica's own logic, 168,000 um2 in 324,000 um2 beside the code SRAM (0.52 overall), so no rectangle there is filled above 0.55.
-Elsewhere no rectangle is filled above 0.50, and where an SRAM bounds a rectangle its fill comes out lower.
-The pass-through stages' fences are filled to 0.40, which leaves room for their hold buffers.
-The bus repeaters between the stages lie outside the fences and are counted in the strip's growth.
+The map is sized from what each rectangle gained after synthesis in the run at ``a9d7645``, read by cell on its placed, clock-tree and routed databases (``3_place.odb``, ``4_cts.odb``, ``6_final.odb``).
 
-.. list-table::
+.. list-table:: Cell area in each rectangle of the previous map, run at ``a9d7645`` (um2)
+   :header-rows: 1
+
+   * - Rectangle
+     - Synthesis
+     - Placed
+     - Routed
+     - Routed over placed
+   * - decoder
+     - 105,157
+     - 127,420
+     - 136,427
+     - +7.1%
+   * - result buffer
+     - 22,825
+     - 27,889
+     - 31,182
+     - +11.8%
+   * - sequencer
+     - 19,098
+     - 23,616
+     - 27,261
+     - +15.4%
+   * - replica's own logic and glue
+     - 18,657
+     - 23,246
+     - 26,646
+     - +14.6%
+   * - replica slices 0 to 3
+     - 66,291 each
+     - 72,030 to 80,129
+     - 74,575 to 83,845
+     - +3.5 to +4.6%
+   * - pass-through stage 1
+     - 10,796
+     - 12,091
+     - 16,616
+     - +37.4%
+   * - pass-through stage 2
+     - 10,796
+     - 11,587
+     - 12,169
+     - +5.0%
+   * - whole top
+     - 463,566
+     - 547,858
+     - 589,257
+     - +7.6%
+
+From placement to routing the top gained 11,648 um2 of hold buffers, about half of them beside stage 1 on the ``pt_in`` inputs and most of the rest at the sample mouth, 21,900 um2 of clock buffers spread through the slices, and 4,594 um2 of antenna diodes beside the partitions' pins, all in the bins along the strip's edges between x 1,420 and 2,020 um.
+The densest bin, at the north mouth (x 1,820, y 1,011 um, the 51 um of strip below the north edge), read 88.7% at placement: the decoder's own cells took 2,912 um2 of its 4,536 um2, and 26 repeaters on the result outputs into the channel and on the decoder's nets to slice 3 took 613 um2.
+The strip east of slice 3 held almost nothing, and the placer's target of 0.58 let each unit gather at that density beside its ports wherever its rectangle was filled below it.
+
+The map therefore changes in four ways.
+
+* The east bank moves east as far as slice 3 and stage 2 allow, which widens the centre range from 1,010 to 1,332 um and uses the strip's east end.
+  The decoder, the sequencer, the result buffer and the replica's own logic then fill the centre to 0.44 and less.
+* Along both strip edges of the centre range six rows (``EDGE_ROWS``, 22.7 um) hold no unit.
+  They take what placement and routing add at the mouths and the partitions' pins: port buffers, repeaters into the channels, input hold buffers and the antenna diodes.
+* The floorplan buffers the ports itself and puts each buffer in the rectangle of the unit it serves, so the flow's own port buffering is off (``DONT_BUFFER_PORTS``).
+  Left outside every rectangle, the global placer spread these buffers over whatever free rows the map left: in the trial ``map_b`` the buffer of ``pt_in[0]`` lay at x 2,892 um with four repeaters each way, and in ``map_e`` (the map below with the flow's port buffering) such round trips took the top to 610,526 um2 at placement.
+  The scan ports stay unbuffered, since scan stitching after the first global placement needs them on their own nets.
+* The pass-through stages keep 20 um from the core's edges instead of 10 um, for the bus's port wires.
+
+The slices keep their density of 0.50 on the far side and their places beside the banks, since the west bank cannot move east without narrowing the bend to the code SRAM, and a lower density there would push it.
+The placer's target stays at 0.58, since the global placer's area of the far slices comes to 0.56 of their rectangles, and with a target of 0.52 (trial ``map_a``) it diverged and left the slices unspread.
+
+.. list-table:: The area map, trial ``map_f`` (placement figures)
    :header-rows: 1
 
    * - Rectangle
@@ -82,9 +148,9 @@ The bus repeaters between the stages lie outside the fences and are counted in t
      - Fill
    * - decoder, beside the packet ports at the north mouth
      - 4,906
-     - 1,076.16 to 2,086.08
-     - 869.40 to 1,062.18
-     - 0.54
+     - 1,076.16 to 2,408.64
+     - 861.84 to 1,039.50
+     - 0.44
    * - code SRAM wrapper and its read register, along the SRAM's pins
      - 81
      - 1,151.52 to 1,388.16
@@ -92,29 +158,29 @@ The bus repeaters between the stages lie outside the fences and are counted in t
      - 0.42
    * - replica's own logic (weight select) and glue, beside the code SRAM
      - 924
-     - 1,398.72 to 1,660.32
-     - 680.40 to 869.40
+     - 1,398.72 to 1,709.28
+     - 703.08 to 861.84
      - 0.38
    * - sequencer, at the sample mouth
      - 672
-     - 1,660.80 to 1,844.16
-     - 680.40 to 869.40
-     - 0.55
-   * - result buffer (collect, pointers, output), between the mouth and the east bank
-     - 1,589
-     - 1,844.64 to 2,086.08
-     - 680.40 to 869.40
-     - 0.55
+     - 1,709.76 to 2,028.00
+     - 703.08 to 861.84
+     - 0.38
+   * - result buffer (collect, pointers, output), between the sequencer and the east bank
+     - 1,273
+     - 2,028.48 to 2,408.64
+     - 703.08 to 861.84
+     - 0.38
    * - west and east banks' output registers and the ties of their unused inputs, along their pins
-     - 144, 96 (registers and their gates), and 158 ties a bank
+     - 302, 254
      - under each bank
-     - 918.54 to 933.66
-     - 0.43
+     - 914.76 to 933.66
+     - 0.44, 0.45
    * - replica slice 0, under the west bank
      - 4,191
      - 459.84 to 1,075.68
-     - 680.40 to 918.54
-     - 0.45
+     - 680.40 to 914.76
+     - 0.46
    * - replica slice 1, full height
      - 4,197
      - 112.32 to 459.36
@@ -122,22 +188,22 @@ The bus repeaters between the stages lie outside the fences and are counted in t
      - 0.50
    * - replica slice 2, under the east bank
      - 4,197
-     - 2,086.56 to 2,702.40
-     - 680.40 to 918.54
-     - 0.45
+     - 2,409.12 to 3,024.96
+     - 680.40 to 914.76
+     - 0.46
    * - replica slice 3, full height
      - 4,197
-     - 2,702.88 to 3,049.44
+     - 3,025.44 to 3,373.92
      - 680.40 to 1,062.18
      - 0.50
    * - pass-through stage 1, at the west end
      - 170
-     - 30.24 to 100.80
+     - 40.32 to 110.40
      - full height
      - 0.40
    * - pass-through stage 2, at the east end
      - 170
-     - 3,384.00 to 3,454.56
+     - 3,374.40 to 3,444.48
      - full height
      - 0.40
 
@@ -145,4 +211,7 @@ Every path between two rectangles starts and ends at a register, except the repl
 The code SRAM's read data is registered at the SRAM's pins, and the register then drives all four slices.
 The pass-through bus's repeaters, one about every 800 um of each bit, are staggered along the bus by up to 105 um by bit, so that they do not stand in one column.
 
-The strip east of slice 3 (3,049 to 3,384 um) and the gap south of the decoder beside the code SRAM (1,076 to 1,141 um) hold no unit.
+Placed in the trial ``map_f`` (synthesis, floorplan and placement of this map on the partition's views of the run at ``a9d7645``), the top holds 553,893 um2, 50.4% of its rows.
+The densest bin reads 77.7% at x 1,620, y 811 um, between the glue and the sequencer, against 88.7% for the previous map, and the bins along the north mouth read 37% and less.
+The check's placement limit of 59.1% is still not met, since the centre's bins read 48 to 78% and the slices' 50 to 67% (placement figures).
+The worst setup path at placement runs from the ``res_ready`` input to ``u_result/res_data[22]`` at -0.30 ns, against +0.19 ns for the previous map, since the result buffer now begins 160 um further east.

@@ -51,12 +51,16 @@ export IO_PLACER_V = Metal2 Metal4
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 # The floorplan gives each unit a rectangle that its cells fill to at most CENTRE_DENSITY in the centre range
 # between the FIFO banks, which must hold the decoder, sequencer, result buffer and the replica's own logic
-# (168,000 um2 in 325,000 um2 beside the code SRAM), and to UNIT_DENSITY elsewhere. The placer's own target lies
-# just above both.
-export CENTRE_DENSITY = 0.55
+# (168,000 um2 in 400,000 um2 of rectangles), and to UNIT_DENSITY elsewhere. The centre's units gained
+# 7 to 15% from placement to routing in the run at a9d7645, the slices under 5%.
+export CENTRE_DENSITY = 0.45
 # Room between the west FIFO bank and the code SRAM for the strip wires to change level (flow/cor_top/floorplan.tcl)
 export JOG_GAP = 150
 export UNIT_DENSITY = 0.50
+# Rows along both strip edges of the centre range left free for port buffers, input hold buffers and the
+# antenna diodes at the partitions' pins (flow/cor_top/floorplan.tcl)
+export EDGE_ROWS = 6
+# The placer's own area of the far slices comes to 0.56 of their rectangles, and with 0.52 it diverged.
 export PLACE_DENSITY = 0.58
 # Timing-driven placement is off. Inside the area map's regions its rebuffering stopped with RSZ-2008 (no wire
 # step for a sequencer net), and with virtual sizing it had grown the cells 8.6% past their regions' room.
@@ -66,6 +70,8 @@ export GPL_TIMING_DRIVEN = 0
 # with a few hundred overflows.
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/release_fences.tcl
+# The floorplan buffers the ports and puts each buffer in its unit's rectangle (flow/cor_top/floorplan.tcl).
+export DONT_BUFFER_PORTS = 1
 
 # Held by case analysis in both modes, and repaired with it lifted (flow/common/post_resize.tcl)
 export HELD_INPUTS = scan_mode:0

@@ -121,8 +121,8 @@ foreach row [$block getRows] {
 
 # SRAMS
 # Each lies against a strip edge beside no partition pins, with its pins facing into the strip, and no two share an
-# x range. The code SRAM sits just west of u_chan0's pins and the east FIFO bank just east of u_chan3's pins, as
-# near the centre as that rule allows. The west FIFO bank is placed once the area map knows its neighbours.
+# x range. The code SRAM sits just west of u_chan0's pins, as near the centre as that rule allows. The FIFO banks
+# are placed once the area map knows their neighbours.
 set gap 20.0
 set halo 10.0
 set code_rams [instances_of RM_IHPSG13_1P_256x16_c2_bm_bist]
@@ -139,8 +139,6 @@ set code_height [microns [$code_master getHeight]]
 
 set code_x [snap_down [expr {[lindex [pin_span [$block findInst u_chan0]] 0] - $gap - $code_width}]]
 place_fixed $code_ram $code_x $strip_bottom MX
-set fifo_east_x [snap_up [expr {[lindex [pin_span [$block findInst u_chan3]] 1] + $gap}]]
-place_fixed $fifo_east $fifo_east_x [expr {$strip_top - $fifo_height}] R0
 
 # UNITS
 # Units are the top's module instances, found from the cell names' first path component. Each is identified by
@@ -243,6 +241,17 @@ if {$code_x - $fifo_west_x - $fifo_width < $gap} {
 place_fixed $fifo_west $fifo_west_x [expr {$strip_top - $fifo_height}] R0
 utl::info FLW 918 [format "west FIFO SRAM %.2f um from the code SRAM" [expr {$code_x - $fifo_west_x - $fifo_width}]]
 
+# EAST FIFO BANK
+# The east bank lies as far east as the far slice and stage 2 leave room, which widens the centre range into the
+# strip's east end.
+set east_need [expr {10 + [cell_area $stage2] / $stage_density / $strip_height + 10 + \
+  [cell_area [dict get $slices_cells [lindex $slice_names 3]]] / $unit_density / $strip_height + $halo + 1}]
+set fifo_east_x [snap_down [expr {$core_east - $east_need - $fifo_width}]]
+if {$fifo_east_x < [lindex [pin_span [$block findInst u_chan3]] 1] + $gap} {
+  utl::error FLW 919 "the east FIFO SRAM does not fit between u_chan3's pins and the far slice"
+}
+place_fixed $fifo_east $fifo_east_x [expr {$strip_top - $fifo_height}] R0
+
 # Standard cells keep 10 um from every SRAM, so that its pins stay reachable.
 foreach inst [concat $code_rams $fifo_rams] {
   set box [$inst getBBox]
@@ -252,12 +261,11 @@ foreach inst [concat $code_rams $fifo_rams] {
 
 # AREA MAP
 # Every unit gets one rectangle of the strip, sized from its cell area at CENTRE_DENSITY in the centre range and
-# UNIT_DENSITY elsewhere (the global placer treats a
-# region as its bounding box, so no unit gets two). The rectangles are laid out by the data flow: the decoder
-# across the centre range between the FIFO banks, beside the packet ports; the sequencer at the sample mouth below
-# it, the result buffer's own logic between the sequencer and the east FIFO bank, the replica's own logic and the
-# glue beside the code SRAM; the SRAMs' pin registers at their pins; two replica slices on each side, the
-# nearer one under its FIFO bank; and the pass-through stages at the die's ends.
+# UNIT_DENSITY elsewhere (the global placer treats a region as its bounding box, so no unit gets two). The
+# rectangles are laid out by the data flow: the decoder across the centre range between the FIFO banks, beside
+# the packet ports; the replica's own logic and the glue beside the code SRAM; the sequencer at the sample mouth
+# and the result buffer's own logic east of it; the SRAMs' pin registers at their pins; two replica slices on each
+# side, the nearer one under its FIFO bank; and the pass-through stages at the die's ends.
 set centre [dict get $geometry centre]
 
 proc rows_for {height} {
@@ -338,49 +346,59 @@ proc pin_registers {sram} {
 }
 
 # CENTRE RANGE
+# Along both strip edges of the centre range EDGE_ROWS rows hold no unit. They are left for what placement and
+# routing add at the mouths and the partitions' pins: port buffers, the buffers on the port wires in the
+# channels, the input hold buffers and the diodes at the partitions' edges.
+set edge_band [expr {$::env(EDGE_ROWS) * 3.78}]
 set centre_west [expr {$fifo_west_x + $fifo_width + $halo}]
 set centre_east [expr {$fifo_east_x - $halo}]
 set centre_width [expr {$centre_east - $centre_west}]
 set decoder_cells [dict get $units $decoder]
-set decoder_bottom [expr {$strip_top - [rows_for [expr {[cell_area $decoder_cells] / $centre_density / $centre_width}]]}]
-fence decoder $decoder_cells $centre_west $decoder_bottom $centre_east $strip_top $centre_density
+set decoder_top [expr {$strip_top - $edge_band}]
+set decoder_bottom [expr {$decoder_top - [rows_for [expr {[cell_area $decoder_cells] / $centre_density / $centre_width}]]}]
+fence decoder $decoder_cells $centre_west $decoder_bottom $centre_east $decoder_top $centre_density
 
 set code_top [expr {$strip_bottom + $code_height + $halo}]
 fence code_ram $code_cells $code_x $code_top [expr {$code_x + $code_width}] [expr {$code_top + 4 * 3.78}] $unit_density
 
-set south_height [expr {$decoder_bottom - $strip_bottom}]
+# The replica's own logic and the glue (reset synchronizers, clock gates, ties) lie beside the code SRAM, where
+# the placer would otherwise leave them to the gaps between the rectangles. East of them the sequencer spans the
+# sample mouth, and the result buffer's own logic lies between it and the east bank's pins.
 set fifo_pins {}
 foreach inst $fifo_rams {
   lappend fifo_pins {*}[pin_registers $inst]
 }
 set result_cells [lmap inst [dict get $units $result] {expr {$inst in $fifo_pins ? [continue] : $inst}}]
-set result_west [expr {$centre_east - [cell_area $result_cells] / $centre_density / $south_height}]
-fence result $result_cells $result_west $strip_bottom $centre_east $decoder_bottom $centre_density
-
 set sequencer_cells [dict get $units $sequencer]
-set sequencer_west [expr {$result_west - [cell_area $sequencer_cells] / $centre_density / $south_height}]
-if {$sequencer_west > $centre - 25 || $result_west < $centre + 25} {
-  utl::error FLW 938 "the sample mouth at [format %.0f $centre] lies outside the sequencer's range"
+set taken [dict create]
+foreach inst [concat $stage1 $stage2 $fifo_pins $result_cells $sequencer_cells] {
+  dict set taken $inst 1
 }
-fence sequencer $sequencer_cells $sequencer_west $strip_bottom $result_west $decoder_bottom $centre_density
-
-# The replica's own logic and the glue (reset synchronizers, clock gates, ties) take the rest of the south centre,
-# beside the code SRAM. The placer would otherwise leave them to the gaps between the rectangles, where it
-# did not converge.
 set glue_cells {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] && [$inst getGroup] eq "NULL" && $inst ni $stage1 && $inst ni $stage2 && \
-    $inst ni $fifo_pins && ![regexp {^[^/]+/[^/]*\\\[\d+\\\]\.} [$inst getName]]} {
+  if {![[$inst getMaster] isBlock] && [$inst getGroup] eq "NULL" && ![dict exists $taken $inst] && \
+    ![regexp {^[^/]+/[^/]*\\\[\d+\\\]\.} [$inst getName]]} {
     lappend glue_cells $inst
   }
 }
-fence glue $glue_cells [expr {$code_x + $code_width + $halo}] $strip_bottom $sequencer_west $decoder_bottom $centre_density
+set south_bottom [expr {$strip_bottom + $edge_band}]
+set south_height [expr {$decoder_bottom - $south_bottom}]
+set glue_west [expr {$code_x + $code_width + $halo}]
+set south_area [expr {[cell_area $glue_cells] + [cell_area $sequencer_cells] + [cell_area $result_cells]}]
+set south_fill [expr {$south_area / ($centre_east - $glue_west) / $south_height}]
+set sequencer_west [expr {$glue_west + [cell_area $glue_cells] / $south_fill / $south_height}]
+if {$sequencer_west > $centre - 25} {
+  utl::error FLW 938 "the sample mouth at [format %.0f $centre] lies outside the sequencer's range"
+}
+set result_west [expr {$sequencer_west + [cell_area $sequencer_cells] / $south_fill / $south_height}]
+fence glue $glue_cells $glue_west $south_bottom $sequencer_west $decoder_bottom $centre_density
+fence sequencer $sequencer_cells $sequencer_west $south_bottom $result_west $decoder_bottom $centre_density
+fence result $result_cells $result_west $south_bottom $centre_east $decoder_bottom $centre_density
 
-# FIFO PIN REGISTERS AND REPLICA SLICES
-# Each FIFO bank's output registers sit in a band along its pins; the nearer slice of each side lies under the
-# bank, and the farther one outside it at full height.
-set side_slices [list [lrange $slice_names 0 1] [lrange $slice_names 2 3]]
-foreach inst $fifo_rams side {west east} slices $side_slices {
+# FIFO PIN REGISTERS
+# Each FIFO bank's output registers sit in a band along its pins.
+set pin_bands {}
+foreach inst $fifo_rams side {west east} {
   set box [$inst getBBox]
   set x0 [expr {[microns [$box xMin]] - $halo}]
   set x1 [expr {[microns [$box xMax]] + $halo}]
@@ -388,37 +406,106 @@ foreach inst $fifo_rams side {west east} slices $side_slices {
   set pins [pin_registers $inst]
   set pin_bottom [expr {$pin_top - [rows_for [expr {[cell_area $pins] / $unit_density / ($x1 - $x0 - 2 * $halo)}]]}]
   fence ${side}_pins $pins [expr {$x0 + $halo}] $pin_bottom [expr {$x1 - $halo}] $pin_top $unit_density
+  dict set pin_bands $side [list $x0 $x1 $pin_bottom]
+}
 
-  lassign $slices near far
-  set cells [dict get $slices_cells $near]
-  fence [string map {\\ ""} $near] $cells $x0 $strip_bottom $x1 $pin_bottom $unit_density
+# PASS-THROUGH STAGES
+# At the die's ends, beyond the far slices. The 20 um between a stage and the core's edge hold the bus's port
+# buffers, which the global placer puts outside every rectangle: with 10 um it carried some of them to the far
+# end of the strip and back.
+set width [expr {[cell_area $stage1] / $stage_density / $strip_height}]
+set stage1_x0 [expr {$core_west + 20}]
+set stage1_x1 [expr {$stage1_x0 + $width}]
+fence pt_stage1 $stage1 $stage1_x0 $strip_bottom $stage1_x1 $strip_top $stage_density
+set width [expr {[cell_area $stage2] / $stage_density / $strip_height}]
+set stage2_x1 [expr {$core_east - 20}]
+set stage2_x0 [expr {$stage2_x1 - $width}]
+fence pt_stage2 $stage2 $stage2_x0 $strip_bottom $stage2_x1 $strip_top $stage_density
 
-  set cells [dict get $slices_cells $far]
-  set width [expr {[cell_area $cells] / $unit_density / $strip_height}]
-  if {$side eq "west"} {
-    fence [string map {\\ ""} $far] $cells [expr {$x0 - $width}] $strip_bottom $x0 $strip_top $unit_density
-    set far_edge [expr {$x0 - $width}]
-  } else {
-    fence [string map {\\ ""} $far] $cells $x1 $strip_bottom [expr {$x1 + $width}] $strip_top $unit_density
-    set far_edge [expr {$x1 + $width}]
+# WEST REPLICA SLICES
+# The nearer slice lies under the west bank and the farther one outside it at full height.
+lassign [dict get $pin_bands west] x0 x1 pin_bottom
+lassign [lrange $slice_names 0 1] near far
+fence [string map {\\ ""} $near] [dict get $slices_cells $near] $x0 $strip_bottom $x1 $pin_bottom $unit_density
+set width [expr {[cell_area [dict get $slices_cells $far]] / $unit_density / $strip_height}]
+if {$x0 - $width < $stage1_x1} {
+  utl::error FLW 937 "pass-through stage 1 does not fit west of [string map {\\ ""} $far]"
+}
+fence [string map {\\ ""} $far] [dict get $slices_cells $far] [expr {$x0 - $width}] $strip_bottom $x0 $strip_top $unit_density
+
+# EAST REPLICA SLICES
+# The nearer slice lies under the east bank and the farther one beyond it at full height, up to stage 2.
+lassign [dict get $pin_bands east] x0 x1 pin_bottom
+lassign [lrange $slice_names 2 3] near far
+fence [string map {\\ ""} $near] [dict get $slices_cells $near] $x0 $strip_bottom $x1 $pin_bottom $unit_density
+if {$stage2_x0 - $x1 < [cell_area [dict get $slices_cells $far]] / $unit_density / $strip_height} {
+  utl::error FLW 937 "pass-through stage 2 does not fit east of [string map {\\ ""} $far]"
+}
+fence [string map {\\ ""} $far] [dict get $slices_cells $far] $x1 $strip_bottom $stage2_x0 $strip_top $unit_density
+
+# PORT BUFFERS
+# The ports are buffered here instead of at global placement, so that each buffer joins the rectangle of the unit
+# it serves. Left outside every rectangle, the global placer carried the pass-through bus's buffers as far as the
+# strip's other end, which cost a round trip of wire and its repeaters on each bit.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before $inst 1
+}
+set_dont_use $::env(DONT_USE_CELLS)
+buffer_ports
+
+# Scan stitching after the first global placement needs the scan ports on their own nets, so their buffers go
+# again and those ports stay unbuffered.
+foreach inst [$block getInsts] {
+  if {[dict exists $before $inst]} {
+    continue
   }
+  set port_side ""
+  set other_side ""
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[llength [$net getBTerms]]} {
+      set port_side $net
+    } else {
+      set other_side $net
+    }
+  }
+  if {$port_side eq "" || $other_side eq "" || ![string match scan_* [[lindex [$port_side getBTerms] 0] getName]]} {
+    continue
+  }
+  set loads [lmap iterm [$other_side getITerms] {expr {[$iterm getInst] eq $inst ? [continue] : $iterm}}]
+  odb::dbInst_destroy $inst
+  foreach iterm $loads {
+    $iterm connect $port_side
+  }
+  odb::dbNet_destroy $other_side
+}
 
-  # Pass-through stage, at the die's end beyond the far slice
-  set members [expr {$side eq "west" ? $stage1 : $stage2}]
-  set width [expr {[cell_area $members] / $stage_density / $strip_height}]
-  if {$side eq "west"} {
-    set stage_x0 [expr {$core_west + 10}]
-    set stage_x1 [expr {$stage_x0 + $width}]
-    if {$stage_x1 > $far_edge} {
-      utl::error FLW 937 "pass-through stage 1 does not fit west of [string map {\\ ""} $far]"
+set buffers 0
+set fenced 0
+foreach inst [$block getInsts] {
+  if {[dict exists $before $inst]} {
+    continue
+  }
+  incr buffers
+  set group NULL
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
     }
-    fence pt_stage1 $members $stage_x0 $strip_bottom $stage_x1 $strip_top $stage_density
-  } else {
-    set stage_x1 [expr {$core_east - 10}]
-    set stage_x0 [expr {$stage_x1 - $width}]
-    if {$stage_x0 < $far_edge} {
-      utl::error FLW 937 "pass-through stage 2 does not fit east of [string map {\\ ""} $far]"
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $inst && [[$other getInst] getGroup] ne "NULL"} {
+        set group [[$other getInst] getGroup]
+      }
     }
-    fence pt_stage2 $members $stage_x0 $strip_bottom $stage_x1 $strip_top $stage_density
+  }
+  if {$group ne "NULL"} {
+    $group addInst $inst
+    incr fenced
   }
 }
+utl::info FLW 940 "$buffers port buffers, $fenced of them in their units' rectangles"
