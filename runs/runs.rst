@@ -267,3 +267,33 @@ unless the row says sign-off. Area is placed standard-cell area without fill.
      - 0 (sign-off DRC pass)
      - cor_top 589,257
      - `Release runs <release.rst>`_, Run at a9d7645
+   * - clock branches, partition from the release placement (``3ef7b39``)
+     - cor_chan
+     - GDS, sign-off slack and clocks
+     - +1.896 (sign-off)
+     - 0
+     - +0.048 at fast (sign-off)
+     - not read
+     - not run
+     - 81 hold buffers (735 um2)
+     - `Clock branches and SRAM clock leads <clock_branches.rst>`_
+   * - spare-cell run (``09b46d3``)
+     - cor_chan; cor_top placed
+     - cor_chan GDS and sign-off without DRC; placed partition FAIL on density (60.0%)
+     - +2.108 (sign-off)
+     - 0
+     - +0.055 at fast (sign-off)
+     - not read
+     - not run
+     - cor_chan 391,783
+     - `Spare cells <spare_cells.rst>`_
+   * - area map trials map_a to map_f
+     - cor_top
+     - placement
+     - -0.30 (map_f)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 553,893 (map_f)
+     - `Area map trials <area_map_trials.rst>`_
