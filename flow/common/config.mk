@@ -67,8 +67,6 @@ export SRAM_CLOCK_LEAD_MIN_NS = 0.9
 export SRAM_CLOCK_LEAD_MAX_NS = 1.0
 # Registers further than this ahead of their clock's mean arrival at slow get clock buffers of their own.
 export CLOCK_EARLY_LIMIT_NS = 0.3
-# Register branches further than this from their clock's mean arrival at slow are moved towards it.
-export CLOCK_BRANCH_LIMIT_NS = 0.05
 
 # TIMING REPAIR
 export HOLD_SLACK_MARGIN = 0.05

@@ -131,7 +131,8 @@ proc remove_unloaded {net_name} {
 # model, which comes short of the timer's. On the release run's partition the ungated registers arrived 0.37 ns
 # (slow) ahead of the capture gate's, and the hold repair filled the capture unit's pair_data to later_pair paths
 # with buffer chains. A register branch more than CLOCK_BRANCH_LIMIT_NS ahead of its clock's mean at slow gets
-# buffers in series at its top, and a gated branch as far behind moves its gate up the tree.
+# buffers in series at its top, and a gated branch as far behind moves its gate up the tree. A level without the
+# limit keeps the builder's branches.
 proc flop_master {inst} {
   string match "sg13g2_*df*" [[$inst getMaster] getName]
 }
@@ -179,7 +180,8 @@ proc register_branches {} {
   set branches {}
   foreach pin [all_registers -edge_triggered -clock_pins] {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    if {![flop_master $inst]} {
+    # Spare flops have their clock pins tied and no clock.
+    if {![flop_master $inst] || ![llength [get_property $pin clocks]]} {
       continue
     }
     set net [[sta::sta_to_db_pin $pin] getNet]
@@ -220,7 +222,8 @@ proc branch_mean {pins corner} {
 # Early branches are delayed first and late gates moved against the mean that results, since a delay moves the
 # mean and a buffer is the finer step.
 set branch_count 0
-for {set round 1} {$round <= 2} {incr round} {
+set branch_rounds [expr {[info exists ::env(CLOCK_BRANCH_LIMIT_NS)] ? 2 : 0}]
+for {set round 1} {$round <= $branch_rounds} {incr round} {
   foreach side {early late} {
     set branches [register_branches]
     set means {}

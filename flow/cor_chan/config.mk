@@ -42,6 +42,8 @@ export SPARE_CELL_GROWTH = 1.06
 # On the release run both banks' routed clock leads exceeded the tree's 0.980 ns by 0.044 ns at slow. Extraction
 # makes the registers' deep branches later than the placement estimate does, and the banks' short ones no later.
 export SRAM_CLOCK_LEAD_ROUTING_NS = 0.044
+# Register branches further than this from their clock's mean arrival at slow are moved towards it.
+export CLOCK_BRANCH_LIMIT_NS = 0.05
 
 # REPAIR
 # Sign-off read a 664 um enable net from an sg13g2_nand3_1 to the correlator's clock gate at 2.52 ns of slew, over

@@ -79,6 +79,9 @@ export HELD_INPUTS = scan_mode:0
 # which brings the registers' mean arrival 0.082 ns earlier, while the SRAMs' own branches below it gain little
 # or nothing. The tree aims at the mean change.
 export SRAM_CLOCK_LEAD_ROUTING_NS = -0.044
+# The register branches keep the builder's balance (no CLOCK_BRANCH_LIMIT_NS). On the release run's placement the
+# balance kept no buffer at the top, where the one early branch (the engine gate's, 0.059 ns) did not come nearer,
+# and it took 18 of the tree step's 21 minutes.
 
 # ROUTING
 # The top's wires run along the strip, on Metal3 and Metal5, the only horizontal layers. Global routing of the
