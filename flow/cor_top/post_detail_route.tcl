@@ -55,7 +55,13 @@ while {[llength $pins] > 0 && $round < $::env(ANTENNA_DIODE_ROUNDS)} {
       utl::error FLW 941 "antenna report names $net_name / $pin_name, which the database does not hold"
     }
     lassign [$iterm getAvgXY] found x y
-    set diode [odb::dbInst_create $block $diode_master "antenna_diode_${round}_[llength $diodes]"]
+    # The ECO runs these rounds again on a top that holds the flow's diodes, so a taken name gets a suffix.
+    set diode_name antenna_diode_${round}_[llength $diodes]
+    set suffix 0
+    while {[$block findInst $diode_name] ne "NULL"} {
+      set diode_name antenna_diode_${round}_[llength $diodes]_[incr suffix]
+    }
+    set diode [odb::dbInst_create $block $diode_master $diode_name]
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
     [$diode findITerm $diode_pin] connect $net
