@@ -173,14 +173,13 @@ Every input is tied and every output is left open.
 
 We place them as follows.
 
-* The groups take 1% of the final cell area. ``SPARE_CELL_GROWTH`` in each level's ``config.mk`` is the growth of the cell area from global placement to routing in the release run, 1.06 at the partition and 1.26 at the top.
+* The groups take 1% of the final cell area. ``SPARE_CELL_GROWTH`` in each level's ``config.mk`` is the growth of the cell area from global placement to routing in the release 1.0 run, 1.06 at the partition and 1.26 at the top.
 * They stand on a regular grid of columns and lines over the rows. A grid point takes a group only where global placement has filled between a quarter of the rows around it and the placer's target density (``PLACE_DENSITY``), so the top's empty strip east of the last replica slice gets none, and neither do crowded places such as the partition's fanout band, whose cells the group would push into the next bin. The rows already leave out the banks' and SRAMs' keep-outs, the partitions and the channels.
 * Each group moves to the nearest site where both its rows exist and it touches no fixed cell, macro or blockage, and is placed FIRM, so that detailed placement moves the other cells around it.
 * The gates and their tie cells are dont_touch. The flop and its tie cell are not, since a dont_touch flop stops the clock tree builder (ODB-0370).
 * A group is named by its lower-left corner in microns, for example ``spare_x1043_y0246_nand``. The flow lists every spare cell with its place in ``spares.txt`` in the level's results folder, and ``make views`` copies that list to ``<level>_spares.txt``.
 
-The partition was run with them from synthesis to finish at commit ``09b46d3`` (the spare-cell run), and the top placed against the release run's partition views.
-The top's figures are at placement, where its cell area is about four fifths of the routed area.
+The table gives the groups of the release 1.1 run (``make signoff`` at ``92ecb50``, resumed from the ECO at ``c996596``, *Release runs*); the spare-cell run that tried them first is recorded in *Spare cells* of the runs.
 
 .. list-table::
    :header-rows: 1
@@ -189,25 +188,17 @@ The top's figures are at placement, where its cell area is about four fifths of 
      - Groups
      - Cells
      - Area (um2)
-     - Share of the cell area
-     - Utilization
-   * - ``cor_chan``, routed
-     - 30
-     - 270
-     - 4,028
-     - 1.03% of 391,783 um2
-     - 52.3% of the core less the banks
-   * - ``cor_top``, placed
+     - Share of the routed cell area
+   * - ``cor_chan``
+     - 29
+     - 261
+     - 3,895
+     - 0.99% of 391,488 um2
+   * - ``cor_top``
      - 44
      - 396
      - 5,908
-     - 1.07% of 553,766 um2
-     - 50.4% of the rows
-
-On the spare-cell run the routed partition's densest 100 um bin reads 64.7% (release run 66.4%), and sign-off passed every check of the groups gatesim, logic, layout, lvs and timing, with setup +2.108 ns at slow and hold +0.055 ns at fast.
-At placement, however, its densest bin (1,009 308) reads 60.0% against the floorplan check's 59.1%, where the release run read 57.7% in that bin and 59.0% at its densest.
-That bin holds no spare group and read 59.3% after global placement, which is the same in both runs.
-It ends 225 um2 fuller than in the release run: nine cells came in (four repair buffers, four flops, one gate, 305 um2), one of the flops from under a spare group, and three left (80 um2).
+     - 0.99% of 594,319 um2
 
 The floorplan check's ``spares`` item and ``scripts/scan_shift`` leave a spare flop out of the chain count only if its name starts with ``spare_``, its clock comes from a tie cell and its output is open.
 A flop named as a spare that is clocked or loaded fails both (``tests/cases/wake_spare.tcl`` and ``tests/cases/scan_shift_spare.v``).

@@ -7,9 +7,9 @@ It runs on ``clk_core`` at 115 MHz and on ``clk_pt`` at 125 MHz, which never mee
 Its function, registers and port timing are specified in *Dipladenia-COR specification* and *Dipladenia-COR interface*.
 These notes give what the chip needs to place, connect, time, test and power the macro.
 
-Both levels are signed off at release 1.0; the routed floorplan check's density item stays open at both levels (section Known limits).
+Both levels are signed off at release 1.1; the routed floorplan check's density item at the top, the east FIFO bank's routed clock lead and the correlation of the flow's slack with sign-off's stay open (section Known limits).
 Every figure from a run in the tables below is written by ``make integration-tables RUN=...`` into a generated file, and each caption names the run and the verdicts of the sign-off runs behind it.
-The tables come from the release run, ``make signoff`` from a clean checkout at ``a9d7645`` (run record *Release runs*).
+The tables come from the release 1.1 run, ``make signoff`` from a clean checkout at ``92ecb50``, resumed from the ECO at ``c996596`` (run record *Release runs*).
 
 Pins
 ----
@@ -206,10 +206,12 @@ Known limits
 * The SDC files source the sign-off tool's Tcl helper, ``/opt/signoff/sdc.tcl``, which places each port budget at the register nearest the mean clock arrival.
   A site without it must replace ``at_mean_arrival`` with a reference pin or a latency of its own.
 * The models of ``cor_chan`` were written from the flow's own extraction and constraints, not from sign-off's, and the top's sign-off times the partitions through them.
+  The clock port's driving cell is taken out of those constraints for the models, since the chip drives the pin with its own tree.
   Flat timing across both levels (``make flat-timing``) is the reference for paths that cross the partition boundary.
 * The kit has no -40 C view of the SRAMs, and the fast corner times them with their -55 C view.
-* The SRAM clock leads are set when the clock tree is built, on placement parasitics, and the step keeps the buffer size and tap nearest 0.95 ns.
-  After routing they can lie outside the 0.9 to 1.0 ns window, and the lead table gives the routed values.
+* The SRAM clock leads are set when the clock tree is built, on placement parasitics, and the step aims each lead at 0.95 ns less the level's shift from the tree's estimate to the routed layout, read on the release 1.0 run.
+  The lead table gives the routed values.
+* Both levels carry spare groups for metal-only changes (a scan flop, NAND, NOR, inverter, buffer and multiplexer, inputs tied, outputs open), listed with their places in ``<level>_spares.txt`` among the views.
 * The abstracts carry no antenna data.
   The top protects the partition pins with diodes of its own, and the chip must rely on its full-chip antenna check at the macro's pins.
 * Where the IR table says that there is no voltage file, the sign-off run that the views came from did not reach the IR check.

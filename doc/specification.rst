@@ -436,6 +436,8 @@ There is no divided or generated clock.
 * Each partition builds its own tree, and the top's tree is balanced to the partitions' insertion delay, so paths across the boundary see little skew.
 * Trees use ``sg13g2_buf_2`` to ``sg13g2_buf_8`` with at most eight sinks a driver, the Liberty fanout limit.
 * Every SRAM clock pin is fed from a shorter branch, 0.9 to 1.0 ns ahead of the registers at the slow corner (section SRAM read and hold).
+  The window holds on the routed layout. The tree aims each lead short of it by the level's shift from the tree's estimate to the extracted layout (``SRAM_CLOCK_LEAD_ROUTING_NS``, +0.044 ns at the partition and -0.044 ns at the top, read on the release 1.0 run).
+* In the partition, after the tree, each register branch (the tree below a clock gate, or the ungated register tree) is brought within 0.05 ns of the clock's mean arrival at slow, early branches by buffers at their top and late gates by moving them up the tree. The builder's own balance left the ungated tree 0.37 ns early, which the hold repair filled with buffer chains.
 * Every register that a port drives, or that drives a port, stays on an ungated branch at both levels, because gated branches carry 270 ps or more of extra skew.
   In the partition this includes the input registers, the bank-control registers, and the head of the unload register and ``acc_valid``, which drive the outputs.
 

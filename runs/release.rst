@@ -1,8 +1,159 @@
 Release runs
 ============
 
-Each run is ``make signoff NUM_CORES=8 CPUS=0-7 SIDE_CPUS=8-14`` from a clean checkout (an empty ``build/`` link), with the flows on cores 0 to 7 and the partition's sign-off on cores 8 to 14 beside the top's flow.
+Each run is ``make signoff`` from a clean checkout (an empty ``build/`` link), with the flows on the cores of ``CPUS`` at ``NUM_CORES`` threads and the partition's sign-off on ``SIDE_CPUS`` beside the top's flow: cores 0 to 7 and 8 to 14 up to release 1.0, and cores 0 to 10 and 11 to 14 from release 1.1.
 A release is the commit of a run that ended with every step's status recorded.
+
+Run at 92ecb50 and c996596, release 1.1
+---------------------------------------
+
+``make signoff NUM_CORES=11 CPUS=0-10 SIDE_CPUS=11-14`` ran from a clean checkout of commit ``92ecb50`` through the partition, its sign-off and the top's flow to the routed top, and stopped in the hold ECO (``invalid command name "NULL"`` in the antenna hook, which tried to create a diode under a name that the flow's own antenna rounds had taken).
+Commit ``c996596`` gives such a diode a suffix and changes nothing else, and the same build was resumed from the ECO at that commit: ``make eco-cor_top`` and the steps after it, each with its status and wall time.
+The flow's own rounds create no name twice, so ``c996596`` rebuilds the same routed top, and it is the release 1.1 commit.
+Both levels signed off: ``SIGNOFF PASS cor_chan: 29 passed`` and ``SIGNOFF PASS cor_top: 30 passed``.
+
+::
+
+    pass  6635 s  make final-cor_top
+    FAIL  662 s  make eco-cor_top            (92ecb50)
+    pass  0 s  signoff run signoff/cor_chan.toml --record
+    pass  1189 s  make eco-cor_top NUM_CORES=14 CPUS=0-13   (c996596, resumed)
+    pass  2897 s  signoff run signoff/cor_top.toml --record
+    FAIL  26 s  make correlation
+    pass  416 s  make flat-timing
+    pass  4 s  make hold-share
+    pass  8 s  make ir-map
+    pass  188 s  make scan-shift
+    pass  0 s  make xcheck
+    pass  4 s  make audit
+    FAIL  42 s  make floorplan-final-check
+    pass  361 s  make views
+    pass  175 s  make integration-tables RUN=make-signoff-c996596
+
+The partition's flow and views took 28 minutes before the first step.
+The top's flow took 111 minutes at 11 threads: synthesis 41 s, floorplan 24 s, placement 9 minutes (6 min 13 s of it repair), clock tree 9 min 56 s (the register branch balance is left out at the top), global route 7 minutes with no overflow (26.6% of the resources used), detailed route with the antenna hook 79 minutes, final report and GDS 3 minutes.
+Detailed routing went from 20,570 violations to 0 in 32 passes, most of them spent on one or two violations; the antenna hook then placed 49 diodes (the farthest 31.6 um from its gate) and 5 more in a second round, and left 2 gate pins over a ratio limit.
+The ECO found 22 endpoints under its 0.05 ns hold margin on sign-off's extraction (hold +0.026 ns before it), inserted 1 hold buffer, rerouted 137 nets (280 violations to 0 in four passes), and its own antenna round placed 4 diodes and ended with none over a limit; cells moved 21.0 um at most.
+
+.. list-table:: Sign-off slack, release 1.1 run (ns, worst endpoint; TNS 0 everywhere)
+   :header-rows: 1
+
+   * - Level, mode
+     - Setup slow
+     - Setup typ
+     - Setup fast
+     - Hold slow
+     - Hold typ
+     - Hold fast
+   * - cor_chan, func
+     - +1.883
+     - +3.341
+     - +3.627
+     - +0.184
+     - +0.087
+     - +0.020
+   * - cor_chan, shift
+     - +16.357
+     - +17.740
+     - +18.507
+     - +0.184
+     - +0.087
+     - +0.020
+   * - cor_top, func
+     - +0.640
+     - +1.832
+     - +2.515
+     - +0.126
+     - +0.086
+     - +0.048
+   * - cor_top, shift
+     - +16.295
+     - +17.646
+     - +18.408
+     - +0.126
+     - +0.086
+     - +0.048
+
+Own checks of this run:
+
+- Flat timing of both levels with both netlists and sign-off's parasitics: top setup +0.703 ns (func, slow) and hold +0.038 ns at fast in both modes, partition +1.883 ns and +0.020 ns. Against sign-off the top's flat hold now reads 10 ps less, where the release 1.0 run read 35 ps less (+0.008 against +0.043 ns), since flat timing reads the cells' Liberty that sign-off reads.
+- Hold buffers: 0.17% of the partition's cell area (73 buffers, against 186) and 1.80% of the top's (1,176).
+- Static IR: top 0.170% (VDD) and 0.209% (VSS), partition 0.058% and 0.048%, together 0.229% and 0.257% against 3%.
+- Scan shift: all 19 chains, 16,380 flops, with the spare flops (29 a partition, 44 in the top) left out of the count. Four-state reset simulation and the audit of every routed netlist and DEF passed.
+- Views written and read back with no machine path in them, and the integration tables written from them.
+- Correlation failed: at the flow's worst 100 global-route endpoints, all in the decoder and the result buffer, sign-off's slack is better by 0.216 ns on average and by 0.312 ns at most (``u_decoder/address[4]``, 0.680 against 0.992 ns), against 0.2 ns. In the release 1.0 run the mean was 0.073 ns. We have not traced which of this release's changes moved it (the partition views without the clock port's driving cell, the check's own sign-off session now reading the platform's cell Liberty, or the tree); the flow is now pessimistic there, not optimistic.
+- The routed floorplan check failed on the top's density alone (below).
+
+The partition's changes did what they were for.
+Its register branches end within 0.05 ns of the mean, the capture unit's hold chains are gone and the partition holds 73 hold buffers against 186, and the port-register skew is 0.260 ns against 0.493.
+The routed floorplan check passed at the partition, with the densest 100 um bin at 58.8% placed (x 809, y 108 um) and 63.4% routed (x 1,009, y 508 um), against 66.4% in the release 1.0 run; bins of 60% and more after routing:
+
+::
+
+    bin  809  108   61.9% of  9828 um2 free
+    bin 1409  108   60.6% of  9828 um2 free
+    bin 1009  308   60.4% of  9828 um2 free
+    bin  109  408   60.1% of  5292 um2 free
+    bin  309  408   60.8% of  5292 um2 free
+    bin 1009  508   63.4% of  9828 um2 free
+    bin 1109  508   60.6% of  9828 um2 free
+    bin 1509  508   60.6% of  9828 um2 free
+    bin 1409  608   60.7% of  5292 um2 free
+
+At the top the check failed on density alone: 87.9% placed and 90.4% routed at the north mouth (x 1,820, y 1,011 um), against 88.7% and 91.0% in the release 1.0 run, with the top at 54.1% of its rows routed (594,319 um2).
+The top keeps the release area map (*Area map trials*). Its bins of 75% and more after routing, of those the check counts (a quarter of a bin or more in rows):
+
+::
+
+    bin 1420  811   76.4% of 10206 um2 free
+    bin 1920  811   78.5% of 10206 um2 free
+    bin 2320  811   80.0% of 10206 um2 free
+    bin 1020  911   84.8% of  5171 um2 free
+    bin 1120  911   82.2% of  9828 um2 free
+    bin 1220  911   80.3% of  9828 um2 free
+    bin 1820  911   77.4% of  9828 um2 free
+    bin 1920  911   77.7% of  9828 um2 free
+    bin 1620 1011   78.7% of  4537 um2 free
+    bin 1720 1011   82.9% of  4705 um2 free
+    bin 1720  611   86.5% of  3193 um2 free
+    bin 1520 1011   79.4% of  4536 um2 free
+    bin 1820 1011   90.4% of  4536 um2 free
+    bin 1920 1011   77.6% of  4536 um2 free
+    bin 1620  711   75.8% of  9828 um2 free
+    bin 1720  711   81.7% of  9828 um2 free
+    bin 1820  711   75.7% of  9828 um2 free
+    bin 1920  711   77.4% of  9828 um2 free
+    bin 1920  611   82.1% of  3024 um2 free
+
+SRAM clock leads on the routed views at slow (``doc/integration_tables.rst``): the partition's banks 0.942 and 0.942 ns (1.023 and 1.025 in release 1.0) and the top's code SRAM 0.938 ns and west bank 0.909 ns, inside the 0.9 to 1.0 ns window, while the east FIFO bank reads 0.883 ns (0.871 in release 1.0), still below it.
+At the tree the hook had put the east bank at 0.950 ns and expected 0.906 ns routed from the mean shift of the three top SRAMs; its own shift of about 0.07 ns is larger than the mean. Its paths were not read on their own in this run; sign-off passed every slack item of the top, whose worst setup is +0.640 ns and worst hold +0.048 ns.
+
+Spare groups: 29 in the partition (261 cells, 3,895 um2, 0.99% of its 391,488 um2 routed) and 44 in the top (396 cells, 5,908 um2, 0.99% of its 594,319 um2 routed), on the grid of ``flow/common/spare_cells.tcl``, listed in the views as ``cor_chan_spares.txt`` and ``cor_top_spares.txt``.
+
+Layouts of both levels after placement and after routing:
+
+.. image:: img/cor_chan_92ecb50_place.png
+
+.. image:: img/cor_chan_92ecb50_route.png
+
+.. image:: img/cor_top_92ecb50_place.png
+
+.. image:: img/cor_top_92ecb50_route.png
+
+Run at 27f7d16, stopped
+-----------------------
+
+``make signoff NUM_CORES=11 CPUS=0-10 SIDE_CPUS=11-14`` from a clean checkout of ``27f7d16`` stopped in the partition's clock tree step, 24 minutes in:
+
+::
+
+    [INFO FLW-0917] branch of net delaynet_25_clk_core is -0.196 ns off the mean arrival 2.309 ns at slow
+    [ERROR STA-2204] get_property  is not an object.
+
+The branch balance in ``flow/common/post_cts.tcl`` and the spare cells had each been run alone, not together.
+The balance grouped the spare flops, whose clock pins are tied, as a branch of their own and asked for their clock, which they do not have.
+Commit ``92ecb50`` leaves registers without a clock out of the branches, and its tree step, run on this run's partition placement, passed in 201 s with the same branch figures.
+It also leaves the balance out at the top (see *Clock branches and SRAM clock leads*, Top tree).
 
 Run at a9d7645, release 1.0
 ---------------------------

@@ -297,3 +297,23 @@ unless the row says sign-off. Area is placed standard-cell area without fill.
      - n/a
      - 553,893 (map_f)
      - `Area map trials <area_map_trials.rst>`_
+   * - make signoff from a clean checkout (``27f7d16``), stopped
+     - cor_chan
+     - placement; the tree step stopped (STA-2204 in the branch balance, on the spare flops)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Release runs <release.rst>`_, Run at 27f7d16
+   * - make signoff from a clean checkout (``92ecb50``), resumed from the ECO (``c996596``), release 1.1
+     - both
+     - cor_chan SIGNOFF PASS; cor_top SIGNOFF PASS after the hold ECO; routed floorplan check FAIL on the top's density, correlation FAIL
+     - cor_top +0.640 (sign-off)
+     - 0
+     - cor_top +0.048 at fast (sign-off)
+     - 0
+     - 0 (sign-off DRC pass)
+     - cor_top 594,319; cor_chan 391,488
+     - `Release runs <release.rst>`_, Run at 92ecb50 and c996596

@@ -5,15 +5,33 @@ over the repetitions of a 1,024-chip code into one 512x64 SRAM bank while the ot
 stretched replicas of the code, for 128 lags and four velocity hypotheses a map. It is built on IHP SG13G2 with the
 restricted cell list at 115 MHz, as a top level `cor_top` with four hardened partitions `cor_chan` and 11 SRAMs.
 
-![cor_top routed on its area map](runs/img/cor_top_a9d7645_route.png)
+![cor_top routed on its area map](runs/img/cor_top_92ecb50_route.png)
 
-Both levels are signed off at release 1.0: `make signoff` from a clean checkout at commit `a9d7645` ran to its end
-with SIGNOFF PASS for the partition `cor_chan` (29 checks) and for the top `cor_top` (30 checks, after the hold ECO
-that the run makes). Every own check of that run passed but the routed floorplan check, which fails on density at
-both levels: the densest 100 um bin of the partition reads 66.4% and of the top 91.0%, against the check's 65%.
-Those two items stand with their figures and causes in `signoff/pending`.
+Both levels are signed off at release 1.1: `make signoff` from a clean checkout at commit `92ecb50`, resumed from the
+hold ECO at `c996596`, ended with SIGNOFF PASS for the partition `cor_chan` (29 checks) and for the top `cor_top` (30
+checks). Every own check of that run passed but two: the routed floorplan check's density at the top (90.4% in the
+densest 100 um bin against 65%) and the correlation of the flow's slack with sign-off's (0.312 ns against 0.2 ns). The
+east FIFO bank's routed clock lead also stays below its window (0.883 ns against 0.9 to 1.0 ns). These items stand with
+their figures and causes in `signoff/pending`.
 
 ## Release
+
+Release 1.1 is commit `c996596`. `make signoff NUM_CORES=11 CPUS=0-10 SIDE_CPUS=11-14` ran at `92ecb50` from a clean
+checkout through routing, stopped in the hold ECO on a name clash of its antenna diodes, and ran from the ECO to its
+end at `c996596`, which changes only those names ([release runs](runs/release.rst), Run at 92ecb50 and c996596). It keeps the RTL and the targets
+of release 1.0 and changes the floorplan, the clock tree, the flow and their scripts:
+
+- spare groups for metal-only changes at both levels, about 1% of each level's cell area, inputs tied and outputs
+  open ([Dipladenia-COR floorplan](doc/floorplan.rst), Spare cells);
+- the partition's register branches balanced after the tree, which removed the capture unit's hold chains, and the
+  SRAM clock leads aimed at the routed window ([clock branches](runs/clock_branches.rst));
+- the partition's timing views written without the clock port's driving cell, and flat timing and the correlation
+  check read the cells' Liberty that sign-off reads, which closed the 30 ps gap between flat timing and sign-off on
+  the top's worst hold path;
+- hand-off views that name their files relative to the views folder, with a read-back that fails on a machine path.
+
+An earlier run at `27f7d16` stopped in the partition's clock tree step and was fixed in `92ecb50`. Six area maps of
+the top were placed and none was taken ([area map trials](runs/area_map_trials.rst)).
 
 Release 1.0 is commit `a9d7645`, on which `make signoff` ran from a clean checkout to its end in 177 minutes with
 every step's status and wall time recorded ([release runs](runs/release.rst), Run at a9d7645). Its one failed step is
@@ -24,44 +42,44 @@ short of hold at one endpoint; the ECO in `make signoff` closed that.
 
 ## Targets and measured results
 
-Figures come from the release run (`make signoff` from a clean checkout at commit `a9d7645`, recorded in
+Figures come from the release 1.1 run (`make signoff` from a clean checkout at commit `92ecb50`, recorded in
 [release runs](runs/release.rst)) unless the row names another run.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | PASS, 29 checks | release run, `a9d7645` |
-| Partition setup, func, slow / typ / fast | slack >= 0 at 8.695 ns | +2.037 / +3.345 / +3.629 ns (shift +16.064 ns at slow); TNS 0 | release run, `a9d7645` |
-| Partition hold, slow / typ / fast | slack >= 0 | +0.153 / +0.076 / +0.032 ns, both modes; TNS 0 | release run, `a9d7645` |
-| Partition port-register skew | at most 0.5 ns | 0.493 ns (not read again in the release run) | run at `9fffd46` |
-| Partition outline | die at most 1,087,000 um2 | 1,623.36 x 669.06 um, 1,086,125 um2 | release run, `a9d7645` |
-| Partition utilization | 52% | 51.9% routed (388,737 um2); densest bin 66.4% routed (floorplan check's limit 65%) | release run, `a9d7645` |
-| Partition power, IR | 1.5% a level | 36.3 mW; 0.064% (VDD), 0.045% (VSS) | release run, `a9d7645` |
-| Top sign-off | SIGNOFF PASS | PASS, 30 checks | release run, `a9d7645` |
-| Top setup, func, slow / typ / fast | slack >= 0 | +0.482 / +1.783 / +2.484 ns (shift +16.137 ns at slow); TNS 0 | release run, `a9d7645` |
-| Top hold, slow / typ / fast | slack >= 0 | +0.105 / +0.067 / +0.043 ns, both modes; TNS 0 | release run, `a9d7645` |
-| Flat timing across levels | slack >= 0 | top setup +0.371 ns at slow, hold +0.008 ns at fast; partition +1.985 ns, +0.008 ns | release run, `a9d7645` |
-| Top global-route overflow | none | 0 (26.6% of the resources used) | release run, `a9d7645` |
-| Top outline | 2:1, die at most 6,126,000 um2 | 3,484.80 x 1,742.58 um, 6,072,543 um2; 589,257 um2 of cells, 53.6% of the rows; densest bin 91.0% routed (floorplan check's limit 65%) | release run, `a9d7645` |
-| Top antennas | none at sign-off | 0 (58 diodes, then 1, after detailed routing) | release run, `a9d7645` |
-| Flow against sign-off slack | within 0.2 ns at the worst 100 paths | mean 0.073 ns, largest 0.163 ns | release run, `a9d7645` |
-| SRAM clock lead, slow | 0.9 to 1.0 ns | top 0.956, 0.943, 0.948 ns at the tree; routed 0.940, 0.904, 0.871 ns, partition banks 1.023, 1.025 ns (bank paths keep over 1.7 ns of setup and 0.14 ns of hold) | release run, `a9d7645` |
-| Map rate | 16,384 cycles a map | 16,384 (`bench_map_cycles`) | release run, `a9d7645` |
-| Latency, last read to first result | 13 cycles at most | 11 (`bench_pass_latency`) | release run, `a9d7645` |
-| Hold buffers | under 8% of cell area | 0.43% partition, 1.98% top | release run, `a9d7645` |
-| Static IR drop | 3% a rail, 1.5% a level | top 0.172% / 0.222%, with the partition 0.236% / 0.266% (VDD / VSS) | release run, `a9d7645` |
-| Power, slow corner activity of the bench | | top 188.8 mW (partition power from its Liberty view), partition 36.3 mW | release run, `a9d7645` |
-| Scan test time at 25 MHz | | 1,996 cycles, 79.84 us a pattern (longest chain 1,995) | release run, `a9d7645`; *Dipladenia-COR interface*, Scan test time |
+| Partition sign-off | SIGNOFF PASS | PASS, 29 checks | release 1.1 run, `92ecb50` |
+| Partition setup, func, slow / typ / fast | slack >= 0 at 8.695 ns | +1.883 / +3.341 / +3.627 ns (shift +16.357 ns at slow); TNS 0 | release 1.1 run, `92ecb50` |
+| Partition hold, slow / typ / fast | slack >= 0 | +0.184 / +0.087 / +0.020 ns, both modes; TNS 0 | release 1.1 run, `92ecb50` |
+| Partition port-register skew | at most 0.5 ns | 0.260 ns | release 1.1 run, `92ecb50` |
+| Partition outline | die at most 1,087,000 um2 | 1,623.36 x 669.06 um, 1,086,125 um2 | release 1.1 run, `92ecb50` |
+| Partition utilization | 52% | 52.2% routed (391,488 um2 with 3,895 um2 of spare cells); densest 100 um bin 58.8% placed, 63.4% routed (floorplan check's limits 59.1% and 65%) | release 1.1 run, `92ecb50` |
+| Partition power, IR | 1.5% a level | 36.2 mW; 0.058% (VDD), 0.048% (VSS) | release 1.1 run, `92ecb50` |
+| Top sign-off | SIGNOFF PASS | PASS, 30 checks | release 1.1 run, `92ecb50` |
+| Top setup, func, slow / typ / fast | slack >= 0 | +0.640 / +1.832 / +2.515 ns (shift +16.295 ns at slow); TNS 0 | release 1.1 run, `92ecb50` |
+| Top hold, slow / typ / fast | slack >= 0 | +0.126 / +0.086 / +0.048 ns, both modes; TNS 0 | release 1.1 run, `92ecb50` |
+| Flat timing across levels | slack >= 0 | top setup +0.703 ns at slow, hold +0.038 ns at fast; partition +1.883 ns, +0.020 ns | release 1.1 run, `92ecb50` |
+| Top global-route overflow | none | 0 (26.6% of the resources used) | release 1.1 run, `92ecb50` |
+| Top outline | 2:1, die at most 6,126,000 um2 | 3,484.80 x 1,742.58 um, 6,072,543 um2; 594,319 um2 of cells, 54.1% of the rows; densest bin 87.9% placed, 90.4% routed (floorplan check's limits 59.1% and 65%) | release 1.1 run, `92ecb50` |
+| Top antennas | none at sign-off | 0 (54 diodes in two rounds after detailed routing, 4 more in the ECO) | release 1.1 run, `92ecb50` |
+| Flow against sign-off slack | within 0.2 ns at the worst 100 paths | mean 0.216 ns, largest 0.312 ns (flow pessimistic); missed | release 1.1 run, `92ecb50` |
+| SRAM clock lead, slow | 0.9 to 1.0 ns | routed: top 0.938, 0.909, 0.883 ns (code SRAM, west bank, east bank); partition banks 0.942, 0.942 ns; the east bank misses | release 1.1 run, `92ecb50` |
+| Spare cells | about 1% of cell area | partition 29 groups, 261 cells, 3,895 um2 (0.99%); top 44 groups, 396 cells, 5,908 um2 (0.99%) | release 1.1 run, `92ecb50` |
+| Map rate | 16,384 cycles a map | 16,384 (`bench_map_cycles`) | release 1.1 run, `92ecb50` |
+| Latency, last read to first result | 13 cycles at most | 11 (`bench_pass_latency`) | release 1.1 run, `92ecb50` |
+| Hold buffers | under 8% of cell area | 0.17% partition (73), 1.80% top (1,176) | release 1.1 run, `92ecb50` |
+| Static IR drop | 3% a rail, 1.5% a level | top 0.170% / 0.209%, with the partition 0.229% / 0.257% (VDD / VSS) | release 1.1 run, `92ecb50` |
+| Power, slow corner activity of the bench | | top 188.4 mW (partition power from its Liberty view), partition 36.2 mW | release 1.1 run, `92ecb50` |
+| Scan test time at 25 MHz | | 1,996 cycles, 79.84 us a pattern (longest chain 1,995) | release 1.1 run, `92ecb50`; *Dipladenia-COR interface*, Scan test time |
 
 ## What is closed and what is open
 
-- Closed: both levels signed off from a clean checkout, the top on its area map after the hold ECO as a scripted
-  stage (8 hold buffers, 80 nets rerouted, 14 minutes); antennas repaired after detailed routing by one diode a
-  violating gate and an incremental reroute, where the flow's own repair rerouted the whole top and did not
-  converge; flat timing across both levels in both modes; the flow-to-sign-off slack agreement; hold-buffer share,
-  IR, scan shift, audit and four-state reset simulation of both levels; the three mutant survivors (two proofs, one
-  bench run).
-- Open: everything in `signoff/pending`, the densest bins of the routed partition (66.4%) and of the top (91.0%)
-  against the floorplan check's 65%.
+- Closed: both levels signed off at release 1.1, with spare groups at both levels, the partition's register branches
+  balanced (hold buffers 73 against 186, port-register skew 0.260 ns against 0.493 ns), the partition's routed
+  density within the floorplan check (63.4%), flat timing reading what sign-off reads, views free of machine paths,
+  the hold ECO as a scripted stage, antennas repaired after detailed routing and in the ECO, IR, hold share, scan
+  shift, audit and four-state reset simulation of both levels.
+- Open: everything in `signoff/pending`: the top's densest bin (90.4% routed, six area maps placed and none taken),
+  the east FIFO bank's routed clock lead (0.883 ns) and the flow-to-sign-off slack correlation (0.312 ns, not traced).
 
 ## RTL changes since the freeze
 
@@ -101,9 +119,11 @@ The test command, run by CI:
 It runs the reference model's self-test, the elaboration check of `LAGS_PER_PASS`, the expected failures of the cell
 audit, the parasitics fit, the views' read-back and the own checks, `signoff run signoff/cor_top.toml --only
 lock,design,bench,coverage,mutants`, the partition flow through placement with the placed-design check, early
-sign-off of both levels and the floorplan check. It took 12.5 minutes from a clean clone at release 1.0.
+sign-off of both levels and the floorplan check. It took 12.5 minutes from a clean clone at release 1.0 at 8 threads,
+and 24 minutes at `92ecb50` on four cores beside a running `make signoff`.
 
 `make signoff` rebuilds both levels to GDS, runs the top's hold ECO, signs off both levels and runs the project's own
 checks, the hand-off views (`make views`, written to `build/views/`) and the integration tables; at 8 threads it took
-177 minutes with the ECO (release run, with each stage's time in its record), and runs outside CI.
+177 minutes with the ECO at release 1.0, and at 11 threads about 3 hours at release 1.1 (each stage's time is in the
+run records), and runs outside CI.
 `make formal` runs the mutant proofs (about 15 minutes) and also stays outside CI.
