@@ -411,6 +411,46 @@ eco-cor_top: cells
 	$(call orfs,cor_top,do-6_report do-gds FLOW_VARIANT=eco)
 	for ext in $(TOP_FINAL_FILES); do cp $(ECO_RESULTS)/6_final.$$ext $(call results,cor_top)/6_final.$$ext; done
 
+# RELEASE 1.2: METAL-ONLY ECO
+
+# The base is release 1.1's routed top after its timing ECO, kept as 6_base.*; the ECO (flow/cor_top/metal_eco.tcl)
+# works in a variant of its own on the change list ECO_CHANGES and copies its 6_final files over the base
+# variant's. Sign-off's files.synth is the changed RTL synthesised in the variant "change".
+METAL_RESULTS := $(BUILD)/cor_top/results/ihp-sg13g2/cor_top/metal
+ECO_CHANGES ?= $(ROOT)/flow/cor_top/release_1_2.eco
+metal_eco = $(call orfs,cor_top,run FLOW_VARIANT=metal RUN_SCRIPT=$(ROOT)/flow/cor_top/metal_eco.tcl RUN_LOG_NAME_STEM=8_metal \
+  ECO_CHANGES=$(1) SPARES_FILE=$(call results,cor_top)/spares.txt)
+.PHONY: synth-change-cor_top metal-eco-cor_top metal-eco-test
+synth-change-cor_top: cells
+	$(call orfs,cor_top,synth TOP_RTL=change FLOW_VARIANT=change)
+	$(AUDIT) $(BUILD)/cor_top/results/ihp-sg13g2/cor_top/change/1_2_yosys.v
+
+metal-eco-cor_top: synth-change-cor_top
+	test -s $(call results,cor_top)/6_final.odb
+	if [ ! -s $(call results,cor_top)/6_base.odb ]; then \
+	  for ext in $(TOP_FINAL_FILES); do cp $(call results,cor_top)/6_final.$$ext $(call results,cor_top)/6_base.$$ext; done; \
+	fi
+	for ext in $(TOP_FINAL_FILES); do cp $(call results,cor_top)/6_base.$$ext $(call results,cor_top)/6_final.$$ext; done
+	rm -rf $(METAL_RESULTS) $(BUILD)/cor_top/logs/ihp-sg13g2/cor_top/metal $(BUILD)/cor_top/reports/ihp-sg13g2/cor_top/metal
+	mkdir -p $(METAL_RESULTS) $(BUILD)/cor_top/logs/ihp-sg13g2/cor_top/metal $(BUILD)/cor_top/reports/ihp-sg13g2/cor_top/metal
+	for ext in odb sdc; do cp $(call results,cor_top)/6_base.$$ext $(METAL_RESULTS)/5_metal_in.$$ext; done
+	$(call metal_eco,$(ECO_CHANGES))
+	test -s $(METAL_RESULTS)/6_1_fill.odb
+	cp $(METAL_RESULTS)/6_1_fill.sdc $(METAL_RESULTS)/6_final.sdc
+	$(call orfs,cor_top,do-6_report do-gds FLOW_VARIANT=metal)
+	for ext in $(TOP_FINAL_FILES); do cp $(METAL_RESULTS)/6_final.$$ext $(call results,cor_top)/6_final.$$ext; done
+
+# The ECO must refuse a change list that gives a function to a cell that is not a spare.
+metal-eco-test: cells
+	rm -rf $(METAL_RESULTS)_test && mkdir -p $(METAL_RESULTS)_test
+	for ext in odb sdc; do cp $(call results,cor_top)/6_base.$$ext $(METAL_RESULTS)_test/5_metal_in.$$ext; done
+	@report=$$($(call orfs,cor_top,run FLOW_VARIANT=metal_test RUN_SCRIPT=$(ROOT)/flow/cor_top/metal_eco.tcl \
+	  RUN_LOG_NAME_STEM=8_metal ECO_CHANGES=$(ROOT)/tests/cases/eco_not_spare.eco \
+	  SPARES_FILE=$(call results,cor_top)/spares.txt) 2>&1); status=$$?; echo "$$report" | grep "FLW-09"; \
+	if [ $$status -eq 0 ] || ! grep -q "FLW-0960.*u_replica/_1129_ is not a spare cell" <<<"$$report"; then \
+	  echo "metal-eco-test: the ECO took a cell that is not a spare"; exit 1; \
+	fi
+
 # Every step runs even when an earlier one fails, so that one run shows every miss; the target fails at the end
 # if any step failed, and build/signoff_steps.txt lists each step's status and wall time. The partition's sign-off runs on
 # SIDE_CPUS beside the top's flow, which needs only the partition's views, and the top's sign-off waits for it.
@@ -418,8 +458,12 @@ eco-cor_top: cells
 SIDE_CPUS ?= 8-14
 COMMIT := $(shell git -C $(ROOT) rev-parse --short HEAD 2>/dev/null)
 CHAN_SIGNOFF_RUN := signoff run signoff/cor_chan.toml --record
-SIGNOFF_STEPS := "$(MAKE) final-cor_top" "$(MAKE) eco-cor_top" wait-cor_chan "signoff run signoff/cor_top.toml --record" \
-  "$(MAKE) correlation" "$(MAKE) flat-timing" "$(MAKE) hold-share" "$(MAKE) ir-map" "$(MAKE) scan-shift" \
+# Release 1.1's top flow ran at 11 threads and its timing ECO at 14; a run repeats exactly only at the same counts.
+HOLD_ECO_CORES ?= 14
+HOLD_ECO_CPUS ?= 0-13
+SIGNOFF_STEPS := "$(MAKE) final-cor_top" "$(MAKE) eco-cor_top NUM_CORES=$(HOLD_ECO_CORES) CPUS=$(HOLD_ECO_CPUS)" \
+  "$(MAKE) base-check" "$(MAKE) metal-eco-cor_top" wait-cor_chan "signoff run signoff/cor_top.toml --record" \
+  "$(MAKE) equivalence" "$(MAKE) base-xor" "$(MAKE) correlation" "$(MAKE) flat-timing" "$(MAKE) hold-share" "$(MAKE) ir-map" "$(MAKE) scan-shift" \
   "$(MAKE) xcheck" "$(MAKE) audit" "$(MAKE) floorplan-final-check" "$(MAKE) views" "$(MAKE) integration-tables RUN=make-signoff-$(COMMIT)"
 signoff: views-cor_chan
 	@failed=0; begin=$$(date +%s); : > $(BUILD)/signoff_steps.txt; \
