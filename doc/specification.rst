@@ -143,7 +143,7 @@ Units
      - packet parsing, configuration and status registers, reply queue
    * -
      - ``cor_sequencer``
-     - interval, repetition and pass counters, partition control, map start
+     - interval, repetition and pass counters, partition control, map start and admission
    * -
      - ``cor_replica``
      - code SRAM arbiter, map timeline, codes in use, weight register
@@ -250,16 +250,36 @@ The last pass of a map has no preload, and there the four velocities ask for at 
 
 Every map start falls in the last pass of the map before it, if that map is still being generated, because map starts are at least 65,536/N - 16 cycles apart.
 From the cycle after the map start the port reads in every cycle until the new map's 20 preload reads are in, and pass 1's preload follows from the 23rd cycle after the map start.
-A code word that the port has not taken by the map start's cycle is therefore written after every read of pass 0's preload, and it can also miss pass 1's preload.
-For the code that the map takes, at most one word can be late in this way.
-It is the last code word that the decoder handled before the ``REG_WRITE`` that selected the code, because the decoder handles no word while two code words wait, one in its own register and one in the generator's buffer.
-The sender keeps that word clear of the map by its spacing to the map start, which we derive from the last pass's four-cycle wait:
+A code word that the port has not taken by the end of the map start's cycle is therefore written after every read of pass 0's preload, and it can also miss pass 1's preload.
+A map that would start on such a word is refused, in the same way as a map whose code is not loaded.
+
+The check is made in the map start's cycle, in which ``gen_map_start`` is high, the sequencer copies the loaded flag of the code that ``CODE_SEL`` names and the generator copies ``CODE_SEL``.
+The map is refused when, in that cycle, the generator's write buffer holds a word (``write_pending``) whose code, address bits 7:6, is the one that ``CODE_SEL`` names, and a velocity reads (``reading``), so the port does not take the word.
+The generator gives the sequencer ``code_wr_held`` (``write_pending`` and ``reading``) and ``code_wr_code`` (the word's address bits 7:6), and the sequencer copies the loaded flag as 0 when they name the selected code.
+A word that the port takes in the map start's cycle is in the SRAM one edge before the first preload read reaches it, so it does not count.
+The copy is used when the interval completes, so an interval that aborts after its map start refuses nothing, and the next interval checks again at its own map start.
+
+Only the generator's buffer needs the check, because for the code that the map takes at most one word can still be on its way.
+It is the last code word that the decoder handled before the ``REG_WRITE`` that selected the code:
+
+* The decoder handles no word while it holds a code word that the generator's buffer cannot take, so that code word has left the decoder for the buffer before the ``REG_WRITE``'s last word is handled.
+* The decoder waits one cycle after a ``REG_WRITE``, so every later ``CODE_WRITE`` header is checked against the new ``CODE_SEL``, and a header that touches the selected code or a code in use is refused with its whole payload.
+  The code words in the decoder's register and input buffer, and those at the packet port, are therefore refused or belong to other codes.
+
+The rule is cheaper than an exact one, which would compare the word's address with the words that each velocity's preload reads.
+It refuses the map even when neither pass 0's nor pass 1's preload would read that word, so a few refused maps would have run correctly.
+
+A sender avoids refused maps by the spacing of the code's last payload word to the map start, which we derive from the last pass's four-cycle wait:
 
 * A payload word that transfers in cycle t, with no earlier code word waiting, is handled in cycle t + 1, held by the decoder in cycle t + 2 and in the generator's buffer from cycle t + 3, and the port takes it by cycle t + 7.
   Seven cycles before the map start are therefore enough.
 * When the last word transfers, up to three earlier code words can still wait, one in the input buffer, one in the decoder and one in the generator's buffer.
   The one in the generator's buffer is taken by cycle t + 4.
   Each later word enters the buffer two cycles after the one before it is taken and waits at most four cycles more, so the last word is taken by cycle t + 22 and needs 22 cycles.
+
+The ``REG_WRITE`` of ``CODE_SEL`` must come after the ``CODE_WRITE``, whose header would otherwise be refused, and its last word must transfer at least 3 cycles before the map start to reach the copy.
+When a map takes the code, the code's last payload word has therefore transferred at least 5 cycles before the map start.
+A map can be refused only when that word transfers 5 to 21 cycles before its map start, and with no earlier code word waiting only 5 or 6 cycles before it.
 
 The chip steps between the four samples of a word are taken modulo 4.
 Settings outside the legal rate range therefore give unspecified weights, but they can neither starve a buffer nor hang the generator.
