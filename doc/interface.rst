@@ -185,7 +185,7 @@ After a core reset the capture bank is bank 0, and it changes after every comple
 An aborted interval leaves the capture bank as it was, so the next interval reuses it, and the aborted bank is never correlated.
 A ``smp_valid`` drop on the last pair of an interval still aborts it, and no map runs for it.
 
-The map of a completed interval runs when the settings copied at its map start have ``CTRL.run`` = 1 and name a loaded code (section Map start and settings).
+The map of a completed interval runs when the settings copied at its map start have ``CTRL.run`` = 1 and name a loaded code with no word still on its way to the code SRAM (section Codes).
 
 Timing at the ports
 ~~~~~~~~~~~~~~~~~~~
@@ -199,10 +199,12 @@ A pair at ``smp_*`` in cycle s reaches the partitions' ``cap_*`` inputs in cycle
 
    * - Event
      - Cycle or edge
-   * - generator's map start, settings copied
+   * - generator's map start, settings copied, map admitted or refused
      - cycle s_last - 16
    * - map accepted, map running rises, map sequence steps
      - edge s_last + 3
+   * - map refused, ``MAP_REFUSE_COUNT`` increments
+     - edge s_last + 4
    * - capture's last write into the bank
      - edge s_last + 6
    * - ``cor_start`` of pass p at the partitions
@@ -230,7 +232,7 @@ The first result beats of the maps of back-to-back intervals are 16,384 cycles a
 
 The map start leads the first weights at the partitions by ``REP_LEAD`` (24) cycles, which places it 16 cycles before s_last.
 It is therefore speculative.
-When the interval then aborts, the copied settings are discarded, and the next interval copies again at its own map start.
+When the interval then aborts, the copied settings are discarded, a map that the copy would refuse is not counted, and the next interval copies again at its own map start.
 
 Packets
 -------
@@ -438,7 +440,7 @@ An unmapped address reads 0.
      - ``MAP_REFUSE_COUNT``
      - ro
      - [15:0]
-     - maps refused because their code was not loaded
+     - maps refused because their code was not loaded, or still had a word waiting for the code SRAM at the map start
 
 Velocity v runs from 0 to 3.
 Counters wrap at 16 bits.
@@ -458,12 +460,12 @@ Map start and settings
 
 A ``REG_WRITE`` is staged as its words arrive and moves into the shadow registers at once after its last word, so no map sees part of a packet.
 
-At the generator's map start the settings of the next map (``CTRL.run``, ``CODE_SEL``, the loaded flag of that code, and ``PHASE_v``, ``RATE_v``, ``DRIFT_v`` of all four velocities) are copied once, before the generator's first code prefetch read.
+At the generator's map start the settings of the next map (``CTRL.run``, ``CODE_SEL``, the loaded flag of that code, and ``PHASE_v``, ``RATE_v``, ``DRIFT_v`` of all four velocities) are copied once, before the generator's first code prefetch read, and the map is admitted or refused (section Codes).
 That copy serves the prefetch, the whole map and the code-write check, and packets committed later apply to the map after it.
 The copy takes the shadow registers as they stand in cycle s_last - 16.
 At the ports, a ``REG_WRITE`` whose last word transfers in cycle s_last - 19 or earlier, with no word waiting before it, therefore applies to the map of the interval ending in s_last, and one whose last word transfers later applies to the next map.
 
-The generator starts at every map start, whatever the copied ``CTRL.run`` and loaded flag, and only the sequencer decides whether the map is correlated.
+The generator starts at every map start, even for a map that is refused or has ``CTRL.run`` = 0, and only the sequencer decides whether the map is correlated.
 A map start that comes while an older map is still being generated cuts the older map at the new map's first weight word, 24 cycles after the start.
 Between back-to-back intervals the older map has sent its last word by then, so only a map that an abort made unused is cut.
 
@@ -474,7 +476,7 @@ The code SRAM holds four codes of 1,024 chips, one bit a chip.
 Chip x of code c is bit (x mod 16) of word 64c + floor(x / 16).
 
 The code copied at a map start is in use from cycle s_last - 15 until the map's last weight word reaches the partitions (section Timing at the ports).
-This holds at every map start, whatever the copied ``CTRL.run`` and loaded flag, and also when the interval aborts and the map is never correlated.
+This holds at every map start, also for a map that is refused or has ``CTRL.run`` = 0, and when the interval aborts and the map is never correlated.
 A later map start cuts such an unused map, and its code is then free from the 24th cycle after that start.
 Back-to-back maps overlap, because the next map start comes 23 cycles before the previous map's last weight word.
 When the two maps use different codes, both are in use for those 23 cycles.
@@ -484,7 +486,7 @@ A ``CODE_WRITE`` is decided once, at its header, for the whole packet.
 The header is refused when any code it touches (floor(address / 64) to floor((address + count - 1) / 64)) is in use.
 A refused packet's payload is consumed and discarded, and ``CODE_REFUSE_COUNT`` increments.
 An accepted packet writes all its words, even when a map starts before its last word, because no map start can take a code that it touches while it is open.
-Its last word can still wait for the code SRAM after the packet ends, and a map that starts on the code too soon after it reads that word's old contents (section Shared resources, row code SRAM).
+Its last word can still wait for the code SRAM after the packet ends, and a map that starts on the code too soon after it is refused (section Shared resources, row code SRAM).
 
 Note that ``CODE_SEL`` resets to 0, so code 0 can only be written after ``CODE_SEL`` has been set to another code.
 
@@ -493,8 +495,14 @@ A count is at most 255, so one packet loads at most three codes.
 A write that covers only part of a code, or that a header truncates, leaves the code's flag as it was, even though it may change some of the code's words.
 Only a core reset clears the flags, because the SRAM's contents are then undefined.
 
-When an interval completes and its copy has ``CTRL.run`` = 1 but the copied code is not loaded, the map is refused.
-No pass runs, ``MAP_REFUSE_COUNT`` increments and the map sequence does not advance.
+When an interval completes and its copy has ``CTRL.run`` = 1, the map is refused in two cases:
+
+* The copied code is not loaded.
+* In the map start's cycle (s_last - 16) a word of the copied code waits in the replica generator's write buffer, and the code SRAM's port does not take it in that cycle because a velocity reads (section Shared resources, row code SRAM).
+
+No pass runs, ``MAP_REFUSE_COUNT`` increments at edge s_last + 4 and the map sequence does not advance.
+The next accepted map therefore carries the map sequence that the refused one would have had.
+A loaded flag is set when the last word enters the write buffer, so a status beat can show the flag while that word still waits and a map on the code would be refused.
 With ``CTRL.run`` = 0 no map runs and nothing is counted.
 
 Replica
@@ -627,13 +635,20 @@ Where two requests can meet on one resource, the table gives the outcome as seen
        In the last pass of a map, which has no preload, a word waits at most four cycles.
        From the cycle after a map start the port reads in every cycle until pass 0's preload is in, cycle s_last + 4 at the earliest, and pass 1's preload starts in cycle s_last + 7.
        A word still in the buffer after cycle s_last - 16 is therefore taken in cycle s_last + 5 or s_last + 6 if the port is free in one of them, and otherwise after pass 1's preload, still within pass 0.
-       For the code that the map starts on, the only word that can still wait is the last code word that the decoder handled before the ``REG_WRITE`` of ``CODE_SEL`` that selected the code.
-       Every read of that word before its write returns the old contents, which covers pass 0's preload and, when the write comes after pass 1's preload, that preload as well.
-       Passes from 2 on read the new word.
-       The loaded flag does not wait for the write, so the map is accepted or refused as usual.
-       For example, with the previous map on code 0, code 1 loaded and rate 0.5 and phase 1 chip in all four velocities of both maps, a one-word ``CODE_WRITE`` of word 127 whose payload transfers in cycle s_last - 21 and a ``REG_WRITE`` of ``CODE_SEL`` = 1 whose last word transfers in cycle s_last - 19 let pass 0's preload read the word at edge s_last - 12, while the write reaches the SRAM at edge s_last + 8.
-       To avoid this, the last payload word of a ``CODE_WRITE`` must transfer at least 22 cycles before the map start that takes its code, in cycle s_last - 38 or earlier.
+       For the code that the map starts on, the only word that can still wait is the last code word that the decoder handled before the ``REG_WRITE`` of ``CODE_SEL`` that selected the code, and it can only wait in the generator's buffer.
+       When that word is in the buffer in cycle s_last - 16 and the port does not take it in that cycle, the map is refused (section Codes), because pass 0's preload would read the word's old contents.
+       The map is refused whether or not its preloads would read that word.
+       A word that the port takes in cycle s_last - 16 reaches the SRAM before every preload read, and a word of another code refuses nothing.
+       For example, with back-to-back intervals, the previous map on code 0, code 1 loaded, and rate 0.5, phase 1 chip and no drift in all four velocities of both maps, the port reads in cycles s_last - 26 to s_last - 23 and in every cycle from s_last - 18 to s_last + 5.
+       A one-word ``CODE_WRITE`` of word 127 whose payload transfers in cycle s_last - 21, followed by a ``REG_WRITE`` of ``CODE_SEL`` = 1 whose last word transfers in cycle s_last - 19, puts the word into the buffer in cycle s_last - 18, and the map is refused.
+       Its pass 0 preload would have read the word at edge s_last - 12, and the port takes the word in cycle s_last + 6.
+       With the payload in cycle s_last - 22 the port takes the word in cycle s_last - 19, and the map runs.
+       With the ``REG_WRITE``'s last word in cycle s_last - 18 the map runs on code 0, and the word of code 1 that still waits refuses nothing.
+       When the whole of code 1 is sent instead, a word whenever ``pkt_ready`` allows and the ``REG_WRITE`` right behind it, three earlier code words wait as the last one transfers.
+       The last word then transfers in s_last - 34 or s_last - 28, but in none of the cycles between, and the map runs in the first case and is refused in the second.
+       To avoid refused maps, the last payload word of a ``CODE_WRITE`` must transfer at least 22 cycles before the map start that takes its code, in cycle s_last - 38 or earlier.
        When no earlier code word still waits for the code SRAM as it transfers, 7 cycles are enough (cycle s_last - 23).
+       A map can be refused only when that word transfers in cycles s_last - 37 to s_last - 21, and with no earlier code word waiting only in s_last - 22 or s_last - 21.
        *Dipladenia-COR specification*, section Replica SRAM bandwidth, derives these figures.
    * - capture bank at a hand-over
      - the capture's writes and the correlator's reads
@@ -662,7 +677,7 @@ Where two requests can meet on one resource, the table gives the outcome as seen
      - A packet committed before the map start applies wholly to that map, and one committed after it wholly to the next.
    * - code words
      - a ``CODE_WRITE`` and a map start
-     - The header decides for the whole packet. An accepted packet completes, and a refused one writes nothing. The last word of an accepted packet can reach the SRAM after a later map start on the same code (row code SRAM).
+     - The header decides for the whole packet. An accepted packet completes, and a refused one writes nothing. The last word of an accepted packet can still wait for the SRAM at a later map start on the same code, and that map is then refused (row code SRAM).
    * - reply queue
      - a ``REG_READ`` or ``STATUS`` reply and a full queue
      - The header is taken, and the decoder stalls in mid-reply until the whole reply has entered the queue.
