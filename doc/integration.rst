@@ -202,7 +202,10 @@ Known limits
 
 * The release's verdicts, and every miss with its figure, are in the README's release section and in ``signoff/pending``.
   The table below is the slack of the views themselves.
-* A packet sender must let the last word of a ``CODE_WRITE`` transfer at least 22 cycles before the map start that uses that code, or the map's first passes can read one old code word (*Dipladenia-COR interface*, section on requests that meet).
+* A packet sender must let the last word of a ``CODE_WRITE`` transfer at least 22 cycles before the map start that uses that code, or 7 when no earlier code word still waits for the code SRAM (*Dipladenia-COR interface*, section Shared resources, row code SRAM).
+  From release 1.2 a map that starts sooner is refused when that word still waits for the code SRAM at its map start, where release 1.1 ran it with the old word in its first passes and tagged it like any other map.
+  The sender then sees no pass of that map on the result stream, ``MAP_REFUSE_COUNT`` (and bits [7:0] of the status beat) one higher, and a map sequence that does not step, so the next map's tags carry the number that the refused map would have had.
+  A loaded flag in the status beat does not show that a map on the code can run, because the flag is set before the code's last word reaches the SRAM.
 * The SDC files source the sign-off tool's Tcl helper, ``/opt/signoff/sdc.tcl``, which places each port budget at the register nearest the mean clock arrival.
   A site without it must replace ``at_mean_arrival`` with a reference pin or a latency of its own.
 * The models of ``cor_chan`` were written from the flow's own extraction and constraints, not from sign-off's, and the top's sign-off times the partitions through them.
