@@ -171,6 +171,37 @@ A row stays open until its run exists and passes.
      - errors and reconfig: writes that span two codes, one of them in use, are refused whole.
      - closed
 
+Release 1.2 change
+------------------
+
+Release 1.2 refuses a map whose code still has a word on its way to the code SRAM at its map start.
+The rows below keep the case behind the change and the rule's known weakness in the form of the table above.
+They are entered from the change request and the derivation in *Dipladenia-COR specification*, section Replica SRAM bandwidth.
+The cycles are those of the example in *Dipladenia-COR interface*, section Shared resources, row code SRAM.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 25 24 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - CR-1
+     - A one-word ``CODE_WRITE`` of code 1 whose payload transfers in cycle s_last - 21, followed by a ``REG_WRITE`` of ``CODE_SEL`` = 1 whose last word transfers in s_last - 19, leaves the word in the generator's write buffer at the map start while the previous map's last pass reads. Pass 0's preload reads the old word at edge s_last - 12, and the map comes out tagged like any other, with nothing at the ports to show it.
+     - serious
+     - In the map start's cycle, a word of the selected code in the generator's write buffer that the port does not take in that cycle refuses the map, as an unloaded code does. No pass runs, ``MAP_REFUSE_COUNT`` increments and the map sequence does not step. Words in the decoder or at the packet port cannot belong to the map's code. The sender's spacing of 22 cycles, 7 with no earlier code word waiting, stays.
+     - Testbench cases of the bench step: the last refused and the first accepted payload transfer with and without earlier code words waiting (s_last - 21 and s_last - 22 for one word, s_last - 28 and s_last - 34 for a whole code). A word waiting for another code refuses nothing. ``CODE_SEL`` written in the last cycle before the copy. An interval that aborts after its map start. Back-to-back maps on different codes. ``MAP_REFUSE_COUNT``, the map sequence and every beat are checked.
+     - open
+   * - CR-2
+     - A map whose late word is not among the words that its preloads read is refused too, although it would have run correctly. With phase 1 chip, pass 0 and pass 1 preload words 127 and 64 to 67 of code 1, so a late word 100 refuses a good map.
+     - minor
+     - None. An exact rule would compare the word's address with every velocity's preload words of pass 0 and pass 1. The cheaper rule loses only maps that a sender keeping the 22-cycle spacing never sends, and every such map is counted in ``MAP_REFUSE_COUNT``.
+     - *Dipladenia-COR specification*, section Replica SRAM bandwidth, and *Dipladenia-COR interface*, section Shared resources, row code SRAM.
+     - closed
+
 Review of the revised floorplan
 -------------------------------
 
