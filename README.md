@@ -83,12 +83,21 @@ Figures come from the release 1.1 run (`make signoff` from a clean checkout at c
 
 ## RTL changes since the freeze
 
-The RTL was frozen at commit `6890886`. One change followed, with its report line:
+The RTL was frozen at commit `6890886`. Two changes followed, the first for timing with its report line and the
+second, release 1.2, for function:
 
 - `rtl/cor_pkt_decoder.sv`: the read-back select is registered ahead of the reply queue (report line
   `u_decoder/address[2] -> u_decoder/queue[100]`, setup -2.066 ns, func, slow, sign-off of the first full pass). A
   reply's first beat leaves one cycle later (t + 5); the specification, the interface and the bench follow, and the
   bench still measures a latency of 11 cycles and 16,384 cycles a map.
+- `rtl/cor_replica.sv`, `rtl/cor_sequencer.sv`, `rtl/cor_top.sv` (release 1.2): a map whose code still has a word on
+  its way to the code SRAM at its map start is refused, like a map whose code is not loaded. This post-freeze change
+  follows a change request, because such a map's preload read an old code word and the map was tagged as good with
+  nothing on the ports to show it. The rule and its cycles are in
+  [Dipladenia-COR specification](doc/specification.rst), Replica SRAM bandwidth, and
+  [Dipladenia-COR interface](doc/interface.rst), Shared resources. The top's layout flow still reads release 1.1's
+  copies of the three files in `flow/cor_top/base_rtl/`, so that it rebuilds release 1.1's top as the base of a
+  metal-only change.
 
 ## Layout of the repository
 
