@@ -294,6 +294,7 @@ own-checks-quick-test:
 	@out=$$(python3 $(ROOT)/scripts/scan_shift/scan_shift.py --top scan_shift_unstitched --out $(BUILD)/scan_shift/unstitched $(ROOT)/tests/cases/scan_shift_unstitched.v); s=$$?; echo "$$out"; [ $$s -eq 1 ] && grep -q "scan_out\[1\] is tied" <<<"$$out"
 	@out=$$(python3 $(ROOT)/scripts/scan_shift/scan_shift.py --top scan_shift_spare --out $(BUILD)/scan_shift/spare $(ROOT)/tests/cases/scan_shift_spare.v); s=$$?; echo "$$out"; [ $$s -eq 1 ] && grep -q "3 of 4 scan flops, 1 spare flops left out" <<<"$$out" && grep -q "1 scan flops are on no chain" <<<"$$out"
 	@out=$$(python3 $(ROOT)/scripts/xcheck/xcheck.py --top xcheck_unreset --files tests/cases/xcheck_unreset.sv --out $(BUILD)/xcheck/unreset); s=$$?; echo "$$out"; [ $$s -eq 1 ] && grep -q "pkt_ready is unknown" <<<"$$out"
+	@out=$$(python3 $(ROOT)/scripts/eco_nets.py $(ROOT)/tests/cases/eco_nets/base.def $(ROOT)/tests/cases/eco_nets/eco.def --changed $(ROOT)/tests/cases/eco_nets/changed.txt); s=$$?; echo "$$out"; [ $$s -eq 1 ] && grep -q "did not reconnect have other wires: held$$" <<<"$$out"
 	@out=$$(ENDPOINTS=$(ROOT)/tests/cases/correlation_unparsed.rpt sta -no_init -no_splash -exit $(ROOT)/scripts/correlation.tcl 2>&1); s=$$?; echo "$$out"; [ $$s -eq 1 ] && grep -q "unparsed line" <<<"$$out"
 
 own-checks-test: own-checks-quick-test
@@ -439,6 +440,14 @@ metal-eco-cor_top: synth-change-cor_top
 	cp $(METAL_RESULTS)/6_1_fill.sdc $(METAL_RESULTS)/6_final.sdc
 	$(call orfs,cor_top,do-6_report do-gds FLOW_VARIANT=metal)
 	for ext in $(TOP_FINAL_FILES); do cp $(METAL_RESULTS)/6_final.$$ext $(call results,cor_top)/6_final.$$ext; done
+	$(MAKE) eco-nets
+
+# Every net that the ECO did not reconnect keeps its wires, and the reconnected ones' wire length.
+.PHONY: eco-nets
+eco-nets:
+	python3 $(ROOT)/scripts/eco_nets.py $(call results,cor_top)/6_base.def $(METAL_RESULTS)/6_final.def \
+	  --changed $(BUILD)/cor_top/reports/ihp-sg13g2/cor_top/metal/8_metal_nets.txt \
+	  --report $(BUILD)/cor_top/reports/ihp-sg13g2/cor_top/metal/8_metal_wires.txt
 
 # The ECO must refuse a change list that gives a function to a cell that is not a spare.
 metal-eco-test: cells

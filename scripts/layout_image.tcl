@@ -15,6 +15,16 @@ proc save_layout_image {} {
     gui::set_display_controls "Nets/Ground" visible false
     gui::set_display_controls "Shape Types/Routing/*" visible true
   }
+  # HIGHLIGHT names a file of nets, one a line, drawn in the first highlight colour
+  if {[info exists ::env(HIGHLIGHT)]} {
+    set nets [open $::env(HIGHLIGHT)]
+    foreach name [split [read $nets] "\n"] {
+      if {$name ne ""} {
+        select -type Net -name $name -highlight 0
+      }
+    }
+    close $nets
+  }
   set width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
   if {[info exists ::env(AREA)]} {
     lassign $::env(AREA) x0 y0 x1 y1

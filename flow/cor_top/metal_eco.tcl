@@ -151,6 +151,7 @@ utl::info FLW 969 "[dict size $taken] spare cells taken, [llength $connections] 
 # A net whose pins changed loses its wires and is routed again; a spare's tie net with no load left keeps
 # no wire.
 set changed {}
+set changed_names [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
@@ -162,14 +163,62 @@ foreach net [$block getNets] {
       odb::dbWire_destroy $wire
     }
     lappend changed $name
+    dict set changed_names $name 1
   }
 }
 utl::info FLW 970 "[llength $changed] nets changed: [lsort $changed]"
 global_route -end_incremental
 
+# HELD WIRES
+# The router also reroutes neighbours and clock trunks of the nets that it routes (63 nets on the first try).
+# Every other routed net is therefore held as special wiring made of its own shapes, without route guides,
+# while the changed nets are routed, and gets its own wire back afterwards.
+set path_itr [odb::new_dbWirePathItr]
+set path [odb::new_dbWirePath]
+set path_shape [odb::new_dbWirePathShape]
+set held_wires {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL" || [dict exists $changed_names [$net getName]]} {
+    continue
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  $path_itr begin $wire
+  while {[$path_itr getNextPath $path]} {
+    while {[$path_itr getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set point [odb::dbWirePathShape_point_get $path_shape]
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+    }
+  }
+  $wire detach
+  $net clearGuides
+  $net setSpecial
+  lappend held_wires $net $wire
+}
+utl::info FLW 972 "[expr {[llength $held_wires] / 2}] routed nets held"
+
 # ROUTING
+# The access points that the flow's route stored are kept: recomputing them with nets held as special wiring
+# stopped the router at the end with a segmentation fault in dbITerm::setAccessPoint.
 detailed_route -output_drc $::env(REPORTS_DIR)/8_metal_drc.rpt -verbose 1 \
-  -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
+  -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -no_pin_access
+
+foreach {net wire} $held_wires {
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+  $wire attach $net
+}
 check_antennas -report_file $::env(REPORTS_DIR)/8_metal_antennas.log
 
 # CELLS AFTER

@@ -129,6 +129,34 @@ def copy(source, target, problems):
     shutil.copyfile(source, target)
 
 
+def spares(source, netlist, target, problems):
+    """A spare gate or flop is used once a pin of it is on a net other than its group's ties."""
+    if not source.is_file() or not netlist.is_file():
+        problems.append(f"{target.name}: {source if not source.is_file() else netlist} is missing")
+        return
+    text = netlist.read_text()
+    lines = []
+    for line in source.read_text().splitlines():
+        if line.startswith("#"):
+            lines.append(line + " use")
+            continue
+        name = line.split()[0]
+        match = re.search(r"\s" + re.escape(name) + r"\s*\((.*?)\);", text, re.S)
+        if match is None:
+            problems.append(f"{target.name}: spare {name} is not in the netlist")
+            continue
+        group = "_".join(name.split("_")[:3]) + "_"
+        nets = re.findall(r"\.\w+\(\s*([^()\s]*)\s*\)", match.group(1))
+        if "_tie" in name:
+            use = "tie"
+        elif any(net and not net.startswith(group) for net in nets):
+            use = "used"
+        else:
+            use = "free"
+        lines.append(f"{line} {use}")
+    target.write_text("\n".join(lines) + "\n")
+
+
 def write(arguments):
     level = arguments.level
     results = Path(arguments.results)
@@ -161,8 +189,8 @@ def write(arguments):
     for mode, sdc in modes.items():
         copy(sdc, out / views[f"sdc_{mode}"], problems)
 
-    # Spare cells, as the flow placed and listed them
-    copy(results / "spares.txt", out / f"{level}_spares.txt", problems)
+    # Spare cells, as the flow placed and listed them, each marked used or free by the netlist
+    spares(results / "spares.txt", out / views["netlist"], out / f"{level}_spares.txt", problems)
 
     # Abstract and timing models
     # The partition's come from the flow's own abstract step. The top's model is written from sign-off's netlist
