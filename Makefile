@@ -314,6 +314,34 @@ lags-test:
 	  echo "lags-test: LAGS_PER_PASS = 3 was not stopped"; exit 1; \
 	fi
 
+# The metal-only ECO of release 1.2 starts from release 1.1's routed top, after its hold ECO, and the top reads
+# release 1.1's partition. gds-compare checks both against the digests of release 1.1 in flow/, which
+# release-digests writes from a build of that release (RELEASE_BUILD, a folder with cor_chan/ and cor_top/).
+PYTHON_EXE ?= python3
+GDS_SCRIPTS := $(PINNED) $(PYTHON_EXE) $(ROOT)/scripts/gds
+TOP_DIGEST := $(ROOT)/flow/cor_top/release_1_1_top.digest
+CHAN_DIGEST := $(ROOT)/flow/cor_chan/release_1_1_chan.digest
+RELEASE_BUILD ?= $(BUILD)
+RELEASE_SOURCE ?= release 1.1 build of c996596
+release_results = $(RELEASE_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
+ECO_BASE_GDS ?= $(call results,cor_top)/6_final.gds
+CHAN_GDS ?= $(call results,cor_chan)/6_final.gds
+
+.PHONY: release-digests gds-compare
+release-digests:
+	$(GDS_SCRIPTS)/digest.py digest --gds $(call release_results,cor_top)/6_final.gds --top cor_top \
+	  --source "$(RELEASE_SOURCE)" --out $(TOP_DIGEST)
+	$(GDS_SCRIPTS)/digest.py digest --gds $(call release_results,cor_chan)/6_final.gds --top cor_chan \
+	  --source "$(RELEASE_SOURCE)" --out $(CHAN_DIGEST) \
+	  --views $(addprefix $(call release_results,cor_chan)/cor_chan,.lef _fast.lib _slow.lib _typ.lib)
+
+# The partition's views are checked in the folder of its GDS. Both levels are checked even when the first fails.
+gds-compare:
+	@status=0; \
+	$(GDS_SCRIPTS)/digest.py compare --gds $(ECO_BASE_GDS) --top cor_top --digest $(TOP_DIGEST) || status=1; \
+	$(GDS_SCRIPTS)/digest.py compare --gds $(CHAN_GDS) --top cor_chan --digest $(CHAN_DIGEST) || status=1; \
+	exit $$status
+
 # HAND-OFF VIEWS
 
 # Each level's views come from its sign-off run: the layout of the database that the run read, and the run's own
