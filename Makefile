@@ -317,17 +317,21 @@ lags-test:
 # The metal-only ECO of release 1.2 starts from release 1.1's routed top, after its hold ECO, and the top reads
 # release 1.1's partition. gds-compare checks both against the digests of release 1.1 in flow/, which
 # release-digests writes from a build of that release (RELEASE_BUILD, a folder with cor_chan/ and cor_top/).
+# gds-xor checks that the ECO changed no layer but metals and vias, and reports where those changed.
 PYTHON_EXE ?= python3
 GDS_SCRIPTS := $(PINNED) $(PYTHON_EXE) $(ROOT)/scripts/gds
+LAYER_PROPERTIES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 TOP_DIGEST := $(ROOT)/flow/cor_top/release_1_1_top.digest
 CHAN_DIGEST := $(ROOT)/flow/cor_chan/release_1_1_chan.digest
 RELEASE_BUILD ?= $(BUILD)
 RELEASE_SOURCE ?= release 1.1 build of c996596
 release_results = $(RELEASE_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
 ECO_BASE_GDS ?= $(call results,cor_top)/6_final.gds
+ECO_GDS ?=
 CHAN_GDS ?= $(call results,cor_chan)/6_final.gds
+GDS_DIR := $(BUILD)/gds
 
-.PHONY: release-digests gds-compare
+.PHONY: release-digests gds-compare gds-xor gds-test
 release-digests:
 	$(GDS_SCRIPTS)/digest.py digest --gds $(call release_results,cor_top)/6_final.gds --top cor_top \
 	  --source "$(RELEASE_SOURCE)" --out $(TOP_DIGEST)
@@ -341,6 +345,31 @@ gds-compare:
 	$(GDS_SCRIPTS)/digest.py compare --gds $(ECO_BASE_GDS) --top cor_top --digest $(TOP_DIGEST) || status=1; \
 	$(GDS_SCRIPTS)/digest.py compare --gds $(CHAN_GDS) --top cor_chan --digest $(CHAN_DIGEST) || status=1; \
 	exit $$status
+
+gds-xor:
+	@test -n "$(ECO_GDS)" || { echo "gds-xor: ECO_GDS must name the ECO's GDS"; exit 1; }
+	$(GDS_SCRIPTS)/xor.py --gds $(ECO_GDS) --base $(ECO_BASE_GDS) --top cor_top --lyp $(LAYER_PROPERTIES) \
+	  --threads 4 --report $(GDS_DIR)/xor_cor_top.txt
+
+# Both checks must reject the partition with one logic cell moved by a site and a box on a layer that the kit
+# does not have: the digest names the changed and the added layer, and the XOR fails on Activ and the new layer.
+MOVED_GDS := $(GDS_DIR)/test/moved_cell.gds
+gds-test:
+	mkdir -p $(dir $(MOVED_GDS))
+	$(PINNED) $(PYTHON_EXE) $(ROOT)/tests/cases/move_cell.py $(CHAN_GDS) cor_chan $(MOVED_GDS)
+	@report=$$($(GDS_SCRIPTS)/digest.py compare --gds $(MOVED_GDS) --top cor_chan --digest $(CHAN_DIGEST) \
+	  --views $(dir $(CHAN_GDS)) 2>&1); status=$$?; echo "$$report" | grep "FAIL"; \
+	if [ $$status -ne 1 ] || ! grep -q "^FAIL: layer 1/0 differs" <<<"$$report" || \
+	  ! grep -q "^FAIL: layer 255/0 added" <<<"$$report"; then \
+	  echo "gds-test: the digest did not reject the moved cell"; exit 1; \
+	fi
+	@report=$$($(GDS_SCRIPTS)/xor.py --gds $(MOVED_GDS) --base $(CHAN_GDS) --top cor_chan \
+	  --lyp $(LAYER_PROPERTIES) --threads 4 --report $(GDS_DIR)/test/xor_moved_cell.txt 2>&1); status=$$?; \
+	echo "$$report" | grep "FAIL\|changed"; \
+	if [ $$status -ne 1 ] || ! grep -q "^FAIL: Activ.drawing 1/0 differs" <<<"$$report" || \
+	  ! grep -q "^FAIL: 255/0 is not in the kit's layer map and has shapes in the GDS" <<<"$$report"; then \
+	  echo "gds-test: the XOR did not reject the moved cell"; exit 1; \
+	fi
 
 # HAND-OFF VIEWS
 
