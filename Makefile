@@ -499,6 +499,15 @@ metal-eco-cor_top: synth-change-cor_top
 	for ext in $(TOP_FINAL_FILES); do cp $(METAL_RESULTS)/6_final.$$ext $(call results,cor_top)/6_final.$$ext; done
 	$(MAKE) eco-nets
 
+# The rebuilt base is release 1.1's: the routed top after its timing ECO, the partition and its views, layer
+# by layer. After the ECO, the XOR against the base kept as 6_base.gds.
+.PHONY: base-check base-xor
+base-check:
+	$(MAKE) gds-compare ECO_BASE_GDS=$(call results,cor_top)/6_final.gds
+
+base-xor:
+	$(MAKE) gds-xor ECO_GDS=$(call results,cor_top)/6_final.gds ECO_BASE_GDS=$(call results,cor_top)/6_base.gds
+
 # Every net that the ECO did not reconnect keeps its wires, and the reconnected ones' wire length.
 .PHONY: eco-nets
 eco-nets:

@@ -29,7 +29,7 @@ proc save_layout_image {} {
   if {[info exists ::env(AREA)]} {
     lassign $::env(AREA) x0 y0 x1 y1
     set width [expr {$x1 - $x0}]
-    save_image -area $::env(AREA) -resolution [expr {$width / $::env(WIDTH)}] $::env(PNG)
+    save_image -area $::env(AREA) -resolution [expr {double($width) / $::env(WIDTH)}] $::env(PNG)
   } else {
     save_image -resolution [expr {$width / $::env(WIDTH)}] $::env(PNG)
   }
