@@ -266,7 +266,7 @@ floorplan-top-check-test: cells
 .PHONY: flat-timing hold-share ir-map scan-shift xcheck own-checks own-checks-test own-checks-quick-test
 flat-timing:
 	LEVEL=cor_chan tclsh $(ROOT)/scripts/flat_timing.tcl
-	LEVEL=cor_top tclsh $(ROOT)/scripts/flat_timing.tcl
+	LEVEL=cor_top THROUGH="eco_*" tclsh $(ROOT)/scripts/flat_timing.tcl
 
 hold-share:
 	LEVEL=cor_chan openroad -no_init -no_splash -exit $(ROOT)/scripts/hold_share.tcl

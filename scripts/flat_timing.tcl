@@ -45,11 +45,15 @@ set corners {
 if {![info exists ::env(FLAT_SESSION)]} {
   set failed 0
   set rows {}
+  set throughs {}
   foreach {corner sram_corner} $corners {
     foreach mode $modes {
       set ::env(FLAT_SESSION) "$corner $sram_corner $mode"
       set status [catch {exec timeout 3600 sta -no_init -no_splash -threads 4 -exit $script 2>@1} output]
       set row [regexp -inline -line {^ROW .*$} $output]
+      foreach line [regexp -all -inline -line {^THROUGH .*$} $output] {
+        lappend throughs [lrange $line 1 end]
+      }
       foreach line [split $output "\n"] {
         if {[regexp {^(FAIL|NOTE|Error)} $line]} {
           puts $line
@@ -68,6 +72,13 @@ if {![info exists ::env(FLAT_SESSION)]} {
   puts [format "%-6s %-16s %10s %10s %10s" mode corner "WNS (ns)" "TNS (ns)" "hold (ns)"]
   foreach row $rows {
     puts [format "%-6s %-16s %10s %10s %10s" {*}$row]
+  }
+  if {[llength $throughs]} {
+    puts "\npaths through [setting THROUGH {}]"
+    puts [format "%-6s %-16s %6s %10s %-40s %10s %s" mode corner nets "setup (ns)" endpoint "hold (ns)" endpoint]
+    foreach row $throughs {
+      puts [format "%-6s %-16s %6s %10s %-40s %10s %s" {*}$row]
+    }
   }
   foreach row $rows {
     lassign $row mode corner setup total hold
@@ -195,6 +206,27 @@ if {$failures} {
   exit 1
 }
 puts [format "ROW %s %s %.3f %.3f %.3f" $mode $corner $setup $total $hold]
+
+# PATHS THROUGH NETS
+# THROUGH names nets (the metal ECO's, say) whose own worst setup and hold paths are printed too.
+set through [setting THROUGH ""]
+if {$through ne ""} {
+  set nets [get_nets -quiet $through]
+  if {![llength $nets]} {
+    puts "FAIL: no net matches $through"
+    exit 1
+  }
+  set slacks {}
+  foreach side {max min} {
+    set path [lindex [find_timing_paths -through $nets -path_delay $side -group_path_count 1 -sort_by_slack] 0]
+    if {$path eq ""} {
+      puts "FAIL: $mode at $corner: no $side path through $through"
+      exit 1
+    }
+    lappend slacks [format %.3f [get_property $path slack]] [get_full_name [get_property $path endpoint]]
+  }
+  puts "THROUGH $mode $corner [llength $nets] $slacks"
+}
 
 # PATHS
 # With REPORT_DIR set, each session also writes its worst setup and hold paths there.
