@@ -294,7 +294,7 @@ own-checks-quick-test:
 	@out=$$(python3 $(ROOT)/scripts/scan_shift/scan_shift.py --top scan_shift_unstitched --out $(BUILD)/scan_shift/unstitched $(ROOT)/tests/cases/scan_shift_unstitched.v); s=$$?; echo "$$out"; [ $$s -eq 1 ] && grep -q "scan_out\[1\] is tied" <<<"$$out"
 	@out=$$(python3 $(ROOT)/scripts/scan_shift/scan_shift.py --top scan_shift_spare --out $(BUILD)/scan_shift/spare $(ROOT)/tests/cases/scan_shift_spare.v); s=$$?; echo "$$out"; [ $$s -eq 1 ] && grep -q "3 of 4 scan flops, 1 spare flops left out" <<<"$$out" && grep -q "1 scan flops are on no chain" <<<"$$out"
 	@out=$$(python3 $(ROOT)/scripts/xcheck/xcheck.py --top xcheck_unreset --files tests/cases/xcheck_unreset.sv --out $(BUILD)/xcheck/unreset); s=$$?; echo "$$out"; [ $$s -eq 1 ] && grep -q "pkt_ready is unknown" <<<"$$out"
-	@out=$$(ENDPOINTS=$(ROOT)/tests/cases/correlation_unparsed.rpt sta -no_init -no_splash -exit $(ROOT)/scripts/correlation.tcl 2>&1); s=$$?; echo "$$out"; [ $$s -eq 1 ] && grep -q "unparsed line" <<<"$$out"
+	@out=$$(ENDPOINTS=$(ROOT)/tests/cases/correlation_unparsed.rpt openroad -no_init -no_splash -exit $(ROOT)/scripts/correlation.tcl 2>&1); s=$$?; echo "$$out"; [ $$s -eq 1 ] && grep -q "unparsed line" <<<"$$out"
 
 own-checks-test: own-checks-quick-test
 	@out=$$(LEVEL=cor_chan NETLIST=$(call results,cor_chan)/6_final.v SPEF=$(call results,cor_chan)/6_final.spef SDC_DIR=$(ROOT)/tests/cases/flat_timing_unclocked MODES=func tclsh $(ROOT)/scripts/flat_timing.tcl 2>&1); s=$$?; echo "$$out"; [ $$s -eq 1 ] && grep -q "no setup slack" <<<"$$out"
@@ -439,7 +439,7 @@ signoff: views-cor_chan
 # The flow's global-route slack at its worst hundred endpoints against sign-off's, within 0.2 ns.
 .PHONY: correlation floorplan-final-check
 correlation:
-	$(PINNED) sta -no_init -no_splash -exit $(ROOT)/scripts/correlation.tcl
+	$(PINNED) openroad -no_init -no_splash -exit $(ROOT)/scripts/correlation.tcl
 
 # Utilization and density by region on both routed levels.
 # Both levels are checked even when the first fails.

@@ -12,7 +12,7 @@ proc setting {name default} {
 # INPUTS
 set results build/cor_top/results/ihp-sg13g2/cor_top/base
 set endpoints [setting ENDPOINTS build/cor_top/reports/ihp-sg13g2/cor_top/base/5_1_grt_endpoints.rpt]
-set netlist [setting NETLIST build/signoff/cor_top/layout/final.v]
+set database [setting DATABASE build/signoff/cor_top/layout/final.odb]
 set spef [setting SPEF build/signoff/cor_top/parasitics/slow_1p08V_125C.spef]
 set chan_views [setting CHAN_VIEWS build/cor_chan/results/ihp-sg13g2/cor_chan/base]
 set limit [setting LIMIT 0.2]
@@ -53,11 +53,24 @@ if {![llength $flow]} {
 set flow [concat {*}[lrange [lsort -real -index 1 $flow] 0 99]]
 
 # SIGN-OFF SESSION
-foreach file [list $netlist $spef $chan_views/cor_chan_slow.lib] {
+# Sign-off's database is read in openroad, as sign-off reads it, so that the SDC's port budgets count from a mean
+# arrival without the SRAMs and partitions. In sta, which has no database, they count, and the port paths of the
+# release 1.1 run read up to 4 ps better than sign-off's. The SPEF is read with its own divider, as sign-off does.
+foreach file [list $database $spef $chan_views/cor_chan_slow.lib] {
   if {![file readable $file]} {
     puts "FAIL: $file is missing"
     exit 1
   }
+}
+set divider ""
+set in [open $spef]
+while {[gets $in line] >= 0 && ![string match "\\*NAME_MAP*" $line]} {
+  regexp {^\*DIVIDER\s+(\S)} $line -> divider
+}
+close $in
+if {$divider eq ""} {
+  puts "FAIL: $spef names no divider"
+  exit 1
 }
 # The cells' Liberty is the platform's copy, as in the flow and sign-off, not the kit's later revision.
 set stdcell_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
@@ -67,12 +80,13 @@ foreach sram {RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
   read_liberty $sram_lib/${sram}_slow_1p08V_125C.lib
 }
 read_liberty $chan_views/cor_chan_slow.lib
-read_verilog $netlist
-if {![link_design cor_top]} {
-  puts "FAIL: cor_top does not link"
-  exit 1
+read_db $database
+proc read_extraction {spef divider} {
+  sta::set_path_divider $divider
+  read_spef $spef
+  sta::set_path_divider /
 }
-read_spef $spef
+read_extraction $spef $divider
 unset -nocomplain ::env(SCAN_EN_FREE)
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
@@ -81,7 +95,7 @@ foreach clock [all_clocks] {
   set_propagated_clock $clock
 }
 sta::set_analysis_type_cmd on_chip_variation
-read_spef $spef
+read_extraction $spef $divider
 
 # COMPARISON
 set rows {}
@@ -96,7 +110,7 @@ foreach {name slack} $flow {
     set pin [get_ports -quiet $name]
   }
   if {![llength $pin]} {
-    puts "FAIL: endpoint $name is not in the sign-off netlist"
+    puts "FAIL: endpoint $name is not in the sign-off database"
     exit 1
   }
   set signed [get_property $pin slack_max]
