@@ -295,6 +295,7 @@ own-checks-quick-test:
 	@out=$$(python3 $(ROOT)/scripts/scan_shift/scan_shift.py --top scan_shift_spare --out $(BUILD)/scan_shift/spare $(ROOT)/tests/cases/scan_shift_spare.v); s=$$?; echo "$$out"; [ $$s -eq 1 ] && grep -q "3 of 4 scan flops, 1 spare flops left out" <<<"$$out" && grep -q "1 scan flops are on no chain" <<<"$$out"
 	@out=$$(python3 $(ROOT)/scripts/xcheck/xcheck.py --top xcheck_unreset --files tests/cases/xcheck_unreset.sv --out $(BUILD)/xcheck/unreset); s=$$?; echo "$$out"; [ $$s -eq 1 ] && grep -q "pkt_ready is unknown" <<<"$$out"
 	@out=$$(ENDPOINTS=$(ROOT)/tests/cases/correlation_unparsed.rpt openroad -no_init -no_splash -exit $(ROOT)/scripts/correlation.tcl 2>&1); s=$$?; echo "$$out"; [ $$s -eq 1 ] && grep -q "unparsed line" <<<"$$out"
+	@case=$(ROOT)/tests/cases/sram_paths_unclocked; out=$$(TOP=sram_paths_unclocked NETLIST=$$case/netlist.v SPEF=$$case/parasitics.spef SDC=$$case/constraints.sdc SRAM=u_sram CHAN_VIEWS=none sta -no_init -no_splash -exit $(ROOT)/scripts/sram_paths.tcl 2>&1); s=$$?; echo "$$out"; [ $$s -eq 1 ] && grep -q "no setup path to u_sram/A_ADDR" <<<"$$out"
 
 own-checks-test: own-checks-quick-test
 	@out=$$(LEVEL=cor_chan NETLIST=$(call results,cor_chan)/6_final.v SPEF=$(call results,cor_chan)/6_final.spef SDC_DIR=$(ROOT)/tests/cases/flat_timing_unclocked MODES=func tclsh $(ROOT)/scripts/flat_timing.tcl 2>&1); s=$$?; echo "$$out"; [ $$s -eq 1 ] && grep -q "no setup slack" <<<"$$out"
@@ -440,6 +441,14 @@ signoff: views-cor_chan
 .PHONY: correlation floorplan-final-check
 correlation:
 	$(PINNED) openroad -no_init -no_splash -exit $(ROOT)/scripts/correlation.tcl
+
+# An SRAM's own setup and hold paths on sign-off's extraction of the top, at slow and fast: the east FIFO bank
+# unless SRAM names another instance.
+.PHONY: sram-paths
+sram-paths:
+	@status=0; for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  CORNER=$$corner $(PINNED) sta -no_init -no_splash -threads 1 -exit $(ROOT)/scripts/sram_paths.tcl || status=1; \
+	done; exit $$status
 
 # Utilization and density by region on both routed levels.
 # Both levels are checked even when the first fails.
