@@ -14,7 +14,9 @@ proc fail {message} {
 }
 
 # INPUTS
-# One corner a session, as sign-off times it, on sign-off's netlist and extraction of the top.
+# One corner a session, as sign-off times it, on sign-off's netlist and extraction of the top. Without a database
+# the SDC's port budgets count the SRAMs into the registers' mean arrival, which moves port paths by a few
+# picoseconds but none of the SRAM's own.
 set corner [setting CORNER slow_1p08V_125C]
 set role [lindex [split $corner _] 0]
 set sram_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
