@@ -537,24 +537,37 @@ CHAN_SIGNOFF_RUN := signoff run signoff/cor_chan.toml --record
 # Release 1.1's top flow ran at 11 threads and its timing ECO at 14; a run repeats exactly only at the same counts.
 HOLD_ECO_CORES ?= 14
 HOLD_ECO_CPUS ?= 0-13
-SIGNOFF_STEPS := "$(MAKE) final-cor_top" "$(MAKE) eco-cor_top NUM_CORES=$(HOLD_ECO_CORES) CPUS=$(HOLD_ECO_CPUS)" \
-  "$(MAKE) base-check" "$(MAKE) metal-eco-cor_top" wait-cor_chan "signoff run signoff/cor_top.toml --record" \
+SIGNOFF_BASE_STEPS := "$(MAKE) final-cor_top" "$(MAKE) eco-cor_top NUM_CORES=$(HOLD_ECO_CORES) CPUS=$(HOLD_ECO_CPUS)"
+SIGNOFF_ECO_STEPS := "$(MAKE) base-check" "$(MAKE) metal-eco-cor_top" wait-cor_chan "signoff run signoff/cor_top.toml --record" \
   "$(MAKE) equivalence" "$(MAKE) base-xor" "$(MAKE) correlation" "$(MAKE) flat-timing" "$(MAKE) hold-share" "$(MAKE) ir-map" "$(MAKE) scan-shift" \
   "$(MAKE) xcheck" "$(MAKE) audit" "$(MAKE) floorplan-final-check" "$(MAKE) views" "$(MAKE) integration-tables RUN=make-signoff-$(COMMIT)"
-signoff: views-cor_chan
-	@failed=0; begin=$$(date +%s); : > $(BUILD)/signoff_steps.txt; \
-	taskset -c $(SIDE_CPUS) $(CHAN_SIGNOFF_RUN) > $(BUILD)/signoff_cor_chan.log 2>&1 & chan=$$!; \
-	for step in $(SIGNOFF_STEPS); do \
+
+# Steps with their status and wall time in STEPS_FILE: $(call signoff_steps,STEPS). Without a partition sign-off
+# running beside them (chan unset), wait-cor_chan reads the verdict of the one that ran before.
+signoff_steps = failed=0; begin=$$(date +%s); : > $(STEPS_FILE); \
+	for step in $(1); do \
 	  start=$$(date +%s); \
 	  if [ "$$step" = wait-cor_chan ]; then \
 	    step="$(CHAN_SIGNOFF_RUN)"; echo "== $$step"; \
-	    if wait $$chan; then status=pass; else status=FAIL; failed=1; fi; tail -60 $(BUILD)/signoff_cor_chan.log; \
+	    if [ -n "$$chan" ]; then wait $$chan; else tail -1 $(BUILD)/signoff_cor_chan.log | grep -q "^SIGNOFF PASS"; fi \
+	      && status=pass || { status=FAIL; failed=1; }; tail -60 $(BUILD)/signoff_cor_chan.log; \
 	  else \
 	    echo "== $$step"; if $$step; then status=pass; else status=FAIL; failed=1; fi; \
 	  fi; \
-	  echo "$$status  $$(( $$(date +%s) - start )) s  $$step" >> $(BUILD)/signoff_steps.txt; \
-	done; echo "total  $$(( $$(date +%s) - begin )) s" >> $(BUILD)/signoff_steps.txt; \
-	cat $(BUILD)/signoff_steps.txt; exit $$failed
+	  echo "$$status  $$(( $$(date +%s) - start )) s  $$step" >> $(STEPS_FILE); \
+	done; echo "total  $$(( $$(date +%s) - begin )) s" >> $(STEPS_FILE); \
+	cat $(STEPS_FILE); exit $$failed
+
+.PHONY: signoff-eco
+signoff: STEPS_FILE = $(BUILD)/signoff_steps.txt
+signoff: views-cor_chan
+	@taskset -c $(SIDE_CPUS) $(CHAN_SIGNOFF_RUN) > $(BUILD)/signoff_cor_chan.log 2>&1 & chan=$$!; \
+	$(call signoff_steps,$(SIGNOFF_BASE_STEPS) $(SIGNOFF_ECO_STEPS))
+
+# The release 1.2 steps alone, from the base check on, for a run whose base steps have ended.
+signoff-eco: STEPS_FILE = $(BUILD)/signoff_steps_eco.txt
+signoff-eco:
+	@chan=; $(call signoff_steps,$(SIGNOFF_ECO_STEPS))
 
 # The flow's global-route slack at its worst hundred endpoints against sign-off's, within 0.2 ns.
 .PHONY: correlation floorplan-final-check
