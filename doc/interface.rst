@@ -644,8 +644,8 @@ Where two requests can meet on one resource, the table gives the outcome as seen
        Its pass 0 preload would have read the word at edge s_last - 12, and the port takes the word in cycle s_last + 6.
        With the payload in cycle s_last - 22 the port takes the word in cycle s_last - 19, and the map runs.
        With the ``REG_WRITE``'s last word in cycle s_last - 18 the map runs on code 0, and the word of code 1 that still waits refuses nothing.
-       When the whole of code 1 is sent instead, a word whenever ``pkt_ready`` allows and the ``REG_WRITE`` right behind it, three earlier code words wait as the last one transfers.
-       The last word then transfers in s_last - 34 or s_last - 28, but in none of the cycles between, and the map runs in the first case and is refused in the second.
+       When a three-word ``CODE_WRITE`` is sent instead, a word a cycle with the ``REG_WRITE`` right behind it, two earlier code words wait as the last one transfers.
+       With the last payload word in cycle s_last - 27 the map is refused (the port takes the word in cycle s_last + 6), and with it in s_last - 28 the map runs (the word is taken in cycle s_last - 20).
        To avoid refused maps, the last payload word of a ``CODE_WRITE`` must transfer at least 22 cycles before the map start that takes its code, in cycle s_last - 38 or earlier.
        When no earlier code word still waits for the code SRAM as it transfers, 7 cycles are enough (cycle s_last - 23).
        A map can be refused only when that word transfers in cycles s_last - 37 to s_last - 21, and with no earlier code word waiting only in s_last - 22 or s_last - 21.

@@ -176,6 +176,61 @@ it. The value cycle of a beat stays t + 2, so ``REPLY_VALUES`` is unchanged. On 
 beat comes in t + 4, ``replies.first_beat`` fails in all 11 runs (132 beats), and no other check fails. This
 change goes in with the RTL change, and the figures above are those of the bench before it.
 
+Late code words
+---------------
+
+Release 1.2 refuses a map whose code still has a word in the generator's write buffer at its map start, not taken
+by the port in that cycle. The ``reconfig`` run adds, after a core reset, the case ``late_code``: 13 back-to-back
+intervals whose packet words go out at cycles that the model's cycle model of the packet port, the decoder's code
+register, the write buffer and the SRAM port gives (``run_timed``). Each word's transfer cycle must match the model,
+each map start's admission must agree with the scoreboard, and a refused map must show in ``MAP_REFUSE_COUNT``,
+``STATUS`` and the missing results. The run has its own watchdog of 400,000 cycles and takes 280,125.
+
+The edges, with rate 0.5 from phase 1 chip in all four velocities, no drift and maps back to back:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Refused
+     - Accepted
+   * - one-word ``CODE_WRITE``, no earlier code word waiting
+     - payload in s_last - 21, word taken in s_last + 6
+     - payload in s_last - 22, word taken in s_last - 19
+   * - three-word ``CODE_WRITE``, a word a cycle, two earlier words waiting
+     - last payload in s_last - 27, word taken in s_last + 6
+     - last payload in s_last - 28, word taken in s_last - 20
+
+The same cycles with no map in generation are accepted, a word of another code refuses nothing (held code 1 with a
+map on code 0, and held code 0 with a map on code 2), an interval that aborts after its map start counts no
+refusal, and four different rates move the late word's write after pass 1's preload (taken in s_last + 48).
+
+Each planted fault was run in a scratch copy. The bench before this case passes all 12 runs on the first four.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - First failure in ``reconfig``
+   * - release 1.1's RTL
+     - ``MAP_REFUSE_COUNT`` expected 1, seen 0
+   * - code compare inverted
+     - the same
+   * - held flag without the port's read
+     - ``MAP_REFUSE_COUNT`` expected 2, seen 3 (interval 10)
+   * - compare on bit 0 only
+     - the same (interval 9)
+   * - ``pkt_ready`` high only with the input buffer empty
+     - ``model.transfer_cycle``
+   * - an altered code in ``maps.hex``
+     - ``model.agreement``
+
+``signoff run signoff/cor_top.toml --only lock,design,bench,coverage,mutants`` passed with the case in: 99.76% of
+lines (816 of 818) and 99.42% of branches, 27 of 30 mutants caught over all modules and 15 of 20 in control logic.
+The one mutant drawn in the new logic (``code_sel[1]`` held at 1 in the compare) is caught by ``reconfig`` alone,
+and the survivors are the earlier ones. The refused windows of the three-word case between s_last - 27 and
+s_last - 23 come from a sweep of the model, of which only s_last - 27 and s_last - 28 ran on the RTL.
+
 What is still open or unchecked
 -------------------------------
 
