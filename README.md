@@ -7,14 +7,25 @@ restricted cell list at 115 MHz, as a top level `cor_top` with four hardened par
 
 ![cor_top routed on its area map](runs/img/cor_top_92ecb50_route.png)
 
-Both levels are signed off at release 1.1: `make signoff` from a clean checkout at commit `92ecb50`, resumed from the
-hold ECO at `c996596`, ended with SIGNOFF PASS for the partition `cor_chan` (29 checks) and for the top `cor_top` (30
-checks). Every own check of that run passed but two: the routed floorplan check's density at the top (90.4% in the
-densest 100 um bin against 65%) and the correlation of the flow's slack with sign-off's (0.312 ns against 0.2 ns). The
-east FIFO bank's routed clock lead also stays below its window (0.883 ns against 0.9 to 1.0 ns). These items stand with
-their figures and causes in `signoff/pending`.
+Release 1.2 refuses a map whose code still has a word on its way to the code SRAM at its map start, and makes that
+change on release 1.1's routed top in the metal layers alone, on nine of the top's spare cells. @@VERDICT@@
 
 ## Release
+
+Release 1.2 is commit `@@COMMIT@@`. @@RUN@@
+
+- The change: a map is refused, like a map whose code is not loaded, when a word of its code waits in the generator's
+  write buffer at its map start and the port does not take it in that cycle (no pass runs, `MAP_REFUSE_COUNT`
+  increments and the map sequence does not step). It is specified in
+  [Dipladenia-COR specification](doc/specification.rst), Replica SRAM bandwidth, and
+  [Dipladenia-COR interface](doc/interface.rst), Shared resources, row code SRAM.
+- Masks: @@MASKS@@
+- Spare cells: @@SPARES@@
+- ECO nets: @@NETS@@
+- The base: @@BASE@@
+
+The figures of release 1.2 are in the table below; [metal-only ECO](runs/metal_eco.rst) has the change, the trials
+and the run's reports.
 
 Release 1.1 is commit `c996596`. `make signoff NUM_CORES=11 CPUS=0-10 SIDE_CPUS=11-14` ran at `92ecb50` from a clean
 checkout through routing, stopped in the hold ECO on a name clash of its antenna diodes, and ran from the ECO to its
@@ -29,6 +40,13 @@ of release 1.0 and changes the floorplan, the clock tree, the flow and their scr
   check read the cells' Liberty that sign-off reads, which closed the 30 ps gap between flat timing and sign-off on
   the top's worst hold path;
 - hand-off views that name their files relative to the views folder, with a read-back that fails on a machine path.
+
+Both levels were signed off at release 1.1: `make signoff` from a clean checkout at commit `92ecb50`, resumed from the
+hold ECO at `c996596`, ended with SIGNOFF PASS for the partition `cor_chan` (29 checks) and for the top `cor_top` (30
+checks). Every own check of that run passed but two: the routed floorplan check's density at the top (90.4% in the
+densest 100 um bin against 65%) and the correlation of the flow's slack with sign-off's (0.312 ns against 0.2 ns). The
+east FIFO bank's routed clock lead also stays below its window (0.883 ns against 0.9 to 1.0 ns). These items stand with
+their figures and causes in `signoff/pending`.
 
 An earlier run at `27f7d16` stopped in the partition's clock tree step and was fixed in `92ecb50`. Six area maps of
 the top were placed and none was taken ([area map trials](runs/area_map_trials.rst)).
