@@ -202,6 +202,42 @@ formal-test:
 	  echo "formal-test: the proof of unit_load did not fail on the planted fault"; exit 1; \
 	fi
 
+# EQUIVALENCE
+
+# The routed top's netlist against the top's RTL in functional mode (scripts/equivalence), with the partitions, the
+# SRAMs and the clock gates as black boxes on both sides. Release 1.1's RTL is rtl/ with the files in
+# flow/cor_top/base_rtl: make equivalence EQUIV_NETLIST=<release 1.1 netlist> EQUIV_RTL='$(RELEASE_1_1_RTL)'.
+# An unproven point, an unmatched register or the time limit fails the target.
+TOP_RTL := $(filter-out $(addprefix rtl/,cor_chan.sv cor_bank.sv cor_capture.sv cor_fanout.sv cor_unit.sv cor_unload.sv), \
+  $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ROOT)/design.json"))["files"]))'))
+RELEASE_1_1_RTL := $(foreach file,$(TOP_RTL),$(firstword $(wildcard flow/cor_top/base_rtl/$(notdir $(file))) $(file)))
+EQUIV_NETLIST ?= $(call results,cor_top)/6_final.v
+EQUIV_RTL ?= $(TOP_RTL)
+EQUIV_CHAN_LIB ?= $(call results,cor_chan)/cor_chan_slow.lib
+EQUIV_OUT ?= $(BUILD)/equivalence/top
+EQUIV_TIMEOUT ?= 2400
+SRAM_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+# Equivalence run: $(call equivalence,NETLIST,RTL FILES,OUTPUT FOLDER)
+equivalence = cd $(ROOT) && $(PINNED) python3 scripts/equivalence/equivalence.py --netlist $(1) --rtl $(2) \
+  --cell-lib $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  --macro-libs $(SRAM_LIBS)/RM_IHPSG13_1P_256x16_c2_bm_bist_slow_1p08V_125C.lib \
+  $(SRAM_LIBS)/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib $(EQUIV_CHAN_LIB) --out $(3) --timeout $(EQUIV_TIMEOUT)
+
+.PHONY: equivalence equivalence-test
+equivalence:
+	$(call equivalence,$(EQUIV_NETLIST),$(EQUIV_RTL),$(EQUIV_OUT))
+
+# Release 1.1's routed top lacks the change of release 1.2, so against rtl/ the proof must fail at the sequencer's
+# map_code_ready. The metal-only ECO keeps that netlist as 6_base.v.
+EQUIV_BASE_NETLIST ?= $(call results,cor_top)/6_base.v
+equivalence-test:
+	@report=$$($(call equivalence,$(EQUIV_BASE_NETLIST),$(TOP_RTL),$(BUILD)/equivalence/test) 2>&1); status=$$?; \
+	echo "$$report"; \
+	if [ $$status -ne 1 ] || ! grep -q "^  UNPROVEN u_sequencer/map_code_ready " <<<"$$report" || \
+	  ! grep -q "^EQUIVALENCE FAIL" <<<"$$report"; then \
+	  echo "equivalence-test: the proof did not fail at u_sequencer/map_code_ready"; exit 1; \
+	fi
+
 # FLOORPLAN CHECKS
 
 TURNED := $(BUILD)/check/turned_bank.odb
