@@ -208,11 +208,11 @@ formal-test:
 # SRAMs and the clock gates as black boxes on both sides. Release 1.1's RTL is rtl/ with the files in
 # flow/cor_top/base_rtl: make equivalence EQUIV_NETLIST=<release 1.1 netlist> EQUIV_RTL='$(RELEASE_1_1_RTL)'.
 # An unproven point, an unmatched register or the time limit fails the target.
-TOP_RTL := $(filter-out $(addprefix rtl/,cor_chan.sv cor_bank.sv cor_capture.sv cor_fanout.sv cor_unit.sv cor_unload.sv), \
+TOP_RTL_FILES := $(filter-out $(addprefix rtl/,cor_chan.sv cor_bank.sv cor_capture.sv cor_fanout.sv cor_unit.sv cor_unload.sv), \
   $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ROOT)/design.json"))["files"]))'))
-RELEASE_1_1_RTL := $(foreach file,$(TOP_RTL),$(firstword $(wildcard flow/cor_top/base_rtl/$(notdir $(file))) $(file)))
+RELEASE_1_1_RTL := $(foreach file,$(TOP_RTL_FILES),$(firstword $(wildcard flow/cor_top/base_rtl/$(notdir $(file))) $(file)))
 EQUIV_NETLIST ?= $(call results,cor_top)/6_final.v
-EQUIV_RTL ?= $(TOP_RTL)
+EQUIV_RTL ?= $(TOP_RTL_FILES)
 EQUIV_CHAN_LIB ?= $(call results,cor_chan)/cor_chan_slow.lib
 EQUIV_OUT ?= $(BUILD)/equivalence/top
 EQUIV_TIMEOUT ?= 2400
@@ -231,7 +231,7 @@ equivalence:
 # map_code_ready. The metal-only ECO keeps that netlist as 6_base.v.
 EQUIV_BASE_NETLIST ?= $(call results,cor_top)/6_base.v
 equivalence-test:
-	@report=$$($(call equivalence,$(EQUIV_BASE_NETLIST),$(TOP_RTL),$(BUILD)/equivalence/test) 2>&1); status=$$?; \
+	@report=$$($(call equivalence,$(EQUIV_BASE_NETLIST),$(TOP_RTL_FILES),$(BUILD)/equivalence/test) 2>&1); status=$$?; \
 	echo "$$report"; \
 	if [ $$status -ne 1 ] || ! grep -q "^  UNPROVEN u_sequencer/map_code_ready " <<<"$$report" || \
 	  ! grep -q "^EQUIVALENCE FAIL" <<<"$$report"; then \
