@@ -154,3 +154,12 @@ checks, the hand-off views (`make views`, written to `build/views/`) and the int
 177 minutes with the ECO at release 1.0, and at 11 threads about 3 hours at release 1.1 (each stage's time is in the
 run records), and runs outside CI.
 `make formal` runs the mutant proofs (about 15 minutes) and also stays outside CI.
+
+Since release 1.2, `make signoff` rebuilds release 1.1's top as the base, compares it layer by layer with release
+1.1's digests (`make base-check`), runs the metal-only ECO (`make metal-eco-cor_top`), signs the ECO'd top off, and
+adds the equivalence proof of its netlist against the RTL (`make equivalence`) and the XOR of its GDS against the
+base (`make base-xor`). `make signoff-eco` runs those steps alone on a build whose base steps have ended. Four tests
+need a routed build and run by hand, each expected to fail on its bad input: `make metal-eco-test` (a change list
+that names a cell that is not a spare), `make gds-test` (a partition GDS with one cell moved by a site and a stray
+layer, rejected by the digest and the XOR), `make equivalence-test` (release 1.1's netlist against the changed RTL,
+unproven at `u_sequencer/map_code_ready`) and `make floorplan-top-check-test`.
