@@ -228,14 +228,26 @@ equivalence:
 	$(call equivalence,$(EQUIV_NETLIST),$(EQUIV_RTL),$(EQUIV_OUT))
 
 # Release 1.1's routed top lacks the change of release 1.2, so against rtl/ the proof must fail at the sequencer's
-# map_code_ready. The metal-only ECO keeps that netlist as 6_base.v.
+# map_code_ready. The metal-only ECO keeps that netlist as 6_base.v. A copy of it with one flop renamed and one
+# pass-through flop on the core clock (tests/cases/equivalence_mutant.py) must fail the register and clock checks
+# against release 1.1's RTL, although the proofs cover every point of that copy.
 EQUIV_BASE_NETLIST ?= $(call results,cor_top)/6_base.v
+EQUIV_MUTANT := $(BUILD)/equivalence/mutant.v
 equivalence-test:
 	@report=$$($(call equivalence,$(EQUIV_BASE_NETLIST),$(TOP_RTL),$(BUILD)/equivalence/test) 2>&1); status=$$?; \
 	echo "$$report"; \
 	if [ $$status -ne 1 ] || ! grep -q "^  UNPROVEN u_sequencer/map_code_ready " <<<"$$report" || \
 	  ! grep -q "^EQUIVALENCE FAIL" <<<"$$report"; then \
 	  echo "equivalence-test: the proof did not fail at u_sequencer/map_code_ready"; exit 1; \
+	fi
+	mkdir -p $(dir $(EQUIV_MUTANT))
+	python3 $(ROOT)/tests/cases/equivalence_mutant.py $(EQUIV_BASE_NETLIST) $(EQUIV_MUTANT)
+	@report=$$($(call equivalence,$(EQUIV_MUTANT),$(RELEASE_1_1_RTL),$(BUILD)/equivalence/mutant) 2>&1); status=$$?; \
+	echo "$$report"; \
+	if [ $$status -ne 1 ] || ! grep -q "^  UNMATCHED netlist register: u_result/roomy$$" <<<"$$report" || \
+	  ! grep -q "^  UNMATCHED RTL register: u_result/room$$" <<<"$$report" || \
+	  ! grep -qF "  CLOCK    u_passthru/stage[7]: RTL clk_pt, netlist clk_core" <<<"$$report"; then \
+	  echo "equivalence-test: the register and clock checks did not reject the renamed flop and the moved clock"; exit 1; \
 	fi
 
 # FLOORPLAN CHECKS

@@ -323,6 +323,8 @@ def main():
             raise Failure(f"prepare stopped (exit {status}), see {arguments.out}/prepare.log")
 
         # REGISTER MATCHING
+        summary.append("mode       functional: scan_en and scan_mode held at 0, scan_out[18:16] (the top's own chains) "
+                       "not compared")
         design = json.load(open(os.path.join(arguments.out, "registers.json")))
         kept, dropped, hints, unmatched_gold, unmatched_gate, clocks, clock_mismatches = check_registers(
             design, registers, encoded)
