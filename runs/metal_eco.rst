@@ -80,3 +80,64 @@ On that trial database, ``signoff run --only frozen,equiv,rtl,slack,electrical,a
 ``equiv`` against the changed RTL's netlist, ``rtl`` against the changed RTL, and ``frozen`` with base layers,
 placement, ports, pins and outline kept. Setup slack was +0.640 ns and hold +0.048 ns, as in release 1.1.
 ``make base-xor`` found no difference on any base layer and reported Metal1 to Metal5 and Via1 to Via4 as changed.
+
+The release run
+---------------
+
+``make signoff`` rebuilt release 1.1's top and ran the stage at 11 threads (run record *Release runs*, Run at
+0697e79 and dd50483). It took 283 s and gave the same routing as the last trial: 23 nets with 3,429.6 um of wire,
+every other net with its own wires. The reconnected nets and their lengths, from
+``reports/.../metal/8_metal_wires.txt``:
+
+::
+
+    net                                                 base um     ECO um
+    code_sel[0]                                           102.1      182.2
+    code_sel[1]                                           347.6      432.2
+    eco_code_differs                                        0.0      193.9
+    eco_code_late                                           0.0      302.9
+    eco_code_match_0                                        0.0       13.8
+    eco_code_match_1                                        0.0      205.1
+    eco_ready_select                                        0.0       83.5
+    eco_ready_select_inverse                                0.0      198.0
+    eco_word_not_held                                       0.0      219.1
+    eco_write_code_inverse_0                                0.0      197.8
+    eco_write_code_inverse_1                                0.0      121.3
+    spare_x1420_y0771_high                                 17.5        0.0
+    spare_x1629_y0960_high                                 16.7        0.0
+    u_replica/_0656_                                       73.1      133.9
+    u_replica/write_address[6]                             70.2      540.1
+    u_replica/write_address[7]                             71.2      287.6
+    u_replica/write_pending                                20.5      109.2
+    u_sequencer/_397_                                       7.3      134.9
+    (and five tie nets of the groups, 9.7 to 17.6 um each)
+    wire of the reconnected nets                                    3429.6
+
+Two tie-high nets lost every load and keep no wire. ``code_sel[1]`` and ``write_address[6]`` grew the most, since
+their new loads sit 100 to 200 um from their old ones.
+
+Checks seen to fail
+-------------------
+
+* ``make metal-eco-test``: the change list ``tests/cases/eco_not_spare.eco`` stops the stage with
+  ``FLW-0960 ... u_replica/_1129_ is not a spare cell of this level`` (on the trial database, 15 s).
+* ``make own-checks-quick-test`` includes ``scripts/eco_nets.py`` on ``tests/cases/eco_nets``, where a net that the
+  list does not name has other wires: ``FAIL: 1 nets that the ECO did not reconnect have other wires: held``.
+* ``make gds-test`` moves one logic cell of release 1.1's partition GDS by a site and adds a shape on a layer outside
+  the kit. The digest fails on 10 layers, and the XOR fails on Activ, GatPoly, Cont, pSD and the stray layer, with
+  Metal1 reported as changed.
+* ``make equivalence-test`` proves release 1.1's routed netlist against the changed RTL, which fails with one point
+  unproven (``UNPROVEN u_sequencer/map_code_ready``), and a copy of it with one flop renamed and one pass-through flop
+  moved to the core clock, which fails on the unmatched registers and the clock. Release 1.1's netlist against
+  release 1.1's RTL proves in full (6,550 points, 401 s).
+
+These ran on release 1.1's build of ``c996596`` and on the trial database, not in the release run.
+
+What is not checked
+-------------------
+
+* The equivalence proof matches registers by name from equal reset states, and proves clock gates only through their
+  enables and through each register pair's clock source. Power pins are not compared.
+* The XOR compares texts by string and position, not by orientation or size.
+* The router's own antenna check found no violation on the ECO's nets, and sign-off's ``antenna`` check passed; the
+  stricter antenna deck was not run on the ECO's GDS.

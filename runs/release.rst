@@ -4,6 +4,138 @@ Release runs
 Each run is ``make signoff`` from a clean checkout (an empty ``build/`` link), with the flows on the cores of ``CPUS`` at ``NUM_CORES`` threads and the partition's sign-off on ``SIDE_CPUS`` beside the top's flow: cores 0 to 7 and 8 to 14 up to release 1.0, and cores 0 to 10 and 11 to 14 from release 1.1.
 A release is the commit of a run that ended with every step's status recorded.
 
+Run at 0697e79 and dd50483, release 1.2
+---------------------------------------
+
+``make signoff NUM_CORES=11 CPUS=0-10 SIDE_CPUS=11-14`` ran from a clean checkout of commit ``0697e79`` through the
+partition, its sign-off, the top's flow and the top's hold ECO at 14 threads, which rebuild release 1.1.
+That commit held an early version of the metal-only ECO, which rerouted other nets, so the run was stopped as its
+base check began (a target that commit lacked) and before its ECO step did anything.
+The same build was resumed at commit ``dd50483`` with ``make signoff-eco NUM_CORES=11 CPUS=0-10``, the release 1.2
+steps from the base check on, and ``dd50483`` is the release 1.2 commit.
+Both levels signed off: ``SIGNOFF PASS cor_chan: 29 passed`` and ``SIGNOFF PASS cor_top: 31 passed``, with
+``frozen`` among the top's checks.
+
+::
+
+    pass  6058 s  make final-cor_top                          (0697e79)
+    pass  1239 s  make eco-cor_top NUM_CORES=14 CPUS=0-13     (0697e79)
+    FAIL  0 s  make base-check                                (0697e79, no such target; stopped)
+@@STEPS@@
+
+The partition's flow and views took 28 minutes before the first step, and the partition's sign-off ran beside the
+top's flow.
+
+The base
+~~~~~~~~
+
+The top's flow read release 1.1's copies of the three changed RTL files (``flow/cor_top/base_rtl``). Its synthesised
+netlist equals release 1.1's apart from the files' paths in the source attributes, its placed database equals
+release 1.1's byte for byte, and so does the routed DEF before the hold ECO. ``make base-check`` compared the rebuilt
+base, the routed top after its hold ECO, with the digests that ``scripts/gds/digest.py`` took from the release 1.1
+build of ``c996596`` (38 layers), and the partition's GDS (34 layers), LEF and three Liberty views with theirs:
+
+::
+
+    PASS: .../cor_top/base/6_final.gds (cor_top) against .../flow/cor_top/release_1_1_top.digest, 0 differences
+    PASS: .../cor_chan/base/6_final.gds (cor_chan) against .../flow/cor_chan/release_1_1_chan.digest, 0 differences
+
+The partition's sign-off gave the same figures as release 1.1's.
+
+The ECO
+~~~~~~~
+
+The metal-only ECO (``make metal-eco-cor_top``, 283 s) took nine spare cells, reconnected 27 pins, made 9 nets and
+routed the 23 nets whose pins changed, with the other 34,372 routed nets held; the router went from 39 violations to
+0 in four passes, and ``check_antennas`` found none. ``scripts/eco_nets.py`` compared every net's wires with the
+base's:
+
+::
+
+    23 nets reconnected, 9 made, 0 removed, 14 with other wires
+    wire of the reconnected nets                                    3429.6
+    PASS: every other net keeps its wires
+
+Sign-off's ``frozen`` check, against the base database kept as ``6_base.odb``, read 0 cells added, removed, resized
+or moved and 23 nets rerouted, and passed base layers, placement, ports, pins and outline.
+
+The proofs
+~~~~~~~~~~
+
+``make equivalence`` (``scripts/equivalence``) proved the ECO's routed netlist equal to the changed RTL, with the
+partitions, SRAMs and clock gates as black boxes and registers matched by name:
+
+::
+
+    registers  4328 matched by name, 4 through state encodings, 75 of the RTL dropped by synthesis and compared with a net of the netlist (list in registers.txt)
+    clocks     4328 register pairs on the same clock: u_replica/u_engine_gate/u_icg.GCLK 2112, clk_core 1244, clk_pt 342, u_decoder/u_shadow_gate/u_icg.GCLK 315, u_decoder/u_stage_gate/u_icg.GCLK 315
+    points     6550 proven, 0 unproven of 6550
+    EQUIVALENCE PASS
+
+Sign-off's own ``equiv`` (against the changed RTL's netlist) and ``rtl`` (against the changed RTL) passed too, and
+its ``gatesim`` ran every bench run, the ``reconfig`` run with the case ``late_code`` and the ordinary maps among
+them, on the ECO's final netlist from three random starts and from all ones (24 items).
+
+``make base-xor`` XORed every layer of the ECO's GDS against the base kept as ``6_base.gds`` (294 s):
+
+::
+
+    Metal and via layers changed: Metal1.drawing, Metal2.drawing, Via1.drawing, Via2.drawing, Metal3.drawing, Via3.drawing, Metal4.drawing, Via4.drawing, Metal5.drawing
+    PASS: 0 base or unknown layers differ, 38 layers in 294 s
+
+The change needs the nine masks Metal1 to Metal5 and Via1 to Via4. The changed shapes lie between x 1420 and 1748 um
+and y 770 and 1020 um.
+
+.. image:: img/cor_top_release_1_2_eco.png
+   :alt: The ECO's area of the top, x 1380 to 1800 um and y 740 to 1060 um, with the 23 rerouted nets highlighted
+
+.. list-table:: Sign-off slack, release 1.2 run (ns, worst endpoint; TNS 0 everywhere)
+   :header-rows: 1
+
+   * - Level, mode
+     - Setup slow
+     - Setup typ
+     - Setup fast
+     - Hold slow
+     - Hold typ
+     - Hold fast
+   * - cor_chan, func
+     - +1.883
+     - +3.341
+     - +3.627
+     - +0.184
+     - +0.087
+     - +0.020
+   * - cor_chan, shift
+     - +16.357
+     - +17.740
+     - +18.507
+     - +0.184
+     - +0.087
+     - +0.020
+   * - cor_top, func
+     - +0.640
+     - +1.832
+     - +2.515
+     - +0.126
+     - +0.086
+     - +0.048
+   * - cor_top, shift
+     - +16.295
+     - +17.646
+     - +18.408
+     - +0.126
+     - +0.086
+     - +0.048
+
+Flat timing across both levels read the same slack as in release 1.1 (top setup +0.703 ns at slow, hold +0.038 ns
+at fast; partition +1.883 ns and +0.020 ns). Through the ECO's nine nets, the worst setup path is +3.773 ns at slow
+(func) and the worst hold path +0.433 ns at fast, both ending at ``u_sequencer/map_code_ready``. Hold buffers,
+IR drop (top with partition 0.229% and 0.257%), scan shift (19 chains, 16,380 flops; the 44 spare flops of the top and the 116 of the partitions
+left out) and the audit are those of release 1.1. The correlation check read a mean of -0.213 ns and 0.306 ns at
+most (``u_decoder/address[4]``), and the routed floorplan check failed on the top's densest bin alone (90.4%), as in
+release 1.1; both stay in ``signoff/pending``, since the base layers do not change.
+
 Run at 92ecb50 and c996596, release 1.1
 ---------------------------------------
 

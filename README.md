@@ -8,21 +8,35 @@ restricted cell list at 115 MHz, as a top level `cor_top` with four hardened par
 ![cor_top routed on its area map](runs/img/cor_top_92ecb50_route.png)
 
 Release 1.2 refuses a map whose code still has a word on its way to the code SRAM at its map start, and makes that
-change on release 1.1's routed top in the metal layers alone, on nine of the top's spare cells. @@VERDICT@@
+change on release 1.1's routed top in the metal layers alone, on nine of the top's spare cells. Both levels are signed off at release 1.2: `make signoff` from a clean checkout at commit `0697e79`, resumed
+from its base check at `dd50483`, rebuilt release 1.1 exactly, ran the ECO and ended with SIGNOFF PASS for the
+partition `cor_chan` (29 checks) and for the ECO'd top `cor_top` (31 checks, `frozen` among them). The equivalence
+proof of the ECO's netlist against the changed RTL passed, and the XOR found no base layer changed. Three items stay
+in `signoff/pending` with their figures and causes: the top's densest bin, the east FIFO bank's clock lead and the
+flow-to-sign-off slack correlation, none of which a metal-only change can move.
 
 ## Release
 
-Release 1.2 is commit `@@COMMIT@@`. @@RUN@@
+Release 1.2 is commit `dd50483`. `make signoff NUM_CORES=11 CPUS=0-10 SIDE_CPUS=11-14` ran from a clean checkout of `0697e79`
+through the partition, its sign-off, the top's flow and the top's hold ECO. That commit still held an early ECO
+stage, so the run was stopped when its base check began and resumed at `dd50483` with `make signoff-eco`, the
+release 1.2 steps ([release runs](runs/release.rst), Run at 0697e79 and dd50483).
 
 - The change: a map is refused, like a map whose code is not loaded, when a word of its code waits in the generator's
   write buffer at its map start and the port does not take it in that cycle (no pass runs, `MAP_REFUSE_COUNT`
   increments and the map sequence does not step). It is specified in
   [Dipladenia-COR specification](doc/specification.rst), Replica SRAM bandwidth, and
   [Dipladenia-COR interface](doc/interface.rst), Shared resources, row code SRAM.
-- Masks: @@MASKS@@
-- Spare cells: @@SPARES@@
-- ECO nets: @@NETS@@
-- The base: @@BASE@@
+- Masks: Metal1 to Metal5 and Via1 to Via4, nine masks, from the XOR of the ECO's GDS against the base (every
+  other layer of the kit's layer properties XORs empty). TopMetal1, TopMetal2 and the top vias are unchanged.
+- Spare cells: nine of the top's 264 spare gates and flops, in six of its 44 groups (the inverters of groups
+  x1524_y0771, x1629_y0771 and x1733_y0771, the muxes of x1629_y0771 and x1629_y0960, the NANDs of x1420_y0771 and
+  x1629_y0960, the NORs of x1629_y0771 and x1733_y0960); 255 stay free, and all 29 groups of the partition stay
+  free. The views' `<level>_spares.txt` marks each spare used or free.
+- ECO nets: 27 pins reconnected, 9 nets made, and the 23 nets whose pins changed rerouted with 3,430 um of wire; every
+  other net keeps its wires, and no cell is added, removed, resized or moved.
+- The base: the routed top after its hold ECO, rebuilt from committed files at release 1.1's thread counts (11 for
+  the flow, 14 for the hold ECO), equals release 1.1's build layer by layer, and so do the partition's GDS and views.
 
 The figures of release 1.2 are in the table below; [metal-only ECO](runs/metal_eco.rst) has the change, the trials
 and the run's reports.
@@ -60,44 +74,52 @@ short of hold at one endpoint; the ECO in `make signoff` closed that.
 
 ## Targets and measured results
 
-Figures come from the release 1.1 run (`make signoff` from a clean checkout at commit `92ecb50`, recorded in
-[release runs](runs/release.rst)) unless the row names another run.
+Figures come from the release 1.2 run (`make signoff` from a clean checkout at commit `0697e79`, resumed at `dd50483`,
+recorded in [release runs](runs/release.rst)) unless the row names another run. The flow's figures (overflow,
+antennas, spare cells, clock leads) are those of the rebuilt base, which equals release 1.1's.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | PASS, 29 checks | release 1.1 run, `92ecb50` |
-| Partition setup, func, slow / typ / fast | slack >= 0 at 8.695 ns | +1.883 / +3.341 / +3.627 ns (shift +16.357 ns at slow); TNS 0 | release 1.1 run, `92ecb50` |
-| Partition hold, slow / typ / fast | slack >= 0 | +0.184 / +0.087 / +0.020 ns, both modes; TNS 0 | release 1.1 run, `92ecb50` |
-| Partition port-register skew | at most 0.5 ns | 0.260 ns | release 1.1 run, `92ecb50` |
-| Partition outline | die at most 1,087,000 um2 | 1,623.36 x 669.06 um, 1,086,125 um2 | release 1.1 run, `92ecb50` |
-| Partition utilization | 52% | 52.2% routed (391,488 um2 with 3,895 um2 of spare cells); densest 100 um bin 58.8% placed, 63.4% routed (floorplan check's limits 59.1% and 65%) | release 1.1 run, `92ecb50` |
-| Partition power, IR | 1.5% a level | 36.2 mW; 0.058% (VDD), 0.048% (VSS) | release 1.1 run, `92ecb50` |
-| Top sign-off | SIGNOFF PASS | PASS, 30 checks | release 1.1 run, `92ecb50` |
-| Top setup, func, slow / typ / fast | slack >= 0 | +0.640 / +1.832 / +2.515 ns (shift +16.295 ns at slow); TNS 0 | release 1.1 run, `92ecb50` |
-| Top hold, slow / typ / fast | slack >= 0 | +0.126 / +0.086 / +0.048 ns, both modes; TNS 0 | release 1.1 run, `92ecb50` |
-| Flat timing across levels | slack >= 0 | top setup +0.703 ns at slow, hold +0.038 ns at fast; partition +1.883 ns, +0.020 ns | release 1.1 run, `92ecb50` |
-| Top global-route overflow | none | 0 (26.6% of the resources used) | release 1.1 run, `92ecb50` |
-| Top outline | 2:1, die at most 6,126,000 um2 | 3,484.80 x 1,742.58 um, 6,072,543 um2; 594,319 um2 of cells, 54.1% of the rows; densest bin 87.9% placed, 90.4% routed (floorplan check's limits 59.1% and 65%) | release 1.1 run, `92ecb50` |
-| Top antennas | none at sign-off | 0 (54 diodes in two rounds after detailed routing, 4 more in the ECO) | release 1.1 run, `92ecb50` |
-| Flow against sign-off slack | within 0.2 ns at the worst 100 paths | mean 0.216 ns, largest 0.312 ns (flow pessimistic); missed | release 1.1 run, `92ecb50` |
-| SRAM clock lead, slow | 0.9 to 1.0 ns | routed: top 0.938, 0.909, 0.883 ns (code SRAM, west bank, east bank); partition banks 0.942, 0.942 ns; the east bank misses | release 1.1 run, `92ecb50` |
-| Spare cells | about 1% of cell area | partition 29 groups, 261 cells, 3,895 um2 (0.99%); top 44 groups, 396 cells, 5,908 um2 (0.99%) | release 1.1 run, `92ecb50` |
-| Map rate | 16,384 cycles a map | 16,384 (`bench_map_cycles`) | release 1.1 run, `92ecb50` |
-| Latency, last read to first result | 13 cycles at most | 11 (`bench_pass_latency`) | release 1.1 run, `92ecb50` |
-| Hold buffers | under 8% of cell area | 0.17% partition (73), 1.80% top (1,176) | release 1.1 run, `92ecb50` |
-| Static IR drop | 3% a rail, 1.5% a level | top 0.170% / 0.209%, with the partition 0.229% / 0.257% (VDD / VSS) | release 1.1 run, `92ecb50` |
-| Power, slow corner activity of the bench | | top 188.4 mW (partition power from its Liberty view), partition 36.2 mW | release 1.1 run, `92ecb50` |
-| Scan test time at 25 MHz | | 1,996 cycles, 79.84 us a pattern (longest chain 1,995) | release 1.1 run, `92ecb50`; *Dipladenia-COR interface*, Scan test time |
+| Partition sign-off | SIGNOFF PASS | PASS, 29 checks | release 1.2 run, `dd50483` |
+| Partition setup, func, slow / typ / fast | slack >= 0 at 8.695 ns | +1.883 / +3.341 / +3.627 ns (shift +16.357 ns at slow); TNS 0 | release 1.2 run, `dd50483` |
+| Partition hold, slow / typ / fast | slack >= 0 | +0.184 / +0.087 / +0.020 ns, both modes; TNS 0 | release 1.2 run, `dd50483` |
+| Partition port-register skew | at most 0.5 ns | 0.260 ns | release 1.2 run, `dd50483` |
+| Partition outline | die at most 1,087,000 um2 | 1,623.36 x 669.06 um, 1,086,125 um2 | release 1.2 run, `dd50483` |
+| Partition utilization | 52% | 52.2% routed (391,488 um2 with 3,895 um2 of spare cells); densest 100 um bin 58.8% placed, 63.4% routed (floorplan check's limits 59.1% and 65%) | release 1.2 run, `dd50483` |
+| Partition power, IR | 1.5% a level | 36.2 mW; 0.058% (VDD), 0.048% (VSS) | release 1.2 run, `dd50483` |
+| Top sign-off | SIGNOFF PASS | PASS, 31 checks (`frozen`: 0 cells added, removed, resized or moved, 23 nets rerouted) | release 1.2 run, `dd50483` |
+| Metal-only ECO | base layers unchanged | XOR of every base layer empty; Metal1 to Metal5 and Via1 to Via4 changed; 9 spare cells, 23 nets, 3,430 um of wire | release 1.2 run, `dd50483` |
+| ECO netlist against the changed RTL | proved in full | 6,550 points proven, 0 unproven; 4,328 registers matched by name (`make equivalence`, 432 s) | release 1.2 run, `dd50483` |
+| ECO paths, flat timing | slack >= 0 | setup +3.773 ns at slow, hold +0.433 ns at fast, both at `u_sequencer/map_code_ready` | release 1.2 run, `dd50483` |
+| Top setup, func, slow / typ / fast | slack >= 0 | +0.640 / +1.832 / +2.515 ns (shift +16.295 ns at slow); TNS 0 | release 1.2 run, `dd50483` |
+| Top hold, slow / typ / fast | slack >= 0 | +0.126 / +0.086 / +0.048 ns, both modes; TNS 0 | release 1.2 run, `dd50483` |
+| Flat timing across levels | slack >= 0 | top setup +0.703 ns at slow, hold +0.038 ns at fast; partition +1.883 ns, +0.020 ns | release 1.2 run, `dd50483` |
+| Top global-route overflow | none | 0 (26.6% of the resources used) | release 1.2 run, `dd50483` |
+| Top outline | 2:1, die at most 6,126,000 um2 | 3,484.80 x 1,742.58 um, 6,072,543 um2; 594,319 um2 of cells, 54.1% of the rows; densest bin 87.9% placed, 90.4% routed (floorplan check's limits 59.1% and 65%) | release 1.2 run, `dd50483` |
+| Top antennas | none at sign-off | 0 (54 diodes in two rounds after detailed routing, 4 more in the ECO) | release 1.2 run, `dd50483` |
+| Flow against sign-off slack | within 0.2 ns at the worst 100 paths | mean 0.213 ns, largest 0.306 ns (flow pessimistic); missed, cause traced to the flow's port budgets and global-route estimate (`signoff/pending`) | release 1.2 run, `dd50483` |
+| SRAM clock lead, slow | 0.9 to 1.0 ns | routed: top 0.938, 0.909, 0.883 ns (code SRAM, west bank, east bank); partition banks 0.942, 0.942 ns; the east bank misses | release 1.2 run, `dd50483` |
+| Spare cells | about 1% of cell area | partition 29 groups, 261 cells, 3,895 um2 (0.99%); top 44 groups, 396 cells, 5,908 um2 (0.99%) | release 1.2 run, `dd50483` |
+| Map rate | 16,384 cycles a map | 16,384 (`bench_map_cycles`) | release 1.2 run, `dd50483` |
+| Latency, last read to first result | 13 cycles at most | 11 (`bench_pass_latency`) | release 1.2 run, `dd50483` |
+| Hold buffers | under 8% of cell area | 0.17% partition (73), 1.80% top (1,176) | release 1.2 run, `dd50483` |
+| Static IR drop | 3% a rail, 1.5% a level | top 0.170% / 0.209%, with the partition 0.229% / 0.257% (VDD / VSS) | release 1.2 run, `dd50483` |
+| Power, slow corner activity of the bench | | top 188.4 mW (partition power from its Liberty view), partition 36.2 mW | release 1.2 run, `dd50483` |
+| Scan test time at 25 MHz | | 1,996 cycles, 79.84 us a pattern (longest chain 1,995) | release 1.2 run, `dd50483`; *Dipladenia-COR interface*, Scan test time |
 
 ## What is closed and what is open
 
-- Closed: both levels signed off at release 1.1, with spare groups at both levels, the partition's register branches
-  balanced (hold buffers 73 against 186, port-register skew 0.260 ns against 0.493 ns), the partition's routed
-  density within the floorplan check (63.4%), flat timing reading what sign-off reads, views free of machine paths,
-  the hold ECO as a scripted stage, antennas repaired after detailed routing and in the ECO, IR, hold share, scan
-  shift, audit and four-state reset simulation of both levels.
+- Closed: the change of release 1.2 in the RTL, the model, the testbench (case `late_code`) and the documents,
+  and on release 1.1's routed top as a metal-only ECO: base rebuilt and compared layer by layer, nine spares taken,
+  only the 23 changed nets rerouted, the ECO's netlist proved equal to the changed RTL, the base layers XORed empty,
+  both levels signed off with the top's `frozen` check, and flat timing, IR, hold share, scan shift, audit and the
+  views run on the ECO'd top. From release 1.1: spare groups at both levels, the partition's balanced register
+  branches and routed density within the floorplan check, flat timing reading what sign-off reads, views free of
+  machine paths, the hold ECO as a scripted stage and antennas repaired after routing.
 - Open: everything in `signoff/pending`: the top's densest bin (90.4% routed, six area maps placed and none taken),
-  the east FIFO bank's routed clock lead (0.883 ns) and the flow-to-sign-off slack correlation (0.312 ns, not traced).
+  the east FIFO bank's routed clock lead (0.883 ns; its own paths all have margin, the least +0.158 ns of data hold
+  at fast) and the flow-to-sign-off slack correlation (0.306 ns; traced to the port budgets' reference register and
+  the global-route estimate, with the fix written for a release that may change base layers).
 
 ## RTL changes since the freeze
 
@@ -147,7 +169,8 @@ It runs the reference model's self-test, the elaboration check of `LAGS_PER_PASS
 audit, the parasitics fit, the views' read-back and the own checks, `signoff run signoff/cor_top.toml --only
 lock,design,bench,coverage,mutants`, the partition flow through placement with the placed-design check, early
 sign-off of both levels and the floorplan check. It took 12.5 minutes from a clean clone at release 1.0 at 8 threads,
-and 24 minutes at `92ecb50` on four cores beside a running `make signoff`.
+24 minutes at `92ecb50` on four cores beside a running `make signoff`, and 16 minutes at `a24a745` (release 1.2's
+bench) on three cores beside one.
 
 `make signoff` rebuilds both levels to GDS, runs the top's hold ECO, signs off both levels and runs the project's own
 checks, the hand-off views (`make views`, written to `build/views/`) and the integration tables; at 8 threads it took
