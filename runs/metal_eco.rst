@@ -110,7 +110,7 @@ every other net with its own wires. The reconnected nets and their lengths, from
     u_replica/write_address[7]                             71.2      287.6
     u_replica/write_pending                                20.5      109.2
     u_sequencer/_397_                                       7.3      134.9
-    (and five tie nets of the groups, 9.7 to 17.6 um each)
+    (and five tie-low nets of the groups, 12.6 to 17.6 um each)
     wire of the reconnected nets                                    3429.6
 
 Two tie-high nets lost every load and keep no wire. ``code_sel[1]`` and ``write_address[6]`` grew the most, since

@@ -21,7 +21,23 @@ Both levels signed off: ``SIGNOFF PASS cor_chan: 29 passed`` and ``SIGNOFF PASS 
     pass  6058 s  make final-cor_top                          (0697e79)
     pass  1239 s  make eco-cor_top NUM_CORES=14 CPUS=0-13     (0697e79)
     FAIL  0 s  make base-check                                (0697e79, no such target; stopped)
-@@STEPS@@
+    pass  22 s  make base-check                               (dd50483, resumed)
+    pass  283 s  make metal-eco-cor_top
+    pass  0 s  signoff run signoff/cor_chan.toml --record     (verdict of the run beside the top's flow)
+    pass  3181 s  signoff run signoff/cor_top.toml --record
+    pass  432 s  make equivalence
+    pass  295 s  make base-xor
+    FAIL  41 s  make correlation
+    pass  519 s  make flat-timing
+    pass  4 s  make hold-share
+    pass  7 s  make ir-map
+    pass  246 s  make scan-shift
+    pass  2 s  make xcheck
+    pass  4 s  make audit
+    FAIL  56 s  make floorplan-final-check
+    pass  442 s  make views
+    pass  191 s  make integration-tables RUN=make-signoff-dd50483
+    total  5725 s                                             (resumed steps)
 
 The partition's flow and views took 28 minutes before the first step, and the partition's sign-off ran beside the
 top's flow.

@@ -317,3 +317,23 @@ unless the row says sign-off. Area is placed standard-cell area without fill.
      - 0 (sign-off DRC pass)
      - cor_top 594,319; cor_chan 391,488
      - `Release runs <release.rst>`_, Run at 92ecb50 and c996596
+   * - metal-only ECO on release 1.1's routed top, three trials (build of ``c996596``)
+     - cor_top
+     - routed; the first rerouted 63 other nets, the second left two shorts and crashed, the third routed 23 nets clean with every other net held
+     - +0.640 (sign-off, third trial)
+     - 0
+     - +0.048 at fast (sign-off, third trial)
+     - n/a
+     - 0
+     - 594,319
+     - `Metal-only ECO of release 1.2 <metal_eco.rst>`_, Trials on release 1.1's database
+   * - make signoff from a clean checkout (``0697e79``), resumed from the base check (``dd50483``), release 1.2
+     - both
+     - base equal to release 1.1's; cor_chan SIGNOFF PASS; ECO'd cor_top SIGNOFF PASS (31, frozen among them); equivalence PASS; base-layer XOR empty; routed floorplan check FAIL on the top's density, correlation FAIL
+     - cor_top +0.640 (sign-off)
+     - 0
+     - cor_top +0.048 at fast (sign-off)
+     - 0
+     - 0 (sign-off DRC pass)
+     - cor_top 594,319; cor_chan 391,488
+     - `Release runs <release.rst>`_, Run at 0697e79 and dd50483
