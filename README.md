@@ -169,8 +169,8 @@ It runs the reference model's self-test, the elaboration check of `LAGS_PER_PASS
 audit, the parasitics fit, the views' read-back and the own checks, `signoff run signoff/cor_top.toml --only
 lock,design,bench,coverage,mutants`, the partition flow through placement with the placed-design check, early
 sign-off of both levels and the floorplan check. It took 12.5 minutes from a clean clone at release 1.0 at 8 threads,
-24 minutes at `92ecb50` on four cores beside a running `make signoff`, and 16 minutes at `a24a745` (release 1.2's
-bench) on three cores beside one.
+24 minutes at `92ecb50` on four cores beside a running `make signoff`, 16 minutes at `a24a745` (release 1.2's
+bench) on three cores beside one, and 14.6 minutes at `308e1c2` at 8 threads.
 
 `make signoff` rebuilds both levels to GDS, runs the top's hold ECO, signs off both levels and runs the project's own
 checks, the hand-off views (`make views`, written to `build/views/`) and the integration tables; at 8 threads it took
