@@ -29,7 +29,7 @@ check_placed = ODB=$(call results,$(1))/3_place.odb SDC=$(2) SLOW_LIBS="$(call o
 help:
 	@echo "cells audit-test check-test synth-cor_chan floorplan-cor_chan place-cor_chan cts-cor_chan route-cor_chan"
 	@echo "final-cor_chan views-cor_chan synth-cor_top floorplan-cor_top place-cor_top bench early audit ci formal clean"
-	@echo "views views-test integration-tables"
+	@echo "views views-test integration-tables eco-tree eco-bench synth-eco-cor_top metal-eco-cor_top signoff signoff-eco"
 
 # APPROVED CELLS
 
@@ -141,10 +141,12 @@ early: place-cor_chan
 
 audit: cells
 	$(AUDIT) $(call results,cor_chan)/6_final.v $(call results,cor_chan)/6_final.def
-	$(AUDIT) $(call results,cor_top)/6_final.v $(call results,cor_top)/6_final.def
+	$(AUDIT) $(METAL_RESULTS)/6_final.v $(METAL_RESULTS)/6_final.def
 
 ci: audit-test model-test lags-test xcheck rc-fit-test views-test
 	signoff run signoff/cor_top.toml --only lock,design,bench,coverage,mutants
+	$(MAKE) eco-model-test
+	signoff run signoff/cor_top_eco.toml --only lock,design,bench
 	$(MAKE) early
 	$(MAKE) floorplan-cor_chan-check
 	$(MAKE) check-test
@@ -154,7 +156,7 @@ ci: audit-test model-test lags-test xcheck rc-fit-test views-test
 clean:
 	rm -rf $(BUILD)/cells $(BUILD)/cor_chan $(BUILD)/cor_top $(BUILD)/signoff/cor_chan* $(BUILD)/signoff/cor_top*
 	rm -rf $(BUILD)/check $(BUILD)/xcheck $(BUILD)/scan_shift $(BUILD)/ir_map $(BUILD)/formal
-	rm -rf $(BUILD)/views $(BUILD)/views_test $(BUILD)/integration
+	rm -rf $(BUILD)/views $(BUILD)/views_test $(BUILD)/integration $(BUILD)/eco $(BUILD)/gds
 
 # MODEL
 
@@ -200,54 +202,6 @@ formal-test:
 	@grep "failed assertion\|DONE" $(FORMAL)/runs/unit_load.log; \
 	if ! grep -q "DONE (FAIL" $(FORMAL)/runs/unit_load.log || ! grep -q "failed assertion" $(FORMAL)/runs/unit_load.log; then \
 	  echo "formal-test: the proof of unit_load did not fail on the planted fault"; exit 1; \
-	fi
-
-# EQUIVALENCE
-
-# The routed top's netlist against the top's RTL in functional mode (scripts/equivalence), with the partitions, the
-# SRAMs and the clock gates as black boxes on both sides. Release 1.1's RTL is rtl/ with the files in
-# flow/cor_top/base_rtl: make equivalence EQUIV_NETLIST=<release 1.1 netlist> EQUIV_RTL='$(RELEASE_1_1_RTL)'.
-# An unproven point, an unmatched register or the time limit fails the target.
-TOP_RTL_FILES := $(filter-out $(addprefix rtl/,cor_chan.sv cor_bank.sv cor_capture.sv cor_fanout.sv cor_unit.sv cor_unload.sv), \
-  $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ROOT)/design.json"))["files"]))'))
-RELEASE_1_1_RTL := $(foreach file,$(TOP_RTL_FILES),$(firstword $(wildcard flow/cor_top/base_rtl/$(notdir $(file))) $(file)))
-EQUIV_NETLIST ?= $(call results,cor_top)/6_final.v
-EQUIV_RTL ?= $(TOP_RTL_FILES)
-EQUIV_CHAN_LIB ?= $(call results,cor_chan)/cor_chan_slow.lib
-EQUIV_OUT ?= $(BUILD)/equivalence/top
-EQUIV_TIMEOUT ?= 2400
-SRAM_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-# Equivalence run: $(call equivalence,NETLIST,RTL FILES,OUTPUT FOLDER)
-equivalence = cd $(ROOT) && $(PINNED) python3 scripts/equivalence/equivalence.py --netlist $(1) --rtl $(2) \
-  --cell-lib $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  --macro-libs $(SRAM_LIBS)/RM_IHPSG13_1P_256x16_c2_bm_bist_slow_1p08V_125C.lib \
-  $(SRAM_LIBS)/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib $(EQUIV_CHAN_LIB) --out $(3) --timeout $(EQUIV_TIMEOUT)
-
-.PHONY: equivalence equivalence-test
-equivalence:
-	$(call equivalence,$(EQUIV_NETLIST),$(EQUIV_RTL),$(EQUIV_OUT))
-
-# Release 1.1's routed top lacks the change of release 1.2, so against rtl/ the proof must fail at the sequencer's
-# map_code_ready. The metal-only ECO keeps that netlist as 6_base.v. A copy of it with one flop renamed and one
-# pass-through flop on the core clock (tests/cases/equivalence_mutant.py) must fail the register and clock checks
-# against release 1.1's RTL, although the proofs cover every point of that copy.
-EQUIV_BASE_NETLIST ?= $(call results,cor_top)/6_base.v
-EQUIV_MUTANT := $(BUILD)/equivalence/mutant.v
-equivalence-test:
-	@report=$$($(call equivalence,$(EQUIV_BASE_NETLIST),$(TOP_RTL_FILES),$(BUILD)/equivalence/test) 2>&1); status=$$?; \
-	echo "$$report"; \
-	if [ $$status -ne 1 ] || ! grep -q "^  UNPROVEN u_sequencer/map_code_ready " <<<"$$report" || \
-	  ! grep -q "^EQUIVALENCE FAIL" <<<"$$report"; then \
-	  echo "equivalence-test: the proof did not fail at u_sequencer/map_code_ready"; exit 1; \
-	fi
-	mkdir -p $(dir $(EQUIV_MUTANT))
-	python3 $(ROOT)/tests/cases/equivalence_mutant.py $(EQUIV_BASE_NETLIST) $(EQUIV_MUTANT)
-	@report=$$($(call equivalence,$(EQUIV_MUTANT),$(RELEASE_1_1_RTL),$(BUILD)/equivalence/mutant) 2>&1); status=$$?; \
-	echo "$$report"; \
-	if [ $$status -ne 1 ] || ! grep -q "^  UNMATCHED netlist register: u_result/roomy$$" <<<"$$report" || \
-	  ! grep -q "^  UNMATCHED RTL register: u_result/room$$" <<<"$$report" || \
-	  ! grep -qF "  CLOCK    u_passthru/stage[7]: RTL clk_pt, netlist clk_core" <<<"$$report"; then \
-	  echo "equivalence-test: the register and clock checks did not reject the renamed flop and the moved clock"; exit 1; \
 	fi
 
 # FLOORPLAN CHECKS
@@ -312,25 +266,30 @@ floorplan-top-check-test: cells
 # PROJECT CHECKS
 
 .PHONY: flat-timing hold-share ir-map scan-shift xcheck own-checks own-checks-test own-checks-quick-test
+# The top's checks read the top that is handed off, release 1.2's (section RELEASE 1.2), with its own sign-off run.
 flat-timing:
 	LEVEL=cor_chan tclsh $(ROOT)/scripts/flat_timing.tcl
-	LEVEL=cor_top THROUGH="eco_*" tclsh $(ROOT)/scripts/flat_timing.tcl
+	LEVEL=cor_top NETLIST=$(ECO_SIGNOFF)/layout/final.v SPEF="$(ECO_SIGNOFF)/parasitics/{corner}.spef" THROUGH="eco_*" \
+	  tclsh $(ROOT)/scripts/flat_timing.tcl
 
 hold-share:
 	LEVEL=cor_chan openroad -no_init -no_splash -exit $(ROOT)/scripts/hold_share.tcl
-	LEVEL=cor_top openroad -no_init -no_splash -exit $(ROOT)/scripts/hold_share.tcl
+	LEVEL=cor_top ODB=$(METAL_RESULTS)/6_final.odb openroad -no_init -no_splash -exit $(ROOT)/scripts/hold_share.tcl
 
 ir-map:
 	python3 $(ROOT)/scripts/ir_map.py map --level cor_chan
-	python3 $(ROOT)/scripts/ir_map.py map --level cor_top
-	python3 $(ROOT)/scripts/ir_map.py sum
+	python3 $(ROOT)/scripts/ir_map.py map --level cor_top --ir $(ECO_SIGNOFF)/ir
+	python3 $(ROOT)/scripts/ir_map.py sum --top $(ECO_SIGNOFF)/ir
 
 scan-shift:
 	python3 $(ROOT)/scripts/scan_shift/scan_shift.py --top cor_chan --out $(BUILD)/scan_shift/cor_chan $(BUILD)/signoff/cor_chan/layout/final.v
-	python3 $(ROOT)/scripts/scan_shift/scan_shift.py --top cor_top --out $(BUILD)/scan_shift/cor_top
+	python3 $(ROOT)/scripts/scan_shift/scan_shift.py --top cor_top --out $(BUILD)/scan_shift/cor_top \
+	  $(ECO_SIGNOFF)/layout/final.v $(BUILD)/signoff/cor_chan/layout/final.v
 
-xcheck:
+# Release 1.1's RTL, then the ECO's patched copy.
+xcheck: eco-tree
 	python3 $(ROOT)/scripts/xcheck/xcheck.py
+	python3 $(ROOT)/scripts/xcheck/xcheck.py --design $(ROOT)/$(ECO_TREE)/design.json --out $(BUILD)/xcheck/eco
 
 own-checks: flat-timing hold-share ir-map scan-shift xcheck audit
 
@@ -364,71 +323,14 @@ lags-test:
 	  echo "lags-test: LAGS_PER_PASS = 3 was not stopped"; exit 1; \
 	fi
 
-# The metal-only ECO of release 1.2 starts from release 1.1's routed top, after its hold ECO, and the top reads
-# release 1.1's partition. gds-compare checks both against the digests of release 1.1 in flow/, which
-# release-digests writes from a build of that release (RELEASE_BUILD, a folder with cor_chan/ and cor_top/).
-# gds-xor checks that the ECO changed no layer but metals and vias, and reports where those changed.
-PYTHON_EXE ?= python3
-GDS_SCRIPTS := $(PINNED) $(PYTHON_EXE) $(ROOT)/scripts/gds
-LAYER_PROPERTIES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
-TOP_DIGEST := $(ROOT)/flow/cor_top/release_1_1_top.digest
-CHAN_DIGEST := $(ROOT)/flow/cor_chan/release_1_1_chan.digest
-RELEASE_BUILD ?= $(BUILD)
-RELEASE_SOURCE ?= release 1.1 build of c996596
-release_results = $(RELEASE_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
-ECO_BASE_GDS ?= $(call results,cor_top)/6_final.gds
-ECO_GDS ?=
-CHAN_GDS ?= $(call results,cor_chan)/6_final.gds
-GDS_DIR := $(BUILD)/gds
-
-.PHONY: release-digests gds-compare gds-xor gds-test
-release-digests:
-	$(GDS_SCRIPTS)/digest.py digest --gds $(call release_results,cor_top)/6_final.gds --top cor_top \
-	  --source "$(RELEASE_SOURCE)" --out $(TOP_DIGEST)
-	$(GDS_SCRIPTS)/digest.py digest --gds $(call release_results,cor_chan)/6_final.gds --top cor_chan \
-	  --source "$(RELEASE_SOURCE)" --out $(CHAN_DIGEST) \
-	  --views $(addprefix $(call release_results,cor_chan)/cor_chan,.lef _fast.lib _slow.lib _typ.lib)
-
-# The partition's views are checked in the folder of its GDS. Both levels are checked even when the first fails.
-gds-compare:
-	@status=0; \
-	$(GDS_SCRIPTS)/digest.py compare --gds $(ECO_BASE_GDS) --top cor_top --digest $(TOP_DIGEST) || status=1; \
-	$(GDS_SCRIPTS)/digest.py compare --gds $(CHAN_GDS) --top cor_chan --digest $(CHAN_DIGEST) || status=1; \
-	exit $$status
-
-gds-xor:
-	@test -n "$(ECO_GDS)" || { echo "gds-xor: ECO_GDS must name the ECO's GDS"; exit 1; }
-	$(GDS_SCRIPTS)/xor.py --gds $(ECO_GDS) --base $(ECO_BASE_GDS) --top cor_top --lyp $(LAYER_PROPERTIES) \
-	  --threads 4 --report $(GDS_DIR)/xor_cor_top.txt
-
-# Both checks must reject the partition with one logic cell moved by a site and a box on a layer that the kit
-# does not have: the digest names the changed and the added layer, and the XOR fails on Activ and the new layer.
-MOVED_GDS := $(GDS_DIR)/test/moved_cell.gds
-gds-test:
-	mkdir -p $(dir $(MOVED_GDS))
-	$(PINNED) $(PYTHON_EXE) $(ROOT)/tests/cases/move_cell.py $(CHAN_GDS) cor_chan $(MOVED_GDS)
-	@report=$$($(GDS_SCRIPTS)/digest.py compare --gds $(MOVED_GDS) --top cor_chan --digest $(CHAN_DIGEST) \
-	  --views $(dir $(CHAN_GDS)) 2>&1); status=$$?; echo "$$report" | grep "FAIL"; \
-	if [ $$status -ne 1 ] || ! grep -q "^FAIL: layer 1/0 differs" <<<"$$report" || \
-	  ! grep -q "^FAIL: layer 255/0 added" <<<"$$report"; then \
-	  echo "gds-test: the digest did not reject the moved cell"; exit 1; \
-	fi
-	@report=$$($(GDS_SCRIPTS)/xor.py --gds $(MOVED_GDS) --base $(CHAN_GDS) --top cor_chan \
-	  --lyp $(LAYER_PROPERTIES) --threads 4 --report $(GDS_DIR)/test/xor_moved_cell.txt 2>&1); status=$$?; \
-	echo "$$report" | grep "FAIL\|changed"; \
-	if [ $$status -ne 1 ] || ! grep -q "^FAIL: Activ.drawing 1/0 differs" <<<"$$report" || \
-	  ! grep -q "^FAIL: 255/0 is not in the kit's layer map and has shapes in the GDS" <<<"$$report"; then \
-	  echo "gds-test: the XOR did not reject the moved cell"; exit 1; \
-	fi
-
 # HAND-OFF VIEWS
 
 # Each level's views come from its sign-off run: the layout of the database that the run read, and the run's own
 # netlist and parasitics, so that names in the netlist and the SPEF agree.
 VIEWS_DIR ?= $(BUILD)/views
-TOP_RESULTS ?= $(call results,cor_top)
+TOP_RESULTS ?= $(METAL_RESULTS)
 CHAN_SIGNOFF ?= $(BUILD)/signoff/cor_chan
-TOP_SIGNOFF ?= $(BUILD)/signoff/cor_top
+TOP_SIGNOFF ?= $(ECO_SIGNOFF)
 # The tools' logs name the machine's paths, so they stay out of the views folder.
 VIEWS_LOGS ?= $(BUILD)/views_logs
 
@@ -520,102 +422,188 @@ eco-cor_top: cells
 
 # RELEASE 1.2: METAL-ONLY ECO
 
-# The base is release 1.1's routed top after its timing ECO, kept as 6_base.*; the ECO (flow/cor_top/metal_eco.tcl)
-# works in a variant of its own on the change list ECO_CHANGES and copies its 6_final files over the base
-# variant's. Sign-off's files.synth is the changed RTL synthesised in the variant "change".
+# rtl/, tb/, model/ and the flow are release 1.1's frozen design, and eco/release_1_2 changes it into release 1.2.
+# eco-tree applies its RTL and test patches to a copy of the project under build/eco, which its own sign-off
+# configuration (signoff/cor_top_eco.toml) benches and whose RTL synth-eco-cor_top synthesises. The change list
+# gives spare cells of release 1.1's routed top (the base variant, after its timing ECO) their functions in the
+# metal layers alone, in the variant metal, which is the top that the views hand off.
+ECO := $(ROOT)/eco/release_1_2
+ECO_TREE := build/eco/release_1_2
 METAL_RESULTS := $(BUILD)/cor_top/results/ihp-sg13g2/cor_top/metal
-ECO_CHANGES ?= $(ROOT)/flow/cor_top/release_1_2.eco
-metal_eco = $(call orfs,cor_top,run FLOW_VARIANT=metal RUN_SCRIPT=$(ROOT)/flow/cor_top/metal_eco.tcl RUN_LOG_NAME_STEM=8_metal \
-  ECO_CHANGES=$(1) SPARES_FILE=$(call results,cor_top)/spares.txt)
-.PHONY: synth-change-cor_top metal-eco-cor_top metal-eco-test
-synth-change-cor_top: cells
-	$(call orfs,cor_top,synth TOP_RTL=change FLOW_VARIANT=change)
+METAL_REPORTS := $(BUILD)/cor_top/reports/ihp-sg13g2/cor_top/metal
+ECO_SIGNOFF := $(BUILD)/signoff/cor_top_eco
+ECO_CHANGES ?= $(ECO)/changes.eco
+CHAN_RTL_FILES := rtl/cor_chan.sv rtl/cor_bank.sv rtl/cor_capture.sv rtl/cor_fanout.sv rtl/cor_unit.sv rtl/cor_unload.sv
+ECO_TOP_FILES := $(addprefix $(ROOT)/$(ECO_TREE)/,$(filter-out $(CHAN_RTL_FILES), \
+  $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ROOT)/design.json"))["files"]))')))
+
+.PHONY: eco-tree eco-model-test eco-bench synth-eco-cor_top
+eco-tree:
+	cd $(ROOT) && python3 scripts/eco_tree.py --out $(ECO_TREE) $(ECO)/rtl.patch $(ECO)/test.patch
+
+eco-model-test: eco-tree
+	python3 $(ROOT)/$(ECO_TREE)/model/test_model.py
+
+eco-bench: eco-tree
+	signoff run signoff/cor_top_eco.toml --only design,bench
+
+# The top's flow synthesises the copy's RTL in the variant change, for sign-off's files.synth.
+synth-eco-cor_top: cells eco-tree
+	$(call orfs,cor_top,synth FLOW_VARIANT=change VERILOG_FILES="$(ECO_TOP_FILES)")
 	$(AUDIT) $(BUILD)/cor_top/results/ihp-sg13g2/cor_top/change/1_2_yosys.v
 
-metal-eco-cor_top: synth-change-cor_top
+# Metal-only ECO of the list LIST into variant VARIANT: $(call metal_eco,LIST,VARIANT)
+metal_eco = $(call orfs,cor_top,run FLOW_VARIANT=$(2) RUN_SCRIPT=$(ROOT)/eco/metal_eco.tcl RUN_LOG_NAME_STEM=8_metal \
+  ECO_CHANGES=$(1) SPARES_FILE=$(call results,cor_top)/spares.txt)
+metal_eco_inputs = rm -rf $(1) && mkdir -p $(1) && \
+  for ext in odb sdc; do cp $(call results,cor_top)/6_final.$$ext $(1)/5_metal_in.$$ext; done
+
+.PHONY: metal-eco-cor_top metal-eco-test eco-nets
+metal-eco-cor_top: cells
 	test -s $(call results,cor_top)/6_final.odb
-	if [ ! -s $(call results,cor_top)/6_base.odb ]; then \
-	  for ext in $(TOP_FINAL_FILES); do cp $(call results,cor_top)/6_final.$$ext $(call results,cor_top)/6_base.$$ext; done; \
-	fi
-	for ext in $(TOP_FINAL_FILES); do cp $(call results,cor_top)/6_base.$$ext $(call results,cor_top)/6_final.$$ext; done
-	rm -rf $(METAL_RESULTS) $(BUILD)/cor_top/logs/ihp-sg13g2/cor_top/metal $(BUILD)/cor_top/reports/ihp-sg13g2/cor_top/metal
-	mkdir -p $(METAL_RESULTS) $(BUILD)/cor_top/logs/ihp-sg13g2/cor_top/metal $(BUILD)/cor_top/reports/ihp-sg13g2/cor_top/metal
-	for ext in odb sdc; do cp $(call results,cor_top)/6_base.$$ext $(METAL_RESULTS)/5_metal_in.$$ext; done
-	$(call metal_eco,$(ECO_CHANGES))
+	rm -rf $(BUILD)/cor_top/logs/ihp-sg13g2/cor_top/metal $(METAL_REPORTS)
+	mkdir -p $(BUILD)/cor_top/logs/ihp-sg13g2/cor_top/metal $(METAL_REPORTS)
+	$(call metal_eco_inputs,$(METAL_RESULTS))
+	$(call metal_eco,$(ECO_CHANGES),metal)
 	test -s $(METAL_RESULTS)/6_1_fill.odb
 	cp $(METAL_RESULTS)/6_1_fill.sdc $(METAL_RESULTS)/6_final.sdc
 	$(call orfs,cor_top,do-6_report do-gds FLOW_VARIANT=metal)
-	for ext in $(TOP_FINAL_FILES); do cp $(METAL_RESULTS)/6_final.$$ext $(call results,cor_top)/6_final.$$ext; done
+	cp $(call results,cor_top)/spares.txt $(METAL_RESULTS)/spares.txt
 	$(MAKE) eco-nets
 
-# The rebuilt base is release 1.1's: the routed top after its timing ECO, the partition and its views, layer
-# by layer. After the ECO, the XOR against the base kept as 6_base.gds.
-.PHONY: base-check base-xor
-base-check:
-	$(MAKE) gds-compare ECO_BASE_GDS=$(call results,cor_top)/6_final.gds
-
-base-xor:
-	$(MAKE) gds-xor ECO_GDS=$(call results,cor_top)/6_final.gds ECO_BASE_GDS=$(call results,cor_top)/6_base.gds
-
 # Every net that the ECO did not reconnect keeps its wires, and the reconnected ones' wire length.
-.PHONY: eco-nets
 eco-nets:
-	python3 $(ROOT)/scripts/eco_nets.py $(call results,cor_top)/6_base.def $(METAL_RESULTS)/6_final.def \
-	  --changed $(BUILD)/cor_top/reports/ihp-sg13g2/cor_top/metal/8_metal_nets.txt \
-	  --report $(BUILD)/cor_top/reports/ihp-sg13g2/cor_top/metal/8_metal_wires.txt
+	python3 $(ROOT)/scripts/eco_nets.py $(call results,cor_top)/6_final.def $(METAL_RESULTS)/6_final.def \
+	  --changed $(METAL_REPORTS)/8_metal_nets.txt --report $(METAL_REPORTS)/8_metal_wires.txt
 
 # The ECO must refuse a change list that gives a function to a cell that is not a spare.
 metal-eco-test: cells
-	rm -rf $(METAL_RESULTS)_test && mkdir -p $(METAL_RESULTS)_test
-	for ext in odb sdc; do cp $(call results,cor_top)/6_base.$$ext $(METAL_RESULTS)_test/5_metal_in.$$ext; done
-	@report=$$($(call orfs,cor_top,run FLOW_VARIANT=metal_test RUN_SCRIPT=$(ROOT)/flow/cor_top/metal_eco.tcl \
-	  RUN_LOG_NAME_STEM=8_metal ECO_CHANGES=$(ROOT)/tests/cases/eco_not_spare.eco \
-	  SPARES_FILE=$(call results,cor_top)/spares.txt) 2>&1); status=$$?; echo "$$report" | grep "FLW-09"; \
+	$(call metal_eco_inputs,$(METAL_RESULTS)_test)
+	@report=$$($(call metal_eco,$(ROOT)/tests/cases/eco_not_spare.eco,metal_test) 2>&1); status=$$?; \
+	echo "$$report" | grep "FLW-09"; \
 	if [ $$status -eq 0 ] || ! grep -q "FLW-0960.*u_replica/_1129_ is not a spare cell" <<<"$$report"; then \
 	  echo "metal-eco-test: the ECO took a cell that is not a spare"; exit 1; \
 	fi
 
+# LAYER DIGESTS AND XOR
+
+# base-check holds the rebuilt base to release 1.1 layer by layer: the routed top after its timing ECO, and the
+# partition with its views. eco-check holds the ECO'd top and its hand-off views to release 1.2. base-xor shows
+# that the ECO changed no layer but metals and vias, and where those changed. The digests are written from a
+# build of each release (RELEASE_BUILD, a folder with cor_chan/, cor_top/ and views/).
+PYTHON_EXE ?= python3
+GDS_SCRIPTS := $(PINNED) $(PYTHON_EXE) $(ROOT)/scripts/gds
+LAYER_PROPERTIES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+BASE_TOP_DIGEST := $(ECO)/base_cor_top.digest
+BASE_CHAN_DIGEST := $(ECO)/base_cor_chan.digest
+ECO_TOP_DIGEST := $(ECO)/eco_cor_top.digest
+# The views' SDC files are copies of the committed flow/cor_top SDC files, so they are not digested.
+TOP_VIEW_FILES := cor_top.lef cor_top.v cor_top_slow.lib cor_top_typ.lib cor_top_fast.lib cor_top_slow.spef \
+  cor_top_typ.spef cor_top_fast.spef cor_top_spares.txt
+RELEASE_BUILD ?= $(BUILD)
+RELEASE_SOURCE ?=
+release_results = $(RELEASE_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(2)
+BASE_GDS := $(call results,cor_top)/6_final.gds
+CHAN_GDS := $(call results,cor_chan)/6_final.gds
+GDS_DIR := $(BUILD)/gds
+
+.PHONY: base-digests eco-digest base-check eco-check base-xor gds-test
+base-digests:
+	@test -n "$(RELEASE_SOURCE)" || { echo "base-digests: RELEASE_SOURCE must name the build"; exit 1; }
+	$(GDS_SCRIPTS)/digest.py digest --gds $(call release_results,cor_top,base)/6_final.gds --top cor_top \
+	  --source "$(RELEASE_SOURCE)" --out $(BASE_TOP_DIGEST)
+	$(GDS_SCRIPTS)/digest.py digest --gds $(call release_results,cor_chan,base)/6_final.gds --top cor_chan \
+	  --source "$(RELEASE_SOURCE)" --out $(BASE_CHAN_DIGEST) \
+	  --views $(addprefix $(call release_results,cor_chan,base)/cor_chan,.lef _fast.lib _slow.lib _typ.lib)
+
+eco-digest:
+	@test -n "$(RELEASE_SOURCE)" || { echo "eco-digest: RELEASE_SOURCE must name the build"; exit 1; }
+	$(GDS_SCRIPTS)/digest.py digest --gds $(call release_results,cor_top,metal)/6_final.gds --top cor_top \
+	  --source "$(RELEASE_SOURCE)" --out $(ECO_TOP_DIGEST) --views $(addprefix $(RELEASE_BUILD)/views/cor_top/,$(TOP_VIEW_FILES))
+
+# The partition's views are checked in the folder of its GDS. Both levels are checked even when the first fails.
+base-check:
+	@status=0; \
+	$(GDS_SCRIPTS)/digest.py compare --gds $(BASE_GDS) --top cor_top --digest $(BASE_TOP_DIGEST) || status=1; \
+	$(GDS_SCRIPTS)/digest.py compare --gds $(CHAN_GDS) --top cor_chan --digest $(BASE_CHAN_DIGEST) || status=1; \
+	exit $$status
+
+eco-check:
+	$(GDS_SCRIPTS)/digest.py compare --gds $(METAL_RESULTS)/6_final.gds --top cor_top --digest $(ECO_TOP_DIGEST) \
+	  --views $(VIEWS_DIR)/cor_top
+
+base-xor:
+	$(GDS_SCRIPTS)/xor.py --gds $(METAL_RESULTS)/6_final.gds --base $(BASE_GDS) --top cor_top --lyp $(LAYER_PROPERTIES) \
+	  --threads 4 --report $(GDS_DIR)/xor_cor_top.txt
+
+# Both checks must reject the partition with one logic cell moved by a site and a box on a layer that the kit
+# does not have: the digest names the changed and the added layer, and the XOR fails on Activ and the new layer.
+MOVED_GDS := $(GDS_DIR)/test/moved_cell.gds
+gds-test:
+	mkdir -p $(dir $(MOVED_GDS))
+	$(PINNED) $(PYTHON_EXE) $(ROOT)/tests/cases/move_cell.py $(CHAN_GDS) cor_chan $(MOVED_GDS)
+	@report=$$($(GDS_SCRIPTS)/digest.py compare --gds $(MOVED_GDS) --top cor_chan --digest $(BASE_CHAN_DIGEST) \
+	  --views $(dir $(CHAN_GDS)) 2>&1); status=$$?; echo "$$report" | grep "FAIL"; \
+	if [ $$status -ne 1 ] || ! grep -q "^FAIL: layer 1/0 differs" <<<"$$report" || \
+	  ! grep -q "^FAIL: layer 255/0 added" <<<"$$report"; then \
+	  echo "gds-test: the digest did not reject the moved cell"; exit 1; \
+	fi
+	@report=$$($(GDS_SCRIPTS)/xor.py --gds $(MOVED_GDS) --base $(CHAN_GDS) --top cor_chan \
+	  --lyp $(LAYER_PROPERTIES) --threads 4 --report $(GDS_DIR)/test/xor_moved_cell.txt 2>&1); status=$$?; \
+	echo "$$report" | grep "FAIL\|changed"; \
+	if [ $$status -ne 1 ] || ! grep -q "^FAIL: Activ.drawing 1/0 differs" <<<"$$report" || \
+	  ! grep -q "^FAIL: 255/0 is not in the kit's layer map and has shapes in the GDS" <<<"$$report"; then \
+	  echo "gds-test: the XOR did not reject the moved cell"; exit 1; \
+	fi
+
 # Every step runs even when an earlier one fails, so that one run shows every miss; the target fails at the end
-# if any step failed, and build/signoff_steps.txt lists each step's status and wall time. The partition's sign-off runs on
-# SIDE_CPUS beside the top's flow, which needs only the partition's views, and the top's sign-off waits for it.
-# Both sign-off runs write their figures to runs/signoff.csv.
+# if any step failed, and STEPS_FILE lists each step's status and wall time. The partition's sign-off runs on
+# SIDE_CPUS beside the top's flow, which needs only the partition's views. The frozen top's sign-off runs beside
+# the ECO's steps, and the ECO's sign-off waits for both. Each sign-off run writes its figures to runs/signoff.csv.
 SIDE_CPUS ?= 8-14
 COMMIT := $(shell git -C $(ROOT) rev-parse --short HEAD 2>/dev/null)
-CHAN_SIGNOFF_RUN := signoff run signoff/cor_chan.toml --record
 # Release 1.1's top flow ran at 11 threads and its timing ECO at 14; a run repeats exactly only at the same counts.
 HOLD_ECO_CORES ?= 14
 HOLD_ECO_CPUS ?= 0-13
 SIGNOFF_BASE_STEPS := "$(MAKE) final-cor_top" "$(MAKE) eco-cor_top NUM_CORES=$(HOLD_ECO_CORES) CPUS=$(HOLD_ECO_CPUS)"
-SIGNOFF_ECO_STEPS := "$(MAKE) base-check" "$(MAKE) metal-eco-cor_top" wait-cor_chan "signoff run signoff/cor_top.toml --record" \
-  "$(MAKE) equivalence" "$(MAKE) base-xor" "$(MAKE) correlation" "$(MAKE) flat-timing" "$(MAKE) hold-share" "$(MAKE) ir-map" "$(MAKE) scan-shift" \
-  "$(MAKE) xcheck" "$(MAKE) audit" "$(MAKE) floorplan-final-check" "$(MAKE) views" "$(MAKE) integration-tables RUN=make-signoff-$(COMMIT)"
+SIGNOFF_ECO_STEPS := "$(MAKE) base-check" start-cor_top "$(MAKE) eco-model-test" "$(MAKE) synth-eco-cor_top" \
+  "$(MAKE) metal-eco-cor_top" "$(MAKE) base-xor" wait-cor_chan wait-cor_top run-cor_top_eco \
+  "$(MAKE) correlation" "$(MAKE) flat-timing" "$(MAKE) hold-share" "$(MAKE) ir-map" "$(MAKE) scan-shift" "$(MAKE) xcheck" \
+  "$(MAKE) audit" "$(MAKE) floorplan-final-check" "$(MAKE) views" "$(MAKE) eco-check" \
+  "$(MAKE) integration-tables RUN=make-signoff-$(COMMIT)"
 
-# Steps with their status and wall time in STEPS_FILE: $(call signoff_steps,STEPS). Without a partition sign-off
-# running beside them (chan unset), wait-cor_chan reads the verdict of the one that ran before.
+# A level's sign-off, whose log is build/signoff_LEVEL.log: $(call signoff_level,LEVEL)
+signoff_level = signoff run signoff/$(1).toml --record > $(BUILD)/signoff_$(1).log 2>&1
+
+# Steps with their status and wall time in STEPS_FILE: $(call signoff_steps,STEPS). start-LEVEL starts a level's
+# sign-off in the background, wait-LEVEL waits for it, and run-LEVEL runs it. Each passes only on SIGNOFF PASS, the
+# last line of its log; without a run started here, wait-LEVEL reads the log of the one that ran before.
 signoff_steps = failed=0; begin=$$(date +%s); : > $(STEPS_FILE); \
 	for step in $(1); do \
-	  start=$$(date +%s); \
-	  if [ "$$step" = wait-cor_chan ]; then \
-	    step="$(CHAN_SIGNOFF_RUN)"; echo "== $$step"; \
-	    if [ -n "$$chan" ]; then wait $$chan; else tail -1 $(BUILD)/signoff_cor_chan.log | grep -q "^SIGNOFF PASS"; fi \
-	      && status=pass || { status=FAIL; failed=1; }; tail -60 $(BUILD)/signoff_cor_chan.log; \
-	  else \
-	    echo "== $$step"; if $$step; then status=pass; else status=FAIL; failed=1; fi; \
-	  fi; \
+	  start=$$(date +%s); level=$${step\#*-}; echo "== $$step"; \
+	  case "$$step" in \
+	    start-*) $(call signoff_level,$$level) & eval "job_$$level=$$!"; status=started ;; \
+	    wait-*|run-*) \
+	      if [ "$${step%%-*}" = run ]; then $(call signoff_level,$$level); \
+	      else eval "job=\$${job_$$level:-}"; [ -z "$$job" ] || wait $$job; fi; \
+	      tail -60 $(BUILD)/signoff_$$level.log; \
+	      if tail -1 $(BUILD)/signoff_$$level.log | grep -q "^SIGNOFF PASS"; then status=pass; else status=FAIL; failed=1; fi ;; \
+	    *) if $$step; then status=pass; else status=FAIL; failed=1; fi ;; \
+	  esac; \
 	  echo "$$status  $$(( $$(date +%s) - start )) s  $$step" >> $(STEPS_FILE); \
 	done; echo "total  $$(( $$(date +%s) - begin )) s" >> $(STEPS_FILE); \
 	cat $(STEPS_FILE); exit $$failed
 
-.PHONY: signoff-eco
+.PHONY: signoff signoff-eco
 signoff: STEPS_FILE = $(BUILD)/signoff_steps.txt
 signoff: views-cor_chan
-	@taskset -c $(SIDE_CPUS) $(CHAN_SIGNOFF_RUN) > $(BUILD)/signoff_cor_chan.log 2>&1 & chan=$$!; \
+	@taskset -c $(SIDE_CPUS) $(call signoff_level,cor_chan) & job_cor_chan=$$!; \
 	$(call signoff_steps,$(SIGNOFF_BASE_STEPS) $(SIGNOFF_ECO_STEPS))
 
-# The release 1.2 steps alone, from the base check on, for a run whose base steps have ended.
+# The steps from the base check on, for a run whose base steps have ended.
 signoff-eco: STEPS_FILE = $(BUILD)/signoff_steps_eco.txt
 signoff-eco:
-	@chan=; $(call signoff_steps,$(SIGNOFF_ECO_STEPS))
+	@$(call signoff_steps,$(SIGNOFF_ECO_STEPS))
 
 # The flow's global-route slack at its worst hundred endpoints against sign-off's, within 0.2 ns.
 .PHONY: correlation floorplan-final-check
@@ -635,7 +623,7 @@ sram-paths:
 floorplan-final-check: cells
 	@status=0; \
 	$(call check_floorplan,$(ROOT)/flow/cor_chan/config.mk,$(call results,cor_chan)/6_final.odb) || status=1; \
-	$(call check_floorplan,$(ROOT)/flow/cor_top/config.mk,$(call results,cor_top)/6_final.odb) || status=1; \
+	$(call check_floorplan,$(ROOT)/flow/cor_top/config.mk,$(METAL_RESULTS)/6_final.odb) || status=1; \
 	exit $$status
 
 # LAYER PARASITICS

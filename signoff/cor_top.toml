@@ -4,8 +4,8 @@ patience = 4
 
 [vars]
 chan_views = "build/cor_chan/results/ihp-sg13g2/cor_chan/base"
-# The routed top. The timing ECO's variant (.../cor_top/eco) is not used yet: its first working run made setup
-# worse (see the run record "First full pass").
+# The routed top after its timing ECO, which 'make eco-cor_top' runs in the variant eco and copies over the base
+# variant's 6_final files.
 top_results = "build/cor_top/results/ihp-sg13g2/cor_top/base"
 
 [[allow]]
@@ -13,10 +13,8 @@ what = "constant_output"
 names = ["res_data[48]", "res_data[49]", "res_data[50]"]
 reason = "bits 50:48 of every result, read-back and status beat are 0 by the interface description (section Results, header field 50:48)"
 
-# Release 1.2 is a functional change made on release 1.1's routed top in the metal layers, so the synthesised
-# netlist is that of the changed RTL, written by 'make synth-change-cor_top'.
 [files]
-synth = "build/cor_top/results/ihp-sg13g2/cor_top/change/1_2_yosys.v"
+synth = "build/cor_top/results/ihp-sg13g2/cor_top/base/1_2_yosys.v"
 odb = "$top_results/6_final.odb"
 gds = "$top_results/6_final.gds"
 
@@ -54,9 +52,3 @@ scheme = "reset"
 from = ["rst_core_n", "rst_pt_n"]
 modes = ["func"]
 reason = "asserted asynchronously and released through its own domain's two-stage synchronizer"
-
-# The base is release 1.1's routed top after its timing ECO, which 'make metal-eco-cor_top' keeps as 6_base.odb.
-[frozen]
-start = "$top_results/6_base.odb"
-keep = ["base_layers", "placement", "ports", "pins", "outline"]
-reason = "release 1.2 changes release 1.1's top in the metal layers alone, on spare cells placed with the base"

@@ -20,17 +20,7 @@ include $(TOP_FLOW)/../common/config.mk
 # The partition's own files stay out, since its Liberty view stands for it.
 CHAN_FILES = rtl/cor_chan.sv rtl/cor_bank.sv rtl/cor_capture.sv rtl/cor_fanout.sv rtl/cor_unit.sv rtl/cor_unload.sv
 DESIGN_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(COR_ROOT)/design.json)
-TOP_FILES = $(addprefix $(COR_ROOT)/,$(filter-out $(CHAN_FILES),$(DESIGN_FILES)))
-# The layout is release 1.1's (the base of the metal-only change of release 1.2), so the flow reads
-# release 1.1's copies of the files that the change touched, from base_rtl/. TOP_RTL = change reads
-# rtl/ alone: the metal-only ECO synthesises the changed RTL that way, for sign-off and the proofs.
-TOP_RTL ?= base
-BASE_RTL = $(TOP_FLOW)/base_rtl
-ifeq ($(TOP_RTL),base)
-export VERILOG_FILES = $(foreach file,$(TOP_FILES),$(firstword $(wildcard $(BASE_RTL)/$(notdir $(file))) $(file)))
-else
-export VERILOG_FILES = $(TOP_FILES)
-endif
+export VERILOG_FILES = $(addprefix $(COR_ROOT)/,$(filter-out $(CHAN_FILES),$(DESIGN_FILES)))
 export SDC_FILE = $(TOP_FLOW)/func.sdc
 export SYNTH_BLACKBOXES = cor_chan
 

@@ -108,7 +108,7 @@ foreach net [$block getNets] {
 # CHANGES
 # A cell that is not a spare keeps its function: only its inputs may move.
 source $::env(FASTROUTE_TCL)
-source [file join [file dirname [file normalize [info script]]] .. common pre_global_route.tcl]
+source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 
 # Spares are dont_touch, and so are their tie nets: both are released for the change and held again after it.
