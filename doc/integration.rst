@@ -204,6 +204,7 @@ Known limits
   The table below is the slack of the views themselves.
 * A packet sender must let the last word of a ``CODE_WRITE`` transfer at least 22 cycles before the map start that uses that code, or 7 when no earlier code word still waits for the code SRAM (*Dipladenia-COR interface*, section Shared resources, row code SRAM).
   From release 1.2 a map that starts sooner is refused when that word still waits for the code SRAM at its map start, where release 1.1 ran it with the old word in its first passes and tagged it like any other map.
+  The rule comes with release 1.2's metal-only ECO, whose RTL change is ``eco/release_1_2/rtl.patch`` on release 1.1's ``rtl/``.
   The sender then sees no pass of that map on the result stream, ``MAP_REFUSE_COUNT`` (and bits [7:0] of the status beat) one higher, and a map sequence that does not step, so the next map's tags carry the number that the refused map would have had.
   A loaded flag in the status beat does not show that a map on the code can run, because the flag is set before the code's last word reaches the SRAM.
 * The SDC files source the sign-off tool's Tcl helper, ``/opt/signoff/sdc.tcl``, which places each port budget at the register nearest the mean clock arrival.

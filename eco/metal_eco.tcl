@@ -107,8 +107,9 @@ foreach net [$block getNets] {
 
 # CHANGES
 # A cell that is not a spare keeps its function: only its inputs may move.
+# The layer adjustments of both levels, without the top's own pre-route hook, which adds antenna diodes.
 source $::env(FASTROUTE_TCL)
-source $::env(PRE_GLOBAL_ROUTE_TCL)
+source [file join [file dirname $::env(FASTROUTE_TCL)] pre_global_route.tcl]
 global_route -start_incremental
 
 # Spares are dont_touch, and so are their tie nets: both are released for the change and held again after it.
