@@ -558,16 +558,16 @@ gds-test:
 
 # Every step runs even when an earlier one fails, so that one run shows every miss; the target fails at the end
 # if any step failed, and STEPS_FILE lists each step's status and wall time. The partition's sign-off runs on
-# SIDE_CPUS beside the top's flow, which needs only the partition's views. The frozen top's sign-off runs beside
-# the ECO's steps, and the ECO's sign-off waits for both. Each sign-off run writes its figures to runs/signoff.csv.
+# SIDE_CPUS beside the top's flow, which needs only the partition's views. The top's sign-off reads the partition's
+# verdict, and the ECO's sign-off follows the frozen top's. Each sign-off run writes its figures to runs/signoff.csv.
 SIDE_CPUS ?= 8-14
 COMMIT := $(shell git -C $(ROOT) rev-parse --short HEAD 2>/dev/null)
 # Release 1.1's top flow ran at 11 threads and its timing ECO at 14; a run repeats exactly only at the same counts.
 HOLD_ECO_CORES ?= 14
 HOLD_ECO_CPUS ?= 0-13
 SIGNOFF_BASE_STEPS := "$(MAKE) final-cor_top" "$(MAKE) eco-cor_top NUM_CORES=$(HOLD_ECO_CORES) CPUS=$(HOLD_ECO_CPUS)"
-SIGNOFF_ECO_STEPS := "$(MAKE) base-check" start-cor_top "$(MAKE) eco-model-test" "$(MAKE) synth-eco-cor_top" \
-  "$(MAKE) metal-eco-cor_top" "$(MAKE) base-xor" wait-cor_chan wait-cor_top run-cor_top_eco \
+SIGNOFF_ECO_STEPS := "$(MAKE) base-check" "$(MAKE) eco-model-test" "$(MAKE) synth-eco-cor_top" \
+  "$(MAKE) metal-eco-cor_top" "$(MAKE) base-xor" wait-cor_chan run-cor_top run-cor_top_eco \
   "$(MAKE) correlation" "$(MAKE) flat-timing" "$(MAKE) hold-share" "$(MAKE) ir-map" "$(MAKE) scan-shift" "$(MAKE) xcheck" \
   "$(MAKE) audit" "$(MAKE) floorplan-final-check" "$(MAKE) views" "$(MAKE) eco-check" \
   "$(MAKE) integration-tables RUN=make-signoff-$(COMMIT)"
@@ -600,10 +600,12 @@ signoff: views-cor_chan
 	@taskset -c $(SIDE_CPUS) $(call signoff_level,cor_chan) & job_cor_chan=$$!; \
 	$(call signoff_steps,$(SIGNOFF_BASE_STEPS) $(SIGNOFF_ECO_STEPS))
 
-# The steps from the base check on, for a run whose base steps have ended.
+# The steps from the base check on, for a run whose base steps have ended. SIGNOFF_RESUME_STEPS=start-cor_chan
+# signs the partition off again, where its earlier sign-off read other sources: its bench is the top's.
+SIGNOFF_RESUME_STEPS ?=
 signoff-eco: STEPS_FILE = $(BUILD)/signoff_steps_eco.txt
 signoff-eco:
-	@$(call signoff_steps,$(SIGNOFF_ECO_STEPS))
+	@$(call signoff_steps,$(SIGNOFF_RESUME_STEPS) $(SIGNOFF_ECO_STEPS))
 
 # The flow's global-route slack at its worst hundred endpoints against sign-off's, within 0.2 ns.
 .PHONY: correlation floorplan-final-check
