@@ -43,13 +43,13 @@ layer 134/0 2894 34b9a327b49bf38df19714b08a14528c895f765c54a6b5341b1fe4ddcb4c0ca
 layer 134/2 139 6e74f0a1b8f4b4e5a4dd08c96de620eb4d702dcefcd5990945a1142c1b5d3d7b
 layer 134/25 2 f9bc52d03941bcdb3cb188d2483d4691591f212f0f577fc74747a07f085bfef4
 layer 189/4 654267 d2d7f5f1b883bdf6f8bdbc8f33e81d1accd29146a90c836150a43385f1e881f2
-# Views that the top reads, as the sha256 of each file (they hold no paths or dates)
+# Views, as the sha256 of each file without a SPEF's *DATE line (they hold no other paths or dates)
 file cor_top.lef f7e94a556ef76753fe1d679b924aeb1e778e4f26a77e99462cacf98d5c2f77c9
 file cor_top.v ba5c4c9b34ecaa7020ac91ef3f4bf59be827297e055fff4ee9f178c2826e9783
 file cor_top_slow.lib f94ee418a880e16c57aafe9fe666d76e489edfb31343f62140d2fd1f15fb4e54
 file cor_top_typ.lib b4857563d80a49d428514c00f11062a46571adc09998d4252989312c8db571d4
 file cor_top_fast.lib 1b886ef9c88787ce8affd4e1559608b56095d25b9889b06dba331b45d2c1d9d4
-file cor_top_slow.spef 1010ebea222915c8cd2ac8a566a05a7afcb62debfbdf2df16732e9264236a540
-file cor_top_typ.spef 30e0f2c79c9292638113d63ae067789e7611d81634da043681fc4f23fd20e172
-file cor_top_fast.spef 4406cbd1d4a8aeb2903516a099962fccfe5bd221674be58bd0db8380b955a3b6
+file cor_top_slow.spef 6b0eee290e027e26130f6b9efae06d3d450bd8a21c549ce5631b27b0b6236c9f
+file cor_top_typ.spef 11d160900a73b1c90e5c47373f6ac4d66cab5540760eb4f2dd6539c70f56718e
+file cor_top_fast.spef bb6399641d28075e975889ded211ed2664594179070bb4acaf67027b75831b22
 file cor_top_spares.txt bfdc5ebe0ed5100ede3d8de41614fc977805224d0d9201ab5660977a7ad6fba0

@@ -15,7 +15,11 @@ METHOD = """\
 # and file order do not count, and every shape and placement below the top does. Layers without shapes are
 # left out. Columns: layer/datatype, shapes over the flattened hierarchy, sha256."""
 
-MACHINE_TEXT = re.compile(r"/(var|opt|home|work|tmp|usr)/|\b20\d\d-\d\d-\d\d\b|\b(Mon|Tue|Wed|Thu|Fri|Sat|Sun) [A-Z][a-z][a-z] ")
+MONTHS = "January|February|March|April|May|June|July|August|September|October|November|December"
+MACHINE_TEXT = re.compile(r"/(var|opt|home|work|tmp|usr)/|\b20\d\d-\d\d-\d\d\b|\b(Mon|Tue|Wed|Thu|Fri|Sat|Sun) [A-Z][a-z][a-z] "
+                          rf"|\b({MONTHS}) \d\d?, 20\d\d\b")
+# A SPEF's *DATE line gives the time of its extraction, so it is left out of the file's digest.
+TIME_STAMP = re.compile(rb"^\*DATE ")
 
 
 class Failure(Exception):
@@ -79,7 +83,8 @@ def layer_key(name):
 
 
 def file_digest(path):
-    return hashlib.sha256(Path(path).read_bytes()).hexdigest()
+    lines = Path(path).read_bytes().splitlines(keepends=True)
+    return hashlib.sha256(b"".join(line for line in lines if not TIME_STAMP.match(line))).hexdigest()
 
 
 def plain_view(path):
@@ -87,7 +92,7 @@ def plain_view(path):
     if not Path(path).is_file():
         raise Failure(f"{path}: missing")
     for number, line in enumerate(Path(path).read_text().splitlines(), start=1):
-        if MACHINE_TEXT.search(line):
+        if MACHINE_TEXT.search(line) and not TIME_STAMP.match(line.encode()):
             raise Failure(f"{path}:{number}: names a path or a date: {line.strip()}")
     return file_digest(path)
 
@@ -102,7 +107,7 @@ def write_digest(args):
     for name, (count, digest) in sorted(layer_digests(layout, top).items(), key=lambda item: layer_key(item[0])):
         lines.append(f"layer {name} {count} {digest}")
     if args.views:
-        lines.append("# Views that the top reads, as the sha256 of each file (they hold no paths or dates)")
+        lines.append("# Views, as the sha256 of each file without a SPEF's *DATE line (they hold no other paths or dates)")
         for path in args.views:
             lines.append(f"file {Path(path).name} {plain_view(path)}")
     Path(args.out).write_text("\n".join(lines) + "\n")
