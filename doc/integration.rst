@@ -7,9 +7,10 @@ It runs on ``clk_core`` at 115 MHz and on ``clk_pt`` at 125 MHz, which never mee
 Its function, registers and port timing are specified in *Dipladenia-COR specification* and *Dipladenia-COR interface*.
 These notes give what the chip needs to place, connect, time, test and power the macro.
 
-Both levels are signed off at release 1.1; the routed floorplan check's density item at the top, the east FIFO bank's routed clock lead and the correlation of the flow's slack with sign-off's stay open (section Known limits).
+The macro is release 1.2, which is release 1.1's routed top with one change of function made in the metal layers alone (``eco/release_1_2``).
+The partition, release 1.1's top and release 1.2's top are signed off; the routed floorplan check's density item at the top, the east FIFO bank's routed clock lead and the correlation of the flow's slack with sign-off's stay open (section Known limits).
 Every figure from a run in the tables below is written by ``make integration-tables RUN=...`` into a generated file, and each caption names the run and the verdicts of the sign-off runs behind it.
-The tables come from the release 1.1 run, ``make signoff`` from a clean checkout at ``92ecb50``, resumed from the ECO at ``c996596`` (run record *Release runs*).
+The tables come from the release 1.2.1 run, ``make signoff-eco`` at ``37f376b`` on release 1.2's build (run record *Release runs*), and describe release 1.2's top.
 
 Pins
 ----

@@ -48,7 +48,8 @@ release 1.1's netlist the o21ai ``u_sequencer/_825_`` drives that register's D i
      - ``_397_ | late``, to ``_825_`` B1
      - ``eco_ready_select``
 
-The change list is ``flow/cor_top/release_1_2.eco``. ``flow/cor_top/metal_eco.tcl`` takes only spares whose
+The change list is ``eco/release_1_2/changes.eco`` (``flow/cor_top/release_1_2.eco`` at release 1.2), and the stage
+is ``eco/metal_eco.tcl`` (then in ``flow/cor_top/``). It takes only spares whose
 outputs are open and whose inputs are on their group's ties, lets a cell that is not a spare move only its inputs,
 and stops if any cell's master, place, orientation or status changed. ``make metal-eco-test`` gives it a list that
 names ``u_replica/_1129_`` as a spare, and it stops with ``FLW-0960 ... u_replica/_1129_ is not a spare cell of
@@ -126,7 +127,7 @@ Checks seen to fail
 * ``make gds-test`` moves one logic cell of release 1.1's partition GDS by a site and adds a shape on a layer outside
   the kit. The digest fails on 10 layers, and the XOR fails on Activ, GatPoly, Cont, pSD and the stray layer, with
   Metal1 reported as changed.
-* ``make equivalence-test`` proves release 1.1's routed netlist against the changed RTL, which fails with one point
+* ``make equivalence-test``, removed at release 1.2.1 with the proof, proved release 1.1's routed netlist against the changed RTL, which fails with one point
   unproven (``UNPROVEN u_sequencer/map_code_ready``), and a copy of it with one flop renamed and one pass-through flop
   moved to the core clock, which fails on the unmatched registers and the clock. Release 1.1's netlist against
   release 1.1's RTL proves in full (6,550 points, 401 s).
@@ -136,8 +137,8 @@ These ran on release 1.1's build of ``c996596`` and on the trial database, not i
 What is not checked
 -------------------
 
-* The equivalence proof matches registers by name from equal reset states, and proves clock gates only through their
-  enables and through each register pair's clock source. Power pins are not compared.
+* Sign-off's ``equiv`` and ``rtl`` checks compare only with ``scan_en`` and ``scan_mode`` at 0, and leave the scan
+  outputs out. Power pins are not compared.
 * The XOR compares texts by string and position, not by orientation or size.
 * The router's own antenna check found no violation on the ECO's nets, and sign-off's ``antenna`` check passed; the
   stricter antenna deck was not run on the ECO's GDS.

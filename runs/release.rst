@@ -4,6 +4,212 @@ Release runs
 Each run is ``make signoff`` from a clean checkout (an empty ``build/`` link), with the flows on the cores of ``CPUS`` at ``NUM_CORES`` threads and the partition's sign-off on ``SIDE_CPUS`` beside the top's flow: cores 0 to 7 and 8 to 14 up to release 1.0, and cores 0 to 10 and 11 to 14 from release 1.1.
 A release is the commit of a run that ended with every step's status recorded.
 
+Release history
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 78
+
+   * - Release
+     - Commit
+     - Content
+   * - 1.2.1
+     - ``37f376b``
+     - Release 1.2 repackaged, with no mask, cell or wire changed. ``rtl/``, the testbench, the model, the cases and the flow hold release 1.1 again, the change is the patches and change list of ``eco/release_1_2``, and ``signoff/cor_top_eco.toml`` signs it off beside the frozen top's ``signoff/cor_top.toml``. The project's own equivalence proof gave way to sign-off's ``equiv`` and ``rtl`` checks.
+   * - 1.2
+     - ``dd50483``
+     - A map whose code still has a word on its way to the code SRAM at its map start is refused, like a map whose code is not loaded. Made on release 1.1's routed top in the metal layers alone, on nine of the top's spare cells (masks Metal1 to Metal5 and Via1 to Via4, 23 nets rerouted).
+   * - 1.1
+     - ``c996596``
+     - Release 1.0's RTL and targets with spare groups at both levels (about 1% of each level's cell area), the partition's register branches balanced after the tree, the SRAM clock leads aimed at the routed window, the partition's timing views written without the clock port's driving cell, and hand-off views free of machine paths.
+   * - 1.0
+     - ``a9d7645``
+     - The first release: both levels signed off from one ``make signoff`` run at 8 threads (177 minutes), with the routed floorplan check failing on density.
+
+Before release 1.0, a run at ``4e8de7f`` ended with the top 1.3 ps short of hold at one endpoint, which the hold ECO in ``make signoff`` closed.
+A run at ``27f7d16`` stopped in the partition's clock tree step and was fixed in ``92ecb50``.
+The RTL was frozen at ``6890886``, and the read-back select of ``rtl/cor_pkt_decoder.sv`` was registered after the freeze for timing (report line ``u_decoder/address[2] -> u_decoder/queue[100]``, setup -2.066 ns at slow in the first full pass), which moved a reply's first beat one cycle later.
+
+Run at 37f376b, release 1.2.1
+-----------------------------
+
+Release 1.2.1 keeps release 1.2's layout and moves the change out of the frozen design: ``rtl/``, the testbench, the
+model, the cases and the flow hold release 1.1 again, ``eco/release_1_2`` holds the patches and the change list, and
+``signoff/cor_top.toml`` and ``signoff/cor_top_eco.toml`` sign off the frozen top and the ECO.
+
+``make signoff-eco NUM_CORES=11 CPUS=0-10 SIGNOFF_RESUME_STEPS=start-cor_chan`` ran at ``37f376b`` on a copy of the
+release 1.2 run's build, whose base steps (the partition's flow and views, the top's flow at 11 threads and its hold
+ECO at 14) had ended at ``0697e79``. We resumed instead of rebuilding because the base's inputs have the same content
+at both commits (the flow then read release 1.1's copies of the three changed RTL files from ``flow/cor_top/base_rtl``,
+and now the equal files in ``rtl/``), a rebuild of the base takes about two and a half hours, and ``make base-check``
+holds the base to release 1.1 layer by layer. In the copy, the routed top after its hold ECO was put back as the
+base variant's ``6_final`` files from the ``6_base`` files that release 1.2's ECO had kept, and the outputs of
+release 1.2's steps were deleted (the metal and change variants, the top's sign-off, the views and the own checks).
+
+The partition was signed off again in this run. Its bench is the top's, and at ``0697e79`` it had read release 1.2's
+RTL in ``rtl/``. A first resume at ``a7546aa`` left it as it was, and the frozen top's ``levels`` check failed on it:
+
+::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail cor_chan: build/signoff/cor_chan/report.json says PASS, but changed since: rtl/cor_replica.sv, rtl/cor_sequencer.sv, rtl/cor_top.sv
+    SIGNOFF FAIL cor_top (not signed off): 29 passed; failed: levels; not applicable: frozen, rebuilt, faults, record
+
+``37f376b`` makes the frozen top's sign-off wait for the partition's, and lets ``make signoff-eco`` sign the
+partition off again. The steps of both attempts:
+
+::
+
+    pass  34 s  make base-check                       (a7546aa)
+    started  0 s  start-cor_top
+    pass  20 s  make eco-model-test
+    pass  52 s  make synth-eco-cor_top
+    pass  333 s  make metal-eco-cor_top
+    pass  403 s  make base-xor
+    pass  0 s  wait-cor_chan                          (verdict of release 1.2's partition run)
+    FAIL  2592 s  wait-cor_top                        (levels; the run was stopped here)
+
+::
+
+    started  0 s  start-cor_chan   (37f376b)
+    pass  32 s  make base-check
+    pass  11 s  make eco-model-test
+    pass  46 s  make synth-eco-cor_top
+    pass  346 s  make metal-eco-cor_top
+    pass  353 s  make base-xor
+    pass  553 s  wait-cor_chan
+    pass  3126 s  run-cor_top   (frozen top)
+    pass  3462 s  run-cor_top_eco   (release 1.2)
+    FAIL  44 s  make correlation
+    pass  555 s  make flat-timing
+    pass  5 s  make hold-share
+    pass  8 s  make ir-map
+    pass  212 s  make scan-shift
+    pass  3 s  make xcheck
+    pass  4 s  make audit
+    FAIL  43 s  make floorplan-final-check
+    pass  418 s  make views
+    FAIL  17 s  make eco-check   (the SPEFs' *DATE lines; see below)
+    pass  201 s  make integration-tables RUN=make-signoff-37f376b
+    total  9439 s
+
+All three configurations signed off: ``SIGNOFF PASS cor_chan: 29 passed``, ``SIGNOFF PASS cor_top: 30 passed`` (the
+frozen top, release 1.1) and ``SIGNOFF PASS cor_top_eco: 31 passed`` (release 1.2). Against release 1.2's run the
+partition's and the ECO'd top's figures are the same, and the frozen top's slack is release 1.1's, within 1.2 ps of the ECO'd top's in every mode, corner and kind of check.
+
+.. list-table:: Sign-off slack, release 1.2.1 run (ns, worst endpoint; TNS 0 everywhere)
+   :header-rows: 1
+
+   * - Configuration, mode
+     - Setup slow
+     - Setup typ
+     - Setup fast
+     - Hold slow
+     - Hold typ
+     - Hold fast
+   * - cor_chan, func
+     - +1.883
+     - +3.341
+     - +3.627
+     - +0.184
+     - +0.087
+     - +0.020
+   * - cor_top (frozen), func
+     - +0.640
+     - +1.832
+     - +2.515
+     - +0.126
+     - +0.086
+     - +0.048
+   * - cor_top_eco, func
+     - +0.640
+     - +1.832
+     - +2.515
+     - +0.126
+     - +0.086
+     - +0.048
+   * - cor_top_eco, shift
+     - +16.295
+     - +17.646
+     - +18.408
+     - +0.126
+     - +0.086
+     - +0.048
+
+The ECO's sign-off read the patched copy's RTL and bench (``build/eco/release_1_2``), the changed RTL's netlist that
+``make synth-eco-cor_top`` wrote, and the ECO'd database and GDS. Its ``equiv`` and ``rtl`` checks proved every point;
+none rests on random cycles. Both compared with ``scan_en`` and ``scan_mode`` at 0 and left the 19 scan outputs out:
+
+::
+
+    PASS  equiv        6 of 6 items passed
+        outputs    236 of 236 outputs proved equal to the synthesised netlist
+        registers  4332 of 4332 registers' next states proved equal to the synthesised netlist
+        clocks     4332 of 4332 registers' clocks and edges proved equal to the synthesised netlist
+        resets     4332 of 4332 registers' resets and sets proved equal to the synthesised netlist
+        macros     1206 of 1206 macro inputs proved equal to the synthesised netlist
+    PASS  rtl          6 of 6 items passed
+        outputs    236 of 236 outputs proved equal to the RTL
+        registers  4406 of 4406 registers' next states proved equal to the RTL
+        clocks     4393 of 4393 registers' clocks and edges proved equal to the RTL
+        resets     4393 of 4393 registers' resets and sets proved equal to the RTL
+        macros     1206 of 1206 macro inputs proved equal to the RTL
+
+Its ``frozen`` check against the base variant's routed top passed base layers, placement, ports, pins and outline,
+and its ``goals`` check held the ECO's targets:
+
+::
+
+    cells_added pass 0 (at most 0)
+    cells_removed pass 0 (at most 0)
+    cells_resized pass 0 (at most 0)
+    cells_moved pass 0 (at most 0)
+    nets_rerouted pass 23 (at most 23)
+
+``gatesim`` ran all twelve bench runs, the ``reconfig`` run with the case ``late_code`` among them, on the changed
+RTL's netlist and on the ECO's final netlist, from three random starts and from all ones (24 items).
+
+The layers and views:
+
+- ``make base-check``: the base top (38 layers) and the partition's GDS (34 layers), LEF and three Liberty views equal
+  release 1.1's digests, 0 differences.
+- ``make metal-eco-cor_top`` (346 s): 9 spare cells taken, 27 pins connected, 9 nets made, 23 nets changed and 34,372
+  held; the router went from 39 violations to 0 in four passes, as in release 1.2, and ``check_antennas`` found none. ``scripts/eco_nets.py``:
+  ``wire of the reconnected nets 3429.6`` and ``PASS: every other net keeps its wires``.
+- ``make base-xor`` (353 s): ``PASS: 0 base or unknown layers differ, 38 layers``, with Metal1 to Metal5 and Via1 to
+  Via4 changed.
+- ``make eco-check`` failed in the run on the three top SPEF views, whose only difference from release 1.2's is the
+  ``*DATE`` line of the extraction (``*DATE "16:26:05 Friday December 25, 2026"`` against ``"11:34:38 ..."``); the
+  layers, the LEF, the netlist, the three Liberty views and the spare list were equal. The digest's check of a view
+  for dates had missed that form. ``5b823c6`` leaves a SPEF's ``*DATE`` line out of a view's digest, refuses dates
+  written with the month's name in other lines, and writes release 1.2's digest again from its build. ``make
+  eco-check`` at ``5b823c6`` on this run's files: ``PASS: .../metal/6_final.gds (cor_top) against
+  .../eco/release_1_2/eco_cor_top.digest, 0 differences``, and ``make gds-test`` there still rejects the moved cell.
+- File by file against release 1.2's views folder, every view of both levels is equal except the SPEF files (the
+  ``*DATE`` line), ``cor_top.gds`` (the GDS header's time; its layers are equal) and each level's ``MANIFEST``, which
+  holds the SPEF files' sums and names the ECO's own results folder and sign-off run.
+
+The ECO's area of the top, drawn at release 1.2; this run's layers equal that layout's:
+
+.. image:: img/cor_top_release_1_2_eco.png
+   :alt: The ECO's area of the top, x 1380 to 1800 um and y 740 to 1060 um, with the 23 rerouted nets highlighted
+- The changed RTL's netlist equals release 1.2's apart from the files' paths in its source attributes.
+
+Own checks, on the ECO'd top with its own sign-off run where they read the top:
+
+- Flat timing: top setup +0.703 ns (func, slow) and hold +0.038 ns (fast), partition +1.883 ns and +0.020 ns; through
+  the ECO's nine nets +3.773 ns setup at slow and +0.433 ns hold at fast, both at ``u_sequencer/map_code_ready``.
+- Hold buffers 0.17% of the partition's cell area and 1.80% of the top's; IR drop with both levels 0.229% (VDD) and
+  0.257% (VSS); scan shift through all 19 chains (16,380 flops, 160 spare flops left out); the four-state reset
+  simulation on release 1.1's RTL and on the patched copy; the audit of every routed netlist and DEF.
+- The routed floorplan check failed on the top's density alone (90.4% at x 1,820, y 1,011 um), and the correlation
+  check, which now compares the flow's global-route slack with the frozen top's sign-off, read a mean of -0.213 ns
+  and 0.312 ns at most (``u_decoder/address[4]``). Both stay in ``signoff/pending``.
+
+The CI dry run of ``.ci/run`` from a clean clone of ``a7546aa`` with an empty HOME passed in 17.2 minutes, beside
+this run's frozen-top sign-off.
+
 Run at 0697e79 and dd50483, release 1.2
 ---------------------------------------
 

@@ -337,3 +337,13 @@ unless the row says sign-off. Area is placed standard-cell area without fill.
      - 0 (sign-off DRC pass)
      - cor_top 594,319; cor_chan 391,488
      - `Release runs <release.rst>`_, Run at 0697e79 and dd50483
+   * - make signoff-eco at ``37f376b`` on release 1.2's build (first attempt at ``a7546aa`` failed the frozen top's levels), release 1.2.1
+     - both
+     - base equal to release 1.1's; cor_chan SIGNOFF PASS (29); frozen cor_top SIGNOFF PASS (30); cor_top_eco SIGNOFF PASS (31, frozen and the ECO's goals among them); ECO'd top and views equal to release 1.2's; base-layer XOR empty; routed floorplan check FAIL on the top's density, correlation FAIL
+     - cor_top +0.640 (sign-off, both configurations)
+     - 0
+     - cor_top +0.048 at fast (sign-off)
+     - 0
+     - 0 (sign-off DRC pass)
+     - cor_top 594,319; cor_chan 391,488
+     - `Release runs <release.rst>`_, Run at 37f376b
