@@ -207,8 +207,8 @@ Own checks, on the ECO'd top with its own sign-off run where they read the top:
   check, which now compares the flow's global-route slack with the frozen top's sign-off, read a mean of -0.213 ns
   and 0.312 ns at most (``u_decoder/address[4]``). Both stay in ``signoff/pending``.
 
-The CI dry run of ``.ci/run`` from a clean clone of ``a7546aa`` with an empty HOME passed in 17.2 minutes, beside
-this run's frozen-top sign-off.
+The CI dry run of ``.ci/run`` from a clean clone with an empty HOME passed in 17.2 minutes at ``a7546aa``, beside
+this run's frozen-top sign-off, and in 14.8 minutes at ``d0e5895`` with the machine otherwise idle.
 
 Run at 0697e79 and dd50483, release 1.2
 ---------------------------------------

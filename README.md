@@ -68,7 +68,7 @@ It runs the model's self-test, the elaboration check, the expected failures of t
 `signoff run signoff/cor_top.toml --only lock,design,bench,coverage,mutants` on release 1.1, the model's self-test
 and `--only lock,design,bench` on release 1.2's patched copy, the partition's flow through placement with the
 placed-design check, early sign-off of both levels and the floorplan check. From a clean clone with an empty HOME
-it took 17.2 minutes at `a7546aa`, beside a running sign-off.
+it took 14.8 minutes at `d0e5895` at 8 threads.
 
 `make signoff` (about five hours at 11 threads, outside CI) rebuilds both levels and the hold ECO, checks the base
 against release 1.1, signs off the partition and the frozen top, runs and signs off release 1.2's ECO, and runs the
