@@ -134,6 +134,9 @@ Checks seen to fail
 
 These ran on release 1.1's build of ``c996596`` and on the trial database, not in the release run.
 
+At release 1.2.1, ``scripts/eco_tree.py`` given the RTL patch twice stops with ``FAIL: eco/release_1_2/rtl.patch does
+not apply`` (run by hand at ``d400aa2``, not a make target).
+
 What is not checked
 -------------------
 

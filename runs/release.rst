@@ -37,6 +37,9 @@ Run at 37f376b, release 1.2.1
 Release 1.2.1 keeps release 1.2's layout and moves the change out of the frozen design: ``rtl/``, the testbench, the
 model, the cases and the flow hold release 1.1 again, ``eco/release_1_2`` holds the patches and the change list, and
 ``signoff/cor_top.toml`` and ``signoff/cor_top_eco.toml`` sign off the frozen top and the ECO.
+The test patch is release 1.2's bench, model and cases with one addition: the bench takes its case folder from the
+define ``CASE_FOLDER`` (default ``tests/cases/``), which the copy's ``design.json`` sets, since sign-off runs the
+bench from the project's root and ``late_code`` lies only in the copy.
 
 ``make signoff-eco NUM_CORES=11 CPUS=0-10 SIGNOFF_RESUME_STEPS=start-cor_chan`` ran at ``37f376b`` on a copy of the
 release 1.2 run's build, whose base steps (the partition's flow and views, the top's flow at 11 threads and its hold
