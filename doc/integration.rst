@@ -7,11 +7,10 @@ It runs on ``clk_core`` at 115 MHz and on ``clk_pt`` at 125 MHz, which never mee
 Its function, registers and port timing are specified in *Dipladenia-COR specification* and *Dipladenia-COR interface*.
 These notes give what the chip needs to place, connect, time, test and power the macro.
 
-The macro is release 1.3, which carries in its RTL the map refusal that release 1.2 made on release 1.1's routed top in the metal layers alone.
-No sign-off run of release 1.3 is recorded yet.
+The macro is release 1.3, built and signed off by one ``make signoff`` at commit ``71580a8`` (run record *Release runs*, section Release 1.3).
+It carries in its RTL the map refusal that release 1.2 made on release 1.1's routed top in the metal layers alone.
 Every figure from a run in the tables below is written by ``make integration-tables RUN=...`` into a generated file, and each caption names the run and the verdicts of the sign-off runs behind it.
-The tables still come from the release 1.2.1 run at ``37f376b`` on release 1.2's build (run record *Release runs*) and describe release 1.2's top, which has the same function.
-That run signed off the partition, release 1.1's top and release 1.2's top, and left the routed floorplan check's density item at the top, the east FIFO bank's routed clock lead and the correlation of the flow's slack with sign-off's open (section Known limits).
+The tables come from the release 1.3 run, ``make-signoff-71580a8``, which signed off both levels and left the routed floorplan check's density item at the top and the code SRAM's address hold margin at fast open (section Known limits).
 
 Pins
 ----
@@ -214,8 +213,10 @@ Known limits
   The clock port's driving cell is taken out of those constraints for the models, since the chip drives the pin with its own tree.
   Flat timing across both levels (``make flat-timing``) is the reference for paths that cross the partition boundary.
 * The kit has no -40 C view of the SRAMs, and the fast corner times them with their -55 C view.
-* The SRAM clock leads are set when the clock tree is built, on placement parasitics, and the step aims each lead at 0.95 ns less the level's shift from the tree's estimate to the routed layout, read on the release 1.0 run.
-  The lead table gives the routed values.
+* The SRAM clock leads are set when the clock tree is built, on placement parasitics, and the step aims each SRAM's lead at 0.95 ns less that SRAM's own shift from the tree's estimate to the routed layout, read on earlier release runs.
+  The lead table gives the routed values, all five within 0.9 to 1.0 ns at slow in the release 1.3 run.
+* The top's timing ECO buffers every SRAM input with less than 0.18 ns of hold on its own timing.
+  On sign-off's extraction of the release 1.3 run, the code SRAM's ``A_ADDR[7]`` has +0.1795 ns at fast, 0.5 ps under that aim, and every other SRAM input of the top +0.184 ns or more.
 * Both levels carry spare groups for metal-only changes (a scan flop, NAND, NOR, inverter, buffer and multiplexer, inputs tied, outputs open), listed with their places in ``<level>_spares.txt`` among the views.
 * The abstracts carry no antenna data.
   The top protects the partition pins with diodes of its own, and the chip must rely on its full-chip antenna check at the macro's pins.

@@ -367,3 +367,13 @@ unless the row says sign-off. Area is placed standard-cell area without fill.
      - 0 (sign-off DRC pass)
      - cor_top 591,190; cor_chan 391,439
      - `Release runs <release.rst>`_, Rehearsal at ba5d081
+   * - make signoff from a clean clone of ``71580a8``, release 1.3
+     - both
+     - cor_chan SIGNOFF PASS (29); cor_top SIGNOFF PASS (30); every own check passed but the top's density (87.8%)
+     - cor_chan +1.861, cor_top +0.431 (sign-off)
+     - 0
+     - cor_chan +0.036, cor_top +0.050 at fast (sign-off)
+     - 0
+     - 0 (sign-off DRC pass)
+     - cor_top 591,449; cor_chan 391,439
+     - `Release runs <release.rst>`_, Release 1.3

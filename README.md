@@ -5,32 +5,33 @@ over the repetitions of a 1,024-chip code into one 512x64 SRAM bank while the ot
 stretched replicas of the code, for 128 lags and four velocity hypotheses a map. It is built on IHP SG13G2 with the
 restricted cell list at 115 MHz, as a top level `cor_top` with four hardened partitions `cor_chan` and 11 SRAMs.
 
-![cor_top routed on its area map](runs/img/cor_top_92ecb50_route.png)
+![cor_top routed, release 1.3](runs/img/cor_top_71580a8_route.png)
 
 ## Release 1.3
 
-Release 1.3 is an all-layer release. Its RTL refuses a map whose code still has a word on its way to the code SRAM at
-its map start, the change that release 1.2 made in the metal layers alone. Its flow reads the constraints again on
-the final clock tree, fits the global-route estimate to sign-off's extraction, aims each SRAM's clock lead at its own
-routed shift, and keeps other nets' wires off every spare cell's pin while it routes.
+Release 1.3 is commit `71580a8`, built and signed off by one `make signoff NUM_CORES=11 CPUS=0-10 SIDE_CPUS=11-14`
+from a clean clone with an empty `build/` ([release runs](runs/release.rst), Release 1.3), in 3 hours 34 minutes. Its RTL
+refuses a map whose code still has a word on its way to the code SRAM at its map start, the change that release 1.2
+made in the metal layers alone. Its flow reads the constraints again on the final clock tree, fits the global-route
+estimate to sign-off's extraction, aims each SRAM's clock lead at its own routed shift, keeps other nets' wires off
+every spare cell's pin while it routes, and buffers SRAM inputs short of 0.18 ns of hold in the top's timing ECO.
+Release 1.2.1's column is the run of `37f376b`.
 
-No release run of release 1.3 has ended yet. A rehearsal, `make signoff` from a clean clone of `ba5d081`, signed
-off both levels and passed the correlation before it was stopped in the own checks ([release runs](runs/release.rst),
-Rehearsal at ba5d081). Its leads, data hold, density and spare counts were read by hand on sign-off's extraction of
-the top before its timing ECO. Release 1.2.1's column is the run of `37f376b`.
-
-| Target | Specification | Release 1.3 rehearsal | Release 1.2.1 |
+| Target | Specification | Release 1.3 | Release 1.2.1 |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS at every level | PASS, `cor_chan` 29 checks, `cor_top` 30 | PASS, 29 and 30 checks |
-| Partition setup, func, slow / typ / fast | slack >= 0 at 8.695 ns | +1.861 / +3.400 / +3.640 ns | +1.883 / +3.341 / +3.627 ns |
+| Partition setup, func, slow / typ / fast | slack >= 0 at 8.695 ns | +1.861 / +3.388 / +3.640 ns | +1.883 / +3.341 / +3.627 ns |
 | Partition hold, slow / typ / fast | slack >= 0 | +0.215 / +0.112 / +0.036 ns | +0.184 / +0.087 / +0.020 ns |
-| Top setup, func, slow / typ / fast | slack >= 0 | +0.425 / +1.713 / +2.430 ns | +0.640 / +1.832 / +2.515 ns |
+| Top setup, func, slow / typ / fast | slack >= 0 | +0.431 / +1.713 / +2.430 ns | +0.640 / +1.832 / +2.515 ns |
 | Top hold, slow / typ / fast | slack >= 0 | +0.109 / +0.076 / +0.050 ns | +0.126 / +0.086 / +0.048 ns |
+| Top setup, shift, slow | slack >= 0 | +16.086 ns | +16.295 ns |
 | Densest 100 um bin, routed | 65% (own floorplan check) | partition 63.4%, top 87.8% | 63.4%, 90.4% |
-| SRAM clock lead, slow | 0.9 to 1.0 ns | top 0.953, 0.934, 0.970 ns; partition 0.946 ns | top 0.938, 0.909, 0.883 ns; partition 0.942 ns |
-| East bank data hold, slow / fast | no less than release 1.1 | +0.319 / +0.135 ns, less | +0.349 / +0.158 ns |
-| Flow against sign-off slack | within 0.2 ns at the worst 100 | top 0.144 ns, partition 0.120 ns (`make correlation`) | top 0.312 ns |
+| SRAM clock lead, slow | 0.9 to 1.0 ns | top 0.956, 0.935, 0.971 ns; partition 0.946 ns | top 0.938, 0.909, 0.883 ns; partition 0.942 ns |
+| East bank data hold, slow / fast | no less than release 1.1 | +0.545 / +0.184 ns | +0.349 / +0.158 ns |
+| Flow against sign-off slack | within 0.2 ns at the worst 100 | top 0.145 ns, partition 0.120 ns (`make correlation`) | top 0.312 ns |
 | Spare pins under other nets' wires | none | 0 of 1,012 top, 0 of 667 partition | 117 top, 89 partition |
+| IR drop, both levels, VDD / VSS | 3% | 0.207% / 0.293% | 0.229% / 0.257% |
+| Top cells; cell area | | 34,727; 591,449 um2 | 35,043; 594,319 um2 |
 | Outline | 2:1; partition 52% | top 3,484.80 x 1,742.58 um; partition 1,623.36 x 669.06 um at 52.2% | same |
 | Map rate; latency | 16,384 cycles; at most 13 | 16,384; 11 cycles | same |
 | Coverage; mutants | | 99.756% lines, 99.422% branches; 26 of 30 caught, the rest proved in `formal/` | |
@@ -43,12 +44,10 @@ commit `c996596`.
 
 ## What is closed and what is open
 
-Closed in release 1.3's sources: the map refusal in the RTL, with its bench case, model and proofs, and the flow
-fixes for the last release's open items (constraints read again on the final tree, the fitted global-route
-estimate, a clock lead aimed per SRAM, and keepouts over the spare pins). Open in `signoff/pending`, with figures and
-causes: the release run itself, the top's densest bin, and the east bank's data hold margin, which shrank in the
-rehearsal and which the timing ECO now keeps at 0.18 ns; the leads, the correlation and the spare pins stay listed
-until the release run measures them.
+Closed by the release 1.3 run: the clock leads of all five SRAMs, the correlation of the flow's slack with
+sign-off's at both levels, the spare pins at both levels, and the east bank's data hold, which grew. Open in
+`signoff/pending`, with figures and causes: the top's densest bin (87.8% against the check's 65%), and the code SRAM's
+address hold at fast, +0.1795 ns, 0.5 ps under the timing ECO's 0.18 ns aim (sign-off needs 0).
 
 ## Tests
 
@@ -62,7 +61,8 @@ through placement with the placed-design check, early sign-off of both levels an
 clone with an empty HOME, on 4 cores beside the rehearsal, it passed in 25.3 minutes at `ba5d081`.
 
 `make signoff` (hours at 11 threads, outside CI) builds both levels, signs them off and runs the own checks, the
-views and the integration tables. `make signoff-checks` runs the sign-off and check steps again on a built tree.
+views and the integration tables. It ends with status 1 while the top's density item of the routed floorplan check
+fails; its step list says which step failed. `make signoff-checks` runs the sign-off and check steps again on a built tree.
 
 ## Tools
 
