@@ -58,7 +58,8 @@ The test command, run by CI:
 It runs the model's self-test, the elaboration check, the expected failures of the own checks (the spare pin check
 among them), `signoff run signoff/cor_top.toml --only lock,design,bench,coverage,mutants`, the partition's flow
 through placement with the placed-design check, early sign-off of both levels and the floorplan check. From a clean
-clone with an empty HOME, on 4 cores beside the rehearsal, it passed in 25.3 minutes at `ba5d081`.
+clone with an empty HOME it passed at `71580a8` in 14.3 minutes on the idle machine, and in 21.8 minutes on 4 cores
+beside the release run.
 
 `make signoff` (hours at 11 threads, outside CI) builds both levels, signs them off and runs the own checks, the
 views and the integration tables. It ends with status 1 while the top's density item of the routed floorplan check
