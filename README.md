@@ -46,8 +46,10 @@ commit `c996596`.
 
 Closed by the release 1.3 run: the clock leads of all five SRAMs, the correlation of the flow's slack with
 sign-off's at both levels, the spare pins at both levels, and the east bank's data hold, which grew. Open in
-`signoff/pending`, with figures and causes: the top's densest bin (87.8% against the check's 65%), and the code SRAM's
-address hold at fast, +0.1795 ns, 0.5 ps under the timing ECO's 0.18 ns aim (sign-off needs 0).
+`signoff/pending`, with figures and causes: the top's densest bin (87.8% against the check's 65%), the code SRAM's
+address hold at fast, +0.1795 ns, 0.5 ps under the timing ECO's 0.18 ns aim (sign-off needs 0), and three partition input
+buffers whose antenna ratio reads 290.1, 249.9 and 220.9 in a stricter copy of the kit's antenna deck, which was run by hand
+on the release GDS (sign-off's antenna check passes; 220 may stand).
 
 ## Tests
 
