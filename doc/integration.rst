@@ -220,7 +220,7 @@ Known limits
 * Both levels carry spare groups for metal-only changes (a scan flop, NAND, NOR, inverter, buffer and multiplexer, inputs tied, outputs open), listed with their places in ``<level>_spares.txt`` among the views.
 * The abstracts carry no antenna data.
   The top protects the partition pins with diodes of its own, and the chip must rely on its full-chip antenna check at the macro's pins.
-  A stricter copy of the kit's antenna deck, which counts no diode that only a higher metal joins to the gate's net, reads ratios of 290.1, 249.9 and 220.9 (limit 200) at three partition input buffers, on ``rep_weight[96]`` in ``u_chan3``, ``rep_weight[47]`` in ``u_chan2`` and ``rep_weight[113]`` in ``u_chan1``, in the release 1.3 GDS; sign-off's antenna check passes.
+  A stricter copy of the kit's antenna deck, which counts no diode that only a higher metal joins to the gate's net, reads ratios of 290.1, 249.9 and 220.9 (limit 200) at three partition input buffers, on ``rep_weight[47]`` in ``u_chan2``, ``rep_weight[96]`` in ``u_chan3`` and ``rep_weight[113]`` in ``u_chan1``, in the release 1.3 GDS; sign-off's antenna check passes.
 * Where the IR table says that there is no voltage file, the sign-off run that the views came from did not reach the IR check.
 
 .. include:: integration_tables.rst
