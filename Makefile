@@ -84,8 +84,9 @@ final-cor_chan: cells
 	$(call orfs,cor_chan,finish)
 
 # One timing view a session, since a session with several corners gives every view the slow clock-to-output.
-# The flow's abstract step writes the LEF. Its timing views would count the clock port's driving cell into every
-# arc (18 ps at fast on the release run), so they are written again from the flow's SDC without it.
+# The flow's abstract step writes the LEF, and scripts/views/chan_antennas.py gives its pins the antenna areas of
+# the routed partition, which the abstract leaves out. Its timing views would count the clock port's driving cell
+# into every arc (18 ps at fast on the release run), so they are written again from the flow's SDC without it.
 # Timing view of the partition: $(call chan_model,CORNER,LIBRARY LIST)
 chan_model = LEVEL=cor_chan LIBS="$(call orfs_value,cor_chan,$(2))" ODB=$(call results,cor_chan)/6_final.odb \
   SDC=$(call results,cor_chan)/6_final.sdc SPEF=$(call results,cor_chan)/6_final.spef WORK=$(BUILD)/cor_chan/model \
@@ -94,6 +95,8 @@ chan_model = LEVEL=cor_chan LIBS="$(call orfs_value,cor_chan,$(2))" ODB=$(call r
 
 views-cor_chan: final-cor_chan
 	$(call orfs,cor_chan,generate_abstract CORNERS=fast)
+	ODB=$(call results,cor_chan)/6_final.odb LEF=$(call results,cor_chan)/cor_chan.lef $(PINNED) \
+	  openroad -no_init -no_splash -threads 1 -python -exit $(ROOT)/scripts/views/chan_antennas.py
 	mkdir -p $(BUILD)/cor_chan/model
 	$(call chan_model,fast,FAST_LIB_FILES)
 	$(call chan_model,slow,SLOW_LIB_FILES)
@@ -241,7 +244,7 @@ floorplan-check-test: cells
 	fi
 
 # The top's check must reject a pass-through stage moved into the SRAMs' x ranges, and a gate on a partition's
-# scan port, whose partition pin keeps its antenna diode. It needs the placed and the routed top, so it runs
+# scan port. It needs the placed and the routed top, so it runs
 # by hand and not in ci.
 MOVED := $(BUILD)/cor_top/moved_stage/3_place.odb
 LOADED := $(BUILD)/cor_top/loaded_scan/6_final.odb
@@ -394,9 +397,12 @@ final-cor_top: cells
 # The timing ECO on the routed top (flow/cor_top/eco.tcl) works in a variant of its own. It keeps the routed
 # base files as 6_routed.*, repairs the classes in ECO_REPAIRS against sign-off's extraction of them, and then
 # copies its own 6_final files over the base variant's, so that sign-off and every later step read the ECO's top.
-# It starts from the routed database, which it does not rebuild.
+# It starts from the routed database, which it does not rebuild. A second round judges the SRAM inputs' hold again on
+# sign-off's extraction of the first round's routed wires, since the first judges its new buffers' wires by estimate.
 ECO_RESULTS := $(BUILD)/cor_top/results/ihp-sg13g2/cor_top/eco
 ECO_PARASITICS_RUN := $(BUILD)/cor_top/eco_parasitics
+ECO_SRAM_INPUT := $(BUILD)/cor_top/eco_sram_input
+ECO_SRAM_PARASITICS_RUN := $(BUILD)/cor_top/eco_sram_parasitics
 .PHONY: eco-cor_top
 TOP_FINAL_FILES := odb sdc def v spef gds
 eco-cor_top: cells
@@ -410,7 +416,14 @@ eco-cor_top: cells
 	for ext in odb sdc; do cp $(call results,cor_top)/6_routed.$$ext $(ECO_RESULTS)/5_eco_in.$$ext; done
 	$(PINNED) signoff run signoff/cor_top.toml --only parasitics --out $(ECO_PARASITICS_RUN)
 	$(call orfs,cor_top,run FLOW_VARIANT=eco RUN_SCRIPT=$(ROOT)/flow/cor_top/eco.tcl RUN_LOG_NAME_STEM=7_eco \
-	  ECO_PARASITICS=$(ECO_PARASITICS_RUN)/parasitics)
+	  ECO_INPUT=5_eco_in ECO_PARASITICS=$(ECO_PARASITICS_RUN)/parasitics)
+	test -s $(ECO_RESULTS)/6_1_fill.odb
+	rm -rf $(ECO_SRAM_INPUT) && mkdir -p $(ECO_SRAM_INPUT)
+	cp $(ECO_RESULTS)/6_1_fill.odb $(ECO_SRAM_INPUT)/6_final.odb
+	$(PINNED) signoff run signoff/cor_top.toml --only parasitics --out $(ECO_SRAM_PARASITICS_RUN) -D top_results=$(ECO_SRAM_INPUT)
+	for ext in odb sdc; do mv $(ECO_RESULTS)/6_1_fill.$$ext $(ECO_RESULTS)/5_eco_sram_in.$$ext; done
+	$(call orfs,cor_top,run FLOW_VARIANT=eco RUN_SCRIPT=$(ROOT)/flow/cor_top/eco.tcl RUN_LOG_NAME_STEM=7_eco_sram \
+	  ECO_INPUT=5_eco_sram_in ECO_REPAIRS=sram_hold ECO_PARASITICS=$(ECO_SRAM_PARASITICS_RUN)/parasitics)
 	test -s $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(call orfs,cor_top,do-6_report do-gds FLOW_VARIANT=eco)

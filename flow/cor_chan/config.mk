@@ -21,6 +21,7 @@ export TAPCELL_TCL = $(COR_LEVEL)/tapcell.tcl
 export IO_CONSTRAINTS = $(COR_LEVEL)/pins.tcl
 export PDN_TCL = $(COR_LEVEL)/pdn.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(COR_LEVEL)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(COR_LEVEL)/post_global_route.tcl
 export MAX_ROUTING_LAYER = TopMetal1
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2

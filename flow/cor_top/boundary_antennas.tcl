@@ -1,7 +1,7 @@
-# ANTENNA DIODES AT THE PARTITIONS' EDGES
-# The partition's abstract carries no antenna areas, so the router cannot judge a net that crosses its edge: a
-# gate inside the partition fed from the top, or a top gate fed from inside. Each such net gets a diode at the
-# top's side: beside the partition's input pin, and beside each top gate input that a partition output drives.
+# ANTENNA DIODES AT THE PARTITIONS' OUTPUTS
+# Each top gate that a partition output drives gets a diode beside it. The partition protects its own inputs with a
+# diode beside each first gate, and its abstract gives every pin its gate, diffusion and metal areas
+# (scripts/views/chan_antennas.py), so the top's antenna check and repair judge the nets that cross its edge.
 source [file join [file dirname [file normalize [info script]]] .. common pre_global_route.tcl]
 
 set block [ord::get_db_block]
@@ -34,10 +34,7 @@ foreach partition [$block getInsts] {
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
       continue
     }
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      place_diode $block $diode_master $diode_pin $net $x $y
-    } elseif {[$iterm isOutputSignal]} {
+    if {[$iterm isOutputSignal]} {
       foreach load [$net getITerms] {
         set master [[$load getInst] getMaster]
         if {[$load isInputSignal] && ![$master isBlock] && [$master getName] ne [$diode_master getName]} {
@@ -48,7 +45,7 @@ foreach partition [$block getInsts] {
     }
   }
 }
-utl::info FLW 921 "$::boundary_diodes antenna diodes at the partitions' edges"
+utl::info FLW 921 "$::boundary_diodes antenna diodes beside top gates that the partitions drive"
 global_connect
 detailed_placement
 check_placement -verbose

@@ -4,10 +4,10 @@
 # routed database against sign-off's extraction of its wires, reroutes only what the repair touched,
 # and hands the result to the flow's final report and GDS steps as 6_1_fill.odb of its own variant.
 #
-# Inputs, copied into this variant's results by the Makefile: 5_eco_in.odb and 5_eco_in.sdc (the base variant's
-# 6_final.odb and .sdc).
+# Inputs, copied into this variant's results by the Makefile: ECO_INPUT.odb and ECO_INPUT.sdc, the base variant's
+# 6_final files for the first round, and the first round's 6_1_fill files for the SRAM input hold round.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_eco_in.odb 5_eco_in.sdc
+load_design $::env(ECO_INPUT).odb $::env(ECO_INPUT).sdc
 # The approved list holds here too: without it, hold repair took sg13g2_dlygate4sd3_1 (54 on the first ECO).
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -65,8 +65,10 @@ foreach net [$block getNets] {
 remove_fillers
 source $::env(FASTROUTE_TCL)
 source [file join [file dirname [file normalize [info script]]] .. common pre_global_route.tcl]
-# The stored access points are the flow's, whose tie vias lie in the keepouts' windows.
+# The stored access points are the flow's, whose tie vias lie in the keepouts' windows. A second round's input still
+# holds the first round's keepouts.
 source [file join [file dirname [file normalize [info script]]] .. common spare_keepouts.tcl]
+spare_keepouts_remove
 spare_keepouts_add
 global_route -start_incremental
 # Sign-off's extraction of the first routed top read up to 30% more on some long nets than the flow's, so
@@ -107,11 +109,13 @@ global_route -end_incremental
 # ROUTING
 # Antennas are repaired as after the flow's own route: a diode beside each violating gate, and only its net
 # routed again.
-set route_args [list -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1 \
+set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(RUN_LOG_NAME_STEM)_drc.rpt -verbose 1 \
   -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)]
-detailed_route {*}$route_args
-source [file join [file dirname [file normalize [info script]]] post_detail_route.tcl]
-check_antennas -report_file $::env(REPORTS_DIR)/7_eco_antennas.log
+if {$changed > 0} {
+  detailed_route {*}$route_args
+  source [file join [file dirname [file normalize [info script]]] post_detail_route.tcl]
+}
+check_antennas -report_file $::env(REPORTS_DIR)/$::env(RUN_LOG_NAME_STEM)_antennas.log
 
 filler_placement $::env(FILL_CELLS)
 global_connect
