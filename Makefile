@@ -153,6 +153,7 @@ ci: audit-test model-test lags-test xcheck rc-fit-test grt-fit-test views-test
 	$(MAKE) check-test
 	$(MAKE) floorplan-check-test
 	$(MAKE) spare-pins-test
+	$(MAKE) antenna-strict-test
 	$(MAKE) own-checks-quick-test
 
 clean:
@@ -509,6 +510,53 @@ gds-test:
 	  echo "gds-test: the XOR did not reject the moved cell"; exit 1; \
 	fi
 
+# STRICT ANTENNA CHECK
+
+# The kit's antenna deck, with no credit for a diode that only a higher metal joins to a gate's net, on the routed
+# top. A cumulative ratio up to 220 may stand against the deck's limit of 200. klayout runs single-threaded for
+# about 25 minutes on ANTENNA_CPUS, beside the top's sign-off.
+ANTENNA_CPUS ?= $(SIDE_CPUS)
+ANTENNA_DIR ?= $(BUILD)/antenna_strict
+antenna_strict = $(PYTHON_EXE) $(ROOT)/scripts/antenna_strict.py
+
+.PHONY: antenna-strict antenna-strict-test
+antenna-strict:
+	taskset -c $(ANTENNA_CPUS) $(antenna_strict) --out $(ANTENNA_DIR) --gds $(call results,cor_top)/6_final.gds \
+	  --top-cell cor_top --top-odb $(call results,cor_top)/6_final.odb \
+	  --partition cor_chan=$(call results,cor_chan)/6_final.odb --threads 1 --timeout 90
+
+# The check must reject a gate over 220, a truncated report, a deck that is not the kit's and a gate outside every
+# cell, and pass a gate of 210 on the west SRAM's A_DIN[49] in the placed partition, named so.
+ANTENNA_TEST_DIR ?= $(BUILD)/antenna_strict/test
+antenna_strict_case = $(PINNED) $(antenna_strict) --out $(ANTENNA_TEST_DIR)/$(1) \
+  --report $(ROOT)/tests/cases/antenna_strict_$(1).lyrdb $(2) 2>&1
+PLACED_CHAN := --top-odb $(call results,cor_chan)/3_place.odb
+
+antenna-strict-test:
+	@report=$$($(call antenna_strict_case,over)); status=$$?; echo "$$report" | tail -n 3; \
+	if [ $$status -ne 1 ] || ! grep -q "^antenna-strict FAIL: 1 gates over 220$$" <<<"$$report" || \
+	  ! grep -q "231.4  Ant.b_Metal3 (cumulative Metal3)" <<<"$$report"; then \
+	  echo "antenna-strict-test: the check did not reject the gate over 220"; exit 1; \
+	fi
+	@report=$$($(call antenna_strict_case,truncated)); status=$$?; echo "$$report" | tail -n 1; \
+	if [ $$status -ne 1 ] || ! grep -q "^antenna-strict ERROR: report .* is unreadable" <<<"$$report"; then \
+	  echo "antenna-strict-test: the check did not reject the truncated report"; exit 1; \
+	fi
+	@report=$$($(call antenna_strict_case,within,--deck $(ROOT)/tests/cases/antenna_strict_over.lyrdb)); \
+	status=$$?; echo "$$report" | tail -n 1; \
+	if [ $$status -ne 1 ] || ! grep -q "^antenna-strict ERROR: kit antenna deck .* has changed" <<<"$$report"; then \
+	  echo "antenna-strict-test: the check did not reject a deck that is not the kit's"; exit 1; \
+	fi
+	@report=$$($(call antenna_strict_case,outside,$(PLACED_CHAN))); status=$$?; echo "$$report" | tail -n 2; \
+	if [ $$status -ne 1 ] || ! grep -q "^antenna-strict ERROR: 1 gate shapes cannot be mapped" <<<"$$report"; then \
+	  echo "antenna-strict-test: the check did not reject the gate outside every cell"; exit 1; \
+	fi
+	@report=$$($(call antenna_strict_case,within,$(PLACED_CHAN))); status=$$?; echo "$$report" | tail -n 2; \
+	if [ $$status -ne 0 ] || ! grep -q "^antenna-strict PASS: no gate over 220, 1 over 200$$" <<<"$$report" || \
+	  ! grep -qF "u_bank0/u_sram (RM_IHPSG13_1P_512x64_c2_bm_bist) pin A_DIN[49]" <<<"$$report"; then \
+	  echo "antenna-strict-test: the check did not pass and name the SRAM gate of 210"; exit 1; \
+	fi
+
 # Every step runs even when an earlier one fails, so that one run shows every miss; the target fails at the end
 # if any step failed, and STEPS_FILE lists each step's status and wall time. The partition's sign-off runs on
 # SIDE_CPUS beside the top's flow, which needs only the partition's views, and the top's sign-off reads the
@@ -519,7 +567,7 @@ COMMIT := $(shell git -C $(ROOT) rev-parse --short HEAD 2>/dev/null)
 HOLD_ECO_CORES ?= 14
 HOLD_ECO_CPUS ?= 0-13
 SIGNOFF_FLOW_STEPS := "$(MAKE) final-cor_top" "$(MAKE) eco-cor_top NUM_CORES=$(HOLD_ECO_CORES) CPUS=$(HOLD_ECO_CPUS)"
-SIGNOFF_CHECK_STEPS := wait-cor_chan run-cor_top "$(MAKE) correlation" "$(MAKE) flat-timing" "$(MAKE) hold-share" \
+SIGNOFF_CHECK_STEPS := wait-cor_chan side-antenna-strict run-cor_top join-antenna-strict "$(MAKE) correlation" "$(MAKE) flat-timing" "$(MAKE) hold-share" \
   "$(MAKE) ir-map" "$(MAKE) scan-shift" "$(MAKE) xcheck" "$(MAKE) audit" "$(MAKE) floorplan-final-check" \
   "$(MAKE) spare-pins" "$(MAKE) sram-paths" "$(MAKE) views" "$(MAKE) integration-tables RUN=make-signoff-$(COMMIT)" \
   "$(MAKE) sram-leads" "$(MAKE) metal-eco-test" "$(MAKE) gds-test"
@@ -529,12 +577,17 @@ signoff_level = signoff run signoff/$(1).toml --record > $(BUILD)/signoff_$(1).l
 
 # Steps with their status and wall time in STEPS_FILE: $(call signoff_steps,STEPS). start-LEVEL starts a level's
 # sign-off in the background, wait-LEVEL waits for it, and run-LEVEL runs it. Each passes only on SIGNOFF PASS, the
-# last line of its log; without a run started here, wait-LEVEL reads the log of the one that ran before.
+# last line of its log; without a run started here, wait-LEVEL reads the log of the one that ran before. side-TARGET
+# starts a make target on SIDE_CPUS in the background, with its log in build/TARGET.log, and join-TARGET waits for it.
 signoff_steps = failed=0; begin=$$(date +%s); : > $(STEPS_FILE); \
 	for step in $(1); do \
 	  start=$$(date +%s); level=$${step\#*-}; echo "== $$step"; \
 	  case "$$step" in \
 	    start-*) $(call signoff_level,$$level) & eval "job_$$level=$$!"; status=started ;; \
+	    side-*) taskset -c $(SIDE_CPUS) $(MAKE) $$level CPUS=$(SIDE_CPUS) > $(BUILD)/$$level.log 2>&1 & \
+	      eval "side_$${level//-/_}=$$!"; status=started ;; \
+	    join-*) eval "job=\$${side_$${level//-/_}:-}"; tail -40 $(BUILD)/$$level.log; \
+	      if [ -n "$$job" ] && wait $$job; then status=pass; else status=FAIL; failed=1; fi ;; \
 	    wait-*|run-*) \
 	      if [ "$${step%%-*}" = run ]; then $(call signoff_level,$$level); \
 	      else eval "job=\$${job_$$level:-}"; [ -z "$$job" ] || wait $$job; fi; \

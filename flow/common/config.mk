@@ -11,6 +11,8 @@ include $(COR_ROOT)/build/cells/cells.mk
 # LIBRARIES
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 export CORNERS = slow fast
+# The kit's SRAM LEFs give every input pin its gate area and every output its diffusion area, so the flow's antenna
+# check and sign-off's judge the nets into them from these files as they stand.
 export ADDITIONAL_LEFS += $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 export ADDITIONAL_SLOW_LIBS += $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
 export ADDITIONAL_FAST_LIBS += $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)

@@ -91,10 +91,11 @@ proc spare_keepouts_add {} {
   utl::info FLW 986 "$count Metal2 obstructions over $pins spare pins"
 }
 
-proc spare_keepouts_remove {} {
+# Metal2 obstructions inside spare cells
+proc spare_keepouts {} {
   set block [ord::get_db_block]
   set boxes [lmap inst [spare_instances $block] {$inst getBBox}]
-  set removed 0
+  set keepouts {}
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
     if {[[$box getTechLayer] getName] ne "Metal2"} {
@@ -103,11 +104,19 @@ proc spare_keepouts_remove {} {
     foreach inst_box $boxes {
       if {[$box xMin] >= [$inst_box xMin] && [$box xMax] <= [$inst_box xMax] &&
           [$box yMin] >= [$inst_box yMin] && [$box yMax] <= [$inst_box yMax]} {
-        odb::dbObstruction_destroy $obstruction
-        incr removed
+        lappend keepouts $obstruction
         break
       }
     }
+  }
+  return $keepouts
+}
+
+proc spare_keepouts_remove {} {
+  set removed 0
+  foreach obstruction [spare_keepouts] {
+    odb::dbObstruction_destroy $obstruction
+    incr removed
   }
   utl::info FLW 987 "$removed spare pin obstructions removed"
 }

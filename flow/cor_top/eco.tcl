@@ -66,10 +66,11 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 source [file join [file dirname [file normalize [info script]]] .. common pre_global_route.tcl]
 # The stored access points are the flow's, whose tie vias lie in the keepouts' windows. A second round's input still
-# holds the first round's keepouts.
+# holds the first round's keepouts, which stay, since the first round's routing has stored access points of its own.
 source [file join [file dirname [file normalize [info script]]] .. common spare_keepouts.tcl]
-spare_keepouts_remove
-spare_keepouts_add
+if {[llength [spare_keepouts]] == 0} {
+  spare_keepouts_add
+}
 global_route -start_incremental
 # Sign-off's extraction of the first routed top read up to 30% more on some long nets than the flow's, so
 # slew and capacitance are repaired with a margin.
