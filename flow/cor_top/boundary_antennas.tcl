@@ -1,7 +1,8 @@
-# ANTENNA DIODES AT THE PARTITIONS' OUTPUTS
-# Each top gate that a partition output drives gets a diode beside it. The partition protects its own inputs with a
-# diode beside each first gate, and its abstract gives every pin its gate, diffusion and metal areas
-# (scripts/views/chan_antennas.py), so the top's antenna check and repair judge the nets that cross its edge.
+# ANTENNA DIODES ON NETS ACROSS THE PARTITIONS' EDGES
+# Each top gate on a net that crosses a partition's edge gets a diode beside it. The top's antenna check reads the
+# partition's gate and diode areas from its abstract (scripts/views/chan_antennas.py), but OpenROAD counts the
+# partition's diodes at the pin's own layer and cannot count the partition's metal, while the partition joins
+# both through its own route, up to Metal5. The partition protects its own gates with diodes inside.
 source [file join [file dirname [file normalize [info script]]] .. common pre_global_route.tcl]
 
 set block [ord::get_db_block]
@@ -25,27 +26,28 @@ proc place_diode {block master pin net x y} {
   [$inst findITerm $pin] connect $net
 }
 
+set edge_nets [dict create]
 foreach partition [$block getInsts] {
   if {[[$partition getMaster] getName] ne "cor_chan"} {
     continue
   }
   foreach iterm [$partition getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    if {[$iterm isOutputSignal]} {
-      foreach load [$net getITerms] {
-        set master [[$load getInst] getMaster]
-        if {[$load isInputSignal] && ![$master isBlock] && [$master getName] ne [$diode_master getName]} {
-          lassign [$load getAvgXY] found x y
-          place_diode $block $diode_master $diode_pin $net $x $y
-        }
-      }
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set edge_nets [$net getName] $net
     }
   }
 }
-utl::info FLW 921 "$::boundary_diodes antenna diodes beside top gates that the partitions drive"
+dict for {name net} $edge_nets {
+  foreach load [$net getITerms] {
+    set master [[$load getInst] getMaster]
+    if {[$load isInputSignal] && ![$master isBlock] && [$master getName] ne [$diode_master getName]} {
+      lassign [$load getAvgXY] found x y
+      place_diode $block $diode_master $diode_pin $net $x $y
+    }
+  }
+}
+utl::info FLW 921 "$::boundary_diodes antenna diodes beside top gates on [dict size $edge_nets] nets across the partitions' edges"
 global_connect
 detailed_placement
 check_placement -verbose

@@ -114,8 +114,8 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(RUN_LOG_NAME_STEM)_d
   -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)]
 if {$changed > 0} {
   detailed_route {*}$route_args
+  source [file join [file dirname [file normalize [info script]]] post_detail_route.tcl]
 }
-source [file join [file dirname [file normalize [info script]]] post_detail_route.tcl]
 check_antennas -report_file $::env(REPORTS_DIR)/$::env(RUN_LOG_NAME_STEM)_antennas.log
 
 filler_placement $::env(FILL_CELLS)

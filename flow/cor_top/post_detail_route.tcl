@@ -29,50 +29,8 @@ proc antenna_pins {report} {
   return [lsort -unique $pins]
 }
 
-# Top gates on a net that crosses a partition's edge, without a diode of that net within 10 um. The top's check
-# cannot count the partition's own metal on such a net, and the partition's diodes may join it only above Metal3.
-proc edge_gate_pins {block diode_master} {
-  set reach [expr {10 * [$block getDbUnitsPerMicron]}]
-  set pins {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set crosses 0
-    set gates {}
-    set diodes {}
-    foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if {[$master isBlock]} {
-        set crosses [expr {$crosses || [$master getName] eq "cor_chan"}]
-      } elseif {[$master getName] eq [$diode_master getName]} {
-        lappend diodes [lrange [$iterm getAvgXY] 1 2]
-      } elseif {[$iterm isInputSignal]} {
-        lappend gates $iterm
-      }
-    }
-    if {!$crosses} {
-      continue
-    }
-    foreach iterm $gates {
-      lassign [$iterm getAvgXY] found x y
-      set covered 0
-      foreach place $diodes {
-        lassign $place diode_x diode_y
-        set covered [expr {$covered || abs($diode_x - $x) + abs($diode_y - $y) <= $reach}]
-      }
-      if {!$covered} {
-        lappend pins [list [$net getName] [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      }
-    }
-  }
-  return $pins
-}
-
 set round 0
-set edge_pins [edge_gate_pins $block $diode_master]
-utl::info FLW 944 "[llength $edge_pins] top gates on nets across a partition's edge without a diode beside them"
-set pins [lsort -unique [concat [antenna_pins $::env(REPORTS_DIR)/drt_antennas_0.log] $edge_pins]]
+set pins [antenna_pins $::env(REPORTS_DIR)/drt_antennas_0.log]
 while {[llength $pins] > 0 && $round < $::env(ANTENNA_DIODE_ROUNDS)} {
   incr round
   utl::info FLW 940 "antenna round $round: [llength $pins] gate pins over a ratio limit"
