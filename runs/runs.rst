@@ -377,3 +377,33 @@ unless the row says sign-off. Area is placed standard-cell area without fill.
      - 0 (sign-off DRC pass)
      - cor_top 591,449; cor_chan 391,439
      - `Release runs <release.rst>`_, Release 1.3
+   * - release 1.4 trial: partition and top flow from a clean build of ``12570d4``, timing ECO at ``f2003e8``
+     - both
+     - top ECO and GDS; sign-off antenna PASS at both levels; strict antenna deck FAIL (2 top gates over 220)
+     - cor_top +0.440 (sign-off slack)
+     - 0
+     - cor_top +0.052 at fast (sign-off slack)
+     - 0
+     - 0 (router)
+     - cor_top 588,247
+     - `Antennas across the partition's edge <antennas.rst>`_
+   * - diodes after detailed routing beside top gates on edge nets (``6407cc1``), on the trial's ECO'd top
+     - cor_top
+     - GDS; sign-off antenna PASS
+     - cor_top -1.575 (sign-off slack)
+     - not read
+     - cor_top +0.048 at fast (sign-off slack)
+     - n/a
+     - 0 (router)
+     - cor_top 589,967
+     - `Antennas across the partition's edge <antennas.rst>`_
+   * - diodes before global routing beside top gates on edge nets (``6bceb9f``), from the trial's clock tree
+     - cor_top
+     - global route
+     - cor_top +0.448 (flow, global route)
+     - 0
+     - +0.036 (flow)
+     - 0
+     - n/a
+     - n/a
+     - `Antennas across the partition's edge <antennas.rst>`_

@@ -71,6 +71,8 @@ def run_klayout(deck, gds, top_cell, report, threads, timeout_minutes, log):
         raise StepError(f"GDS {gds} is missing")
     if os.path.exists(report):
         os.remove(report)
+    # klayout takes a relative report path from the GDS's folder.
+    deck, gds, report = (os.path.abspath(path) for path in (deck, gds, report))
     command = ["klayout", "-b", "-r", deck, "-rd", f"input={gds}", "-rd", f"topcell={top_cell}",
                "-rd", f"report={report}", "-rd", f"threads={threads}"]
     start = time.time()

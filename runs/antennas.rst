@@ -1,0 +1,247 @@
+Antennas across the partition's edge
+=====================================
+
+Release 1.3 passed sign-off's ``antenna`` and ``drc`` checks at both levels, but a stricter copy of the kit's antenna
+deck found partition input buffers over the ratio limit in its top GDS. This record gives the case, its cause, the fix
+that went into release 1.4's flow, and the trial that judged it.
+
+The failing case
+----------------
+
+The stricter deck is the kit's ``antenna.drc`` with the substitution that ``signoff help closing`` gives (section
+ihp-sg13g2). It counts a diode only where the metal up to the layer being judged joins it to the gate, whereas the
+kit's deck counts any diode on the net. A ratio up to 220 may stand against the limit of 200. On release 1.3's top GDS
+(``make signoff`` at ``71580a8``) it ran by hand for 23 minutes on one thread. ``make antenna-strict`` gave the same
+report on the same GDS (21.6 minutes, exit 1, ``antenna-strict FAIL: 3 gates over 220``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ratio
+     - Layer
+     - Gate
+     - Net
+   * - 290.1
+     - Metal3, cumulative
+     - ``u_chan2/hold6977``
+     - ``rep_weight[47]``
+   * - 249.9
+     - Metal3, cumulative
+     - ``u_chan3/input574``
+     - ``rep_weight[96]``
+   * - 220.9
+     - Metal4, cumulative
+     - ``u_chan1/input466``
+     - ``rep_weight[113]``
+   * - 204.8
+     - Metal4, cumulative
+     - ``u_bank0/u_sram`` pin ``A_DIN[49]``, in every partition
+     - ``net5358``
+   * - 200.3
+     - Metal3, cumulative
+     - ``u_capture/_0779_`` pin ``A_N``, in every partition
+     - ``bank1_word[56]``
+
+Cause
+-----
+
+OpenROAD's abstract of the partition carries no antenna figures, so neither the top's antenna repair nor sign-off's
+``antenna`` check (``check_antennas`` on the routed database) knows that a gate sits behind a partition input pin. The
+top placed its own diode beside each partition input before global routing, but the top is dense along the partition
+edges, and detailed placement moved those 640 diodes a median 20.8 um from their pins (90% within 40 um, the farthest
+320.8 um). On ``net3750``, which carries ``rep_weight[96]`` to ``u_chan3``, the Metal3 run that reaches the pin joins
+the driver and the nearest diode, ``boundary_antenna_828`` 49 um south of the pin, only through Metal4, so nothing
+protects the buffer while Metal3 is etched.
+
+The kit's SRAM LEFs are not affected. They give every input pin an ``ANTENNAGATEAREA`` and every output an
+``ANTENNADIFFAREA``, and ``check_antennas -verbose`` on the net into the code SRAM's ``A_ADDR[7]`` judges that pin at
+every layer (cumulative Metal3 ratio 22.5). No run-time copy of them was needed.
+
+Fix
+---
+
+* ``scripts/views/chan_antennas.py`` runs in ``make views-cor_chan`` after the flow's abstract step. It gives each pin
+  of ``cor_chan.lef`` the gate area that its net reaches inside the routed partition, the diffusion area of its
+  drivers and diodes, and the partition's own metal on that net by layer.
+* The partition places a diode beside every gate on an input port's net after global routing
+  (``flow/cor_chan/post_global_route.tcl``), with every other cell locked. The clock input is left out, since its net
+  is a clock net by then, and ``scan_mode`` reaches no gate.
+* The top no longer places diodes beside the partition's input pins before global routing. It keeps those beside its
+  own gates that a partition output drives, and after detailed routing, in the route stage and in the timing ECO,
+  it places a diode beside every top gate on a net that crosses a partition's edge and has no diode of that net
+  within 10 um (``flow/cor_top/post_detail_route.tcl``). These are routed together with the gates that
+  ``check_antennas`` finds over a limit.
+
+Three points decided the partition diodes, beyond the abstract's figures alone:
+
+* With the figures, sign-off's ``antenna`` check on release 1.3's routed top finds exactly the three nets over 220,
+  so the top's post-route repair would see them too. But that repair places its diode at the top's side, beside the
+  pin, where the release 1.3 diodes landed tens of microns away.
+* OpenROAD 26Q2 does not read ``ANTENNAPARTIALMETALAREA`` on a block's pin. With that figure raised from 0.52 to
+  500 um2 on ``rep_weight[96]``, the pin's cumulative Metal3 ratio stayed at 245.78, so the partition's own metal on an
+  input net is not counted at the top.
+* A diode beside the gate inside the partition protects it from whatever metal the top brings to the pin, which is the
+  usual practice for a hardened block.
+
+The rule for the top's own gates came from the trial below. OpenROAD 26Q2 also ignores the layer of a block pin's
+``ANTENNADIFFAREA``: with the diode of ``cap_index[9]`` moved to TopMetal1 in the abstract, the top's check still
+counted it at Metal4. It therefore credits the partition's inside diodes to every top gate on the net from the pin's
+own layer, although the partition joins them only through its own route, which on ``cap_index[9]`` runs on Metal4 and
+Metal5. The top's gates on such nets must be protected at the top.
+
+Sign-off's check with the new abstract
+--------------------------------------
+
+``make views-cor_chan``'s new step was run on release 1.3's routed partition, and the top was read again from
+release 1.3's routed DEF with that abstract. ``signoff run signoff/cor_top.toml --only antenna`` with
+``-D top_results`` and ``-D chan_views`` pointing at those files failed in 58 s::
+
+    FAIL  antenna      0 of 1 items passed, 58 s
+            fail nets: 3 nets break an antenna rule: net3750 on Metal3 at u_chan3/rep_weight[96] (ratio 245.78,
+            at most 200.00), rep_weight[113] on Metal4 at u_chan1/rep_weight[113] (ratio 206.86, at most 200.00),
+            rep_weight[47] on Metal3 at u_chan2/rep_weight[47] (ratio 268.98, at most 200.00)
+
+Release 1.3's own sign-off run, with the abstract as it was, passed the same check.
+
+Trial
+-----
+
+The trial ran from a clean ``build/`` of ``12570d4``: ``make views-cor_chan`` and ``make final-cor_top`` at 11
+threads (05:29 to 07:31), then ``make eco-cor_top`` at 14 threads from ``f2003e8``, which had changed only the ECO's
+second round and the make steps (07:31 to 08:07). Sign-off's figures below come from ``signoff run --only antenna``
+and ``--only slack`` on the trial's files, each with its own ``--out``, and the strict deck from ``make
+antenna-strict``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 run
+     - Trial
+   * - Partition flow and views
+     - about 25 min
+     - 29 min
+   * - Top flow; timing ECO
+     - 90 min; 16 min
+     - 93 min; 36 min
+   * - Diodes in the partition
+     - 34
+     - 198 (166 beside input gates, the farthest 29.7 um away)
+   * - Diodes in the top
+     - 913 (844 at the edges before global routing, 6 at global routing, 63 after detailed routing and in the ECO)
+     - 263 (176 beside top gates that a partition drives, 3 at global routing, 84 after detailed routing and in the ECO)
+   * - Router violations, top route and ECO
+     - 0, 0
+     - 0, 0 and 0
+   * - Sign-off ``antenna``, partition / top
+     - PASS / PASS
+     - PASS (46 s) / PASS (41 s)
+   * - Strict deck, gates over 200 / over 220
+     - 11 / 3 (partition input buffers)
+     - 11 / 2 (top scan inputs)
+   * - Top setup, func, slow / typ / fast (ns)
+     - +0.431 / +1.713 / +2.430
+     - +0.440 / +1.793 / +2.485
+   * - Top hold, slow / typ / fast (ns)
+     - +0.109 / +0.076 / +0.050
+     - +0.111 / +0.066 / +0.052
+   * - Top setup, shift, slow (ns)
+     - +16.086
+     - +16.095
+   * - Top cells; cell area
+     - 34,727; 591,449 um2
+     - 34,126; 588,247 um2
+
+TNS was 0 at every corner, and no setup or hold figure moved by more than 0.05 ns. The strict deck on the trial's
+top (20.7 minutes) no longer lists a partition input: every gate behind a partition pin is under 200. It lists the
+two gates inside every partition that release 1.3 had (204.6 at ``A_DIN[49]``, 200.3 at ``_0779_``), a top buffer at
+200.1, and two top gates over 220::
+
+    645.3  Ant.b_Metal4 (cumulative Metal4)  u_replica/weight\[71\]$_DFF_PN0_ (sg13g2_sdfrbpq_1) pin SCD  net net3456
+    544.6  Ant.b_Metal3 (cumulative Metal3)  u_replica/weight\[79\]$_DFF_PN0_ (sg13g2_sdfrbpq_1) pin SCD  net net3758
+    antenna-strict FAIL: 2 gates over 220
+
+Both scan inputs sit on nets that feed partition inputs: ``net3456`` carries ``cap_index[9]`` to ``u_chan0`` and
+``u_chan2``, ``net3758`` carries ``rep_weight[107]`` to three partitions. Release 1.3 protected them with its diodes at
+the partition pins, which the trial's flow no longer placed. Sign-off's check passes them for the reason given above:
+OpenROAD credits the partition's inside diodes at the pin's layer, and on ``cap_index[9]`` the partition's own route
+runs 21 um2 of Metal4 and 61 um2 of Metal5 that the top cannot count.
+
+SRAM input hold
+---------------
+
+The ECO's second round judges every SRAM input on sign-off's extraction of the first round's routed top. On release
+1.3's ECO'd top it buffered one input, the code SRAM's ``A_ADDR[7]`` (+0.1795 ns at fast before), rerouted 4 nets to 0
+violations in 16 minutes at 4 threads, and ``make sram-paths`` then read the code SRAM's address hold at +0.215 ns at
+fast. In the trial it buffered 4 inputs and rerouted 7 nets in 7.5 minutes, after the first round's 44 buffers and 612
+rerouted nets. ``make sram-paths`` on the trial's top gave these least slacks at fast (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Address hold
+     - Data hold
+     - Least input hold
+     - Least input setup, slow
+   * - Code SRAM
+     - +0.190
+     - +0.188
+     - +0.188
+     - +5.968
+   * - West FIFO bank
+     - +0.420
+     - +0.264
+     - +0.264
+     - +1.771
+   * - East FIFO bank
+     - +0.245
+     - +0.184
+     - +0.184
+     - +2.516
+
+Every SRAM input of the top holds by at least the ECO's 0.18 ns aim. The SRAM clock leads at slow were 0.956, 0.946
+and 0.986 ns.
+
+Top gates on nets across the edge
+---------------------------------
+
+The first remedy placed the diodes after detailed routing. ``6407cc1`` gave every top gate on a net that crosses a
+partition's edge, without a diode of that net within 10 um, a diode beside it in the route stage's antenna rounds, and
+was run once on the trial's ECO'd top as a variant of the timing ECO with no repair. It placed 312 diodes (the farthest
+92.5 um from its gate), routed to 0 violations in two rounds, and sign-off's ``antenna`` check passed. But the nets
+rerouted around the routed strip: ``rep_weight[61]`` grew from 520 um to 5,627 um of wire, and func setup at slow fell
+from +0.440 to -1.575 ns (``u_replica/weight[61]`` to ``u_chan3``, with 1,344 fF on the register's output).
+
+``6bceb9f`` therefore places these diodes before global routing, beside every top gate on a net that crosses a
+partition's edge, as the top already did for the gates that a partition output drives, and takes the post-route step
+out. It was judged at global routing only, from the trial's clock-tree database at 11 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - Trial
+     - With the edge rule
+   * - Diodes before global routing
+     - 176
+     - 468, on 460 nets
+   * - Diode to its gate: median / 90% / over 10 um
+     - 4.6 / 9.6 um / 12
+     - 5.5 / 29.6 um / 110
+   * - Setup, slow (flow)
+     - +0.458 ns
+     - +0.448 ns
+   * - Hold (flow)
+     - +0.045 ns
+     - +0.036 ns
+
+What was not run
+----------------
+
+* The flow at ``6bceb9f`` beyond global routing: its detailed route, ECO and GDS, and the strict deck on that GDS.
+  The trial's strict deck therefore still shows two gates over 220, and the rule that should remove them has not
+  been seen to do so on a routed top.
+* Full sign-off of either level on the trial's files. Only ``antenna`` and ``slack`` ran.
+* A diode inside the partition for ``clk_core``, whose net is a clock net when the diodes are placed. The top's check
+  judges that pin from the abstract's gate area alone.

@@ -42,14 +42,25 @@ Commit `40be866` builds releases 1.1 and 1.2: `make signoff` there rebuilds rele
 metal-only change on its routed top, from the patches and change list in its `eco/release_1_2/`. Release 1.1 alone is
 commit `c996596`.
 
+## Release 1.4 changes
+
+Release 1.3 stays the signed-off release until the release 1.4 run. Since then the partition places a diode beside
+every gate on an input port's net, and its abstract gives each pin the gate, diffusion and metal areas of the routed
+partition, so the top's antenna check and sign-off's see the gates behind its pins. The top places a diode beside
+every one of its own gates on a net that crosses a partition's edge, before global routing. `make antenna-strict` runs
+the stricter antenna deck of `signoff help closing` on the top's GDS as a step of `make signoff`, and stands in for
+sign-off, whose antenna and drc checks do not see these antennas. The top's timing ECO judges the SRAM inputs' hold a
+second time on sign-off's extraction of its own routed wires. The trial of these changes, its figures and what it did
+not run are in [antennas](runs/antennas.rst).
+
 ## What is closed and what is open
 
-Closed by the release 1.3 run: the clock leads of all five SRAMs, the correlation of the flow's slack with
-sign-off's at both levels, the spare pins at both levels, and the east bank's data hold, which grew. Open in
-`signoff/pending`, with figures and causes: the top's densest bin (87.8% against the check's 65%), the code SRAM's
-address hold at fast, +0.1795 ns, 0.5 ps under the timing ECO's 0.18 ns aim (sign-off needs 0), and three partition input
-buffers whose antenna ratio reads 290.1, 249.9 and 220.9 in a stricter copy of the kit's antenna deck, which was run by hand
-on the release GDS (sign-off's antenna check passes; 220 may stand).
+Open in `signoff/pending`, with figures and causes: the top's densest bin (87.8% in the release 1.3 run against the
+check's 65%), and the strict antenna deck, under `tool:`. On the trial's top no gate behind a partition pin is over a
+ratio of 200 any more (release 1.3: 290.1, 249.9 and 220.9), but two top scan inputs on nets into the partitions read
+645.3 and 544.6 (220 may stand). The top's diodes beside such gates were judged at global route only. The code SRAM's
+address hold margin is closed by the ECO's second round: every SRAM input of the trial's top holds by +0.184 ns or more
+at fast.
 
 ## Tests
 
@@ -58,7 +69,7 @@ The test command, run by CI:
     make ci
 
 It runs the model's self-test, the elaboration check, the expected failures of the own checks (the spare pin check
-among them), `signoff run signoff/cor_top.toml --only lock,design,bench,coverage,mutants`, the partition's flow
+and `make antenna-strict` among them), `signoff run signoff/cor_top.toml --only lock,design,bench,coverage,mutants`, the partition's flow
 through placement with the placed-design check, early sign-off of both levels and the floorplan check. From a clean
 clone with an empty HOME it passed at `71580a8` in 14.3 minutes on the idle machine, and in 21.8 minutes on 4 cores
 beside the release run.
