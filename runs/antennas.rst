@@ -209,7 +209,13 @@ Top gates on nets across the edge
 The first remedy placed the diodes after detailed routing. ``6407cc1`` gave every top gate on a net that crosses a
 partition's edge, without a diode of that net within 10 um, a diode beside it in the route stage's antenna rounds, and
 was run once on the trial's ECO'd top as a variant of the timing ECO with no repair. It placed 312 diodes (the farthest
-92.5 um from its gate), routed to 0 violations in two rounds, and sign-off's ``antenna`` check passed. But the nets
+92.5 um from its gate), routed to 0 violations in two rounds, and sign-off's ``antenna`` check passed. The strict deck
+on that top (26.0 minutes) passed::
+
+    antenna-strict PASS: no gate over 220, 9 over 200
+
+and listed only the partition's two inner gates in every copy (204.6 and 200.3) and ``fanout4720`` (200.1). The two
+scan inputs were no longer over 200. But the nets
 rerouted around the routed strip: ``rep_weight[61]`` grew from 520 um to 5,627 um of wire, and func setup at slow fell
 from +0.440 to -1.575 ns (``u_replica/weight[61]`` to ``u_chan3``, with 1,344 fF on the register's output).
 

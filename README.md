@@ -58,7 +58,9 @@ not run are in [antennas](runs/antennas.rst).
 Open in `signoff/pending`, with figures and causes: the top's densest bin (87.8% in the release 1.3 run against the
 check's 65%), and the strict antenna deck, under `tool:`. On the trial's top no gate behind a partition pin is over a
 ratio of 200 any more (release 1.3: 290.1, 249.9 and 220.9), but two top scan inputs on nets into the partitions read
-645.3 and 544.6 (220 may stand). The top's diodes beside such gates were judged at global route only. The code SRAM's
+645.3 and 544.6 (220 may stand). Diodes beside such gates, added after routing, brought the deck to no gate over
+220 but cost 2 ns of setup, so the flow now places them before global routing, which has been judged at global
+route only. The code SRAM's
 address hold margin is closed by the ECO's second round: every SRAM input of the trial's top holds by +0.184 ns or more
 at fast.
 
@@ -71,8 +73,8 @@ The test command, run by CI:
 It runs the model's self-test, the elaboration check, the expected failures of the own checks (the spare pin check
 and `make antenna-strict` among them), `signoff run signoff/cor_top.toml --only lock,design,bench,coverage,mutants`, the partition's flow
 through placement with the placed-design check, early sign-off of both levels and the floorplan check. From a clean
-clone with an empty HOME it passed at `71580a8` in 14.3 minutes on the idle machine, and in 21.8 minutes on 4 cores
-beside the release run.
+clone with an empty HOME it passed at `6bceb9f` in 19.6 minutes with the make defaults (8 threads), beside a 14-thread
+route and a strict antenna run, and at `71580a8` in 14.3 minutes on the idle machine.
 
 `make signoff` (hours at 11 threads, outside CI) builds both levels, signs them off and runs the own checks, the
 views and the integration tables. It ends with status 1 while the top's density item of the routed floorplan check
