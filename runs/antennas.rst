@@ -242,12 +242,30 @@ out. It was judged at global routing only, from the trial's clock-tree database 
      - +0.045 ns
      - +0.036 ns
 
+The rule, routed
+----------------
+
+The same global-route database was then routed, filled and written to GDS at 14 threads (``do-5_2_route`` to
+``do-gds``), without the timing ECO. Detailed routing ended with 0 violations after two antenna rounds (64 and 4
+diodes), and the top holds 543 diodes. Sign-off's ``antenna`` and ``slack`` passed: func setup +0.491 / +1.838 /
++2.514 ns and hold +0.054 / +0.029 / +0.020 ns at slow / typ / fast, before the ECO's hold repair. The strict deck
+(26 minutes) failed::
+
+    370.4  Ant.b_Metal3 (cumulative Metal3)  u_chan2/hold7025 (sg13g2_buf_2) pin A  net rep_weight[63]
+    343.2  Ant.b_Metal3 (cumulative Metal3)  u_chan0/hold7008 (sg13g2_buf_2) pin A  net rep_weight[53]
+    antenna-strict FAIL: 2 gates over 220
+
+The two scan inputs are cleared, but two partition input hold buffers are over 220 again, where the trial's top
+had them under 200. Each has a diode inside the partition, placed up to 30 um from its gate in the crowded band behind
+the pins, so that diode too may join the gate only above Metal3. The deck also listed 206.1 at the west FIFO bank's
+``A_ADDR[5]`` and 200.1 at ``u_decoder/_5276_``, besides the partition's two inner gates. These nets were not traced.
+The next step is to place each partition input's diode where the router joins it below Metal3, beside the pin and
+its first gate, and check the join layer in the routed partition.
+
 What was not run
 ----------------
 
-* The flow at ``6bceb9f`` beyond global routing: its detailed route, ECO and GDS, and the strict deck on that GDS.
-  The trial's strict deck therefore still shows two gates over 220, and the rule that should remove them has not
-  been seen to do so on a routed top.
+* The timing ECO and the SRAM hold round on the top routed with ``6bceb9f``'s rule.
 * Full sign-off of either level on the trial's files. Only ``antenna`` and ``slack`` ran.
 * A diode inside the partition for ``clk_core``, whose net is a clock net when the diodes are placed. The top's check
   judges that pin from the abstract's gate area alone.

@@ -407,3 +407,13 @@ unless the row says sign-off. Area is placed standard-cell area without fill.
      - n/a
      - n/a
      - `Antennas across the partition's edge <antennas.rst>`_
+   * - the diodes of ``6bceb9f`` routed, from the same global route, without the timing ECO
+     - cor_top
+     - GDS; sign-off antenna and slack PASS; strict antenna deck FAIL (2 partition hold buffers over 220)
+     - cor_top +0.491 (sign-off slack)
+     - 0
+     - cor_top +0.020 at fast (sign-off slack, before the ECO)
+     - 0
+     - 0 (router)
+     - n/a
+     - `Antennas across the partition's edge <antennas.rst>`_

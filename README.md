@@ -59,8 +59,9 @@ Open in `signoff/pending`, with figures and causes: the top's densest bin (87.8%
 check's 65%), and the strict antenna deck, under `tool:`. On the trial's top no gate behind a partition pin is over a
 ratio of 200 any more (release 1.3: 290.1, 249.9 and 220.9), but two top scan inputs on nets into the partitions read
 645.3 and 544.6 (220 may stand). Diodes beside such gates, added after routing, brought the deck to no gate over
-220 but cost 2 ns of setup, so the flow now places them before global routing, which has been judged at global
-route only. The code SRAM's
+220 but cost 2 ns of setup. With them placed before global routing, as the flow now does, the routed top clears the
+scan inputs but two partition input hold buffers read 370.4 and 343.2, so the partition's input diodes must still be
+brought nearer their gates. The code SRAM's
 address hold margin is closed by the ECO's second round: every SRAM input of the trial's top holds by +0.184 ns or more
 at fast.
 
