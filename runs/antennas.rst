@@ -66,11 +66,9 @@ Fix
 * The partition places a diode beside every gate on an input port's net after global routing
   (``flow/cor_chan/post_global_route.tcl``), with every other cell locked. The clock input is left out, since its net
   is a clock net by then, and ``scan_mode`` reaches no gate.
-* The top no longer places diodes beside the partition's input pins before global routing. It keeps those beside its
-  own gates that a partition output drives, and after detailed routing, in the route stage and in the timing ECO,
-  it places a diode beside every top gate on a net that crosses a partition's edge and has no diode of that net
-  within 10 um (``flow/cor_top/post_detail_route.tcl``). These are routed together with the gates that
-  ``check_antennas`` finds over a limit.
+* The top no longer places diodes beside the partition's input pins. Before global routing it places a diode beside
+  every one of its own gates on a net that crosses a partition's edge (``flow/cor_top/boundary_antennas.tcl``), where
+  release 1.3 covered only the gates that a partition output drives.
 
 Three points decided the partition diodes, beyond the abstract's figures alone:
 
