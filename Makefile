@@ -93,7 +93,35 @@ chan_model = LEVEL=cor_chan LIBS="$(call orfs_value,cor_chan,$(2))" ODB=$(call r
   LIB=$(call results,cor_chan)/cor_chan_$(1).lib $(PINNED) openroad -no_init -no_splash -threads 1 -exit \
   $(ROOT)/scripts/views/abstract_model.tcl > $(BUILD)/cor_chan/model_$(1).log 2>&1 || { tail $(BUILD)/cor_chan/model_$(1).log; exit 1; }
 
+# Each gate behind an input pin must meet its diode on a metal no higher than the one on which it meets the pin
+# (or the pin's own), else the top's metal on the layers between reaches it unprotected; the partition's views are
+# written only when every gate does. The report lists each gate with both layers.
+diode_joins = $(PINNED) openroad -no_init -no_splash -threads 1 -python -exit $(ROOT)/scripts/diode_joins.py
+.PHONY: diode-joins diode-joins-test
+diode-joins:
+	ODB=$(call results,cor_chan)/6_final.odb REPORT=$(call reports,cor_chan)/diode_joins.txt $(diode_joins)
+
+# The check must reject a diode that only Metal4 joins to a gate that meets its pin on Metal2, pass one that Metal2
+# joins, and pass but list one that Metal3 joins.
+diode_joins_case = LEFS="$(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef" \
+  DEF=$(ROOT)/tests/cases/diode_joins_$(1).def $(diode_joins) 2>&1
+PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+diode-joins-test:
+	@report=$$($(call diode_joins_case,late)); status=$$?; echo "$$report" | tail -n 2; \
+	if [ $$status -ne 1 ] || ! grep -q "^diode_joins FAIL: in: gate/A meets the pin at Metal2 and its nearest diode only at Metal4$$" <<<"$$report"; then \
+	  echo "diode-joins-test: the check did not reject the diode joined only on Metal4"; exit 1; \
+	fi
+	@report=$$($(call diode_joins_case,early)); status=$$?; echo "$$report" | tail -n 1; \
+	if [ $$status -ne 0 ] || ! grep -q "^diode_joins: 1 gates on input nets, 0 with their diode joined above" <<<"$$report"; then \
+	  echo "diode-joins-test: the check did not pass the diode joined on Metal2"; exit 1; \
+	fi
+	@report=$$($(call diode_joins_case,pin)); status=$$?; echo "$$report" | tail -n 1; \
+	if [ $$status -ne 0 ] || ! grep -q "^diode_joins: 1 gates on input nets, 0 with .*, 1 open to the pin's own layer only: gate/A$$" <<<"$$report"; then \
+	  echo "diode-joins-test: the check did not pass and list the diode joined on Metal3"; exit 1; \
+	fi
+
 views-cor_chan: final-cor_chan
+	$(MAKE) diode-joins
 	$(call orfs,cor_chan,generate_abstract CORNERS=fast)
 	ODB=$(call results,cor_chan)/6_final.odb LEF=$(call results,cor_chan)/cor_chan.lef $(PINNED) \
 	  openroad -no_init -no_splash -threads 1 -python -exit $(ROOT)/scripts/views/chan_antennas.py
@@ -154,6 +182,7 @@ ci: audit-test model-test lags-test xcheck rc-fit-test grt-fit-test views-test
 	$(MAKE) floorplan-check-test
 	$(MAKE) spare-pins-test
 	$(MAKE) antenna-strict-test
+	$(MAKE) diode-joins-test
 	$(MAKE) own-checks-quick-test
 
 clean:
