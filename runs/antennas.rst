@@ -260,6 +260,52 @@ the pins, so that diode too may join the gate only above Metal3. The deck also l
 The next step is to place each partition input's diode where the router joins it below Metal3, beside the pin and
 its first gate, and check the join layer in the routed partition.
 
+Diodes beside their gates
+-------------------------
+
+``scripts/diode_joins.py`` reads a routed partition's wires and, for each gate on an input port's net, finds the
+lowest metal through which the gate meets the pin and the lowest through which it meets a diode, counting every
+cell's pin shapes as conductors, since the router joins wires through them. On the trial's routed partition
+(``12570d4``) it found the cause that the section above supposed on 28 of the 166 gates: the diode joined the
+gate only above the metal on which the gate met its pin, all 28 only through Metal4, and it listed 4 more whose
+diode joined them one layer above the pin's own. ``rep_weight[63]`` is one of the 28::
+
+    pin on Metal2 -> Metal3 -> Metal2 -> hold7025/A         diode input_antenna_119, 19 um south, through Metal4
+
+The partition's hook (``51aad6a``) now pads each such gate by its diodes' width, legalises the placement around the
+padding and sets the diodes into the gap. Routed again at 14 threads from the trial's clock-tree database
+(``do-5_1_grt`` and ``do-5_2_route``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Trial (``12570d4``)
+     - Diodes beside their gates (``51aad6a``)
+   * - Gates whose diode joins above their pin's metal
+     - 28 of 166
+     - 0 of 166
+   * - Listed: diode joins one layer above the pin's own, where the gate meets the pin
+     - 4
+     - 1 (``hold7018``, Metal3 against Metal2)
+   * - Farthest diode from its gate pin
+     - 29.7 um
+     - 5.2 um
+   * - Largest move in the hook's legalisation
+     - 29.7 um, a diode (every other cell locked)
+     - 22.4 um, a gate's neighbour (average 0.1 um)
+   * - Global-route slack, slow
+     - +0.449 ns
+     - +0.449 ns
+   * - Router violations; total wire length
+     - 0; 1,215,541 um
+     - 0; 1,215,649 um
+
+``make diode-joins`` runs the check on the routed partition before its views are written, so a partition whose
+gates are joined late stops ``make signoff`` there; ``make diode-joins-test`` in ``make ci`` shows it fail on a
+written case whose diode joins only through Metal4. The release 1.4 run's partition gave the same figures as the
+routed trial above (166 gates, 0 late, ``hold7018`` listed).
+
 What was not run
 ----------------
 
