@@ -306,8 +306,17 @@ gates are joined late stops ``make signoff`` there; ``make diode-joins-test`` in
 written case whose diode joins only through Metal4. The release 1.4 run's partition gave the same figures as the
 routed trial above (166 gates, 0 late, ``hold7018`` listed).
 
-What was not run
-----------------
+The release run
+---------------
+
+``make signoff`` from a clean clone of ``51aad6a`` (*Release runs*, section Release 1.4) built both levels with the
+diodes beside their gates, the top's edge rule of ``6bceb9f`` and the timing ECO with its SRAM round. ``make
+antenna-strict`` on its top GDS passed: no gate over 220, and four over 200, the partition SRAM's ``A_DIN[49]`` at
+204.8 (cumulative Metal4) in each copy. No gate behind a partition pin and no top gate is over 200. Sign-off's
+``antenna`` check passed at both levels. The partition holds 199 diodes and the top 572.
+
+What the trials did not run
+---------------------------
 
 * The timing ECO and the SRAM hold round on the top routed with ``6bceb9f``'s rule.
 * Full sign-off of either level on the trial's files. Only ``antenna`` and ``slack`` ran.

@@ -417,3 +417,23 @@ unless the row says sign-off. Area is placed standard-cell area without fill.
      - 0 (router)
      - n/a
      - `Antennas across the partition's edge <antennas.rst>`_
+   * - partition input diodes beside their gates (``51aad6a``), routed from the trial's clock tree
+     - cor_chan
+     - detailed route; ``make diode-joins`` 0 of 166 gates late
+     - +0.449 (flow, global route)
+     - 0
+     - n/a
+     - 0
+     - 0 (router)
+     - n/a
+     - `Antennas across the partition's edge <antennas.rst>`_, Diodes beside their gates
+   * - make signoff from a clean clone of ``51aad6a``, release 1.4
+     - both
+     - SIGNOFF PASS at both levels; strict antenna deck PASS; correlation FAIL at the top, density FAIL at both
+     - cor_chan +1.868, cor_top +0.142 (sign-off)
+     - 0
+     - cor_chan +0.039, cor_top +0.050 at fast (sign-off)
+     - 0
+     - 0
+     - cor_chan 392,337; cor_top 591,278
+     - `Release runs <release.rst>`_, Release 1.4

@@ -5,65 +5,55 @@ over the repetitions of a 1,024-chip code into one 512x64 SRAM bank while the ot
 stretched replicas of the code, for 128 lags and four velocity hypotheses a map. It is built on IHP SG13G2 with the
 restricted cell list at 115 MHz, as a top level `cor_top` with four hardened partitions `cor_chan` and 11 SRAMs.
 
-![cor_top routed, release 1.3](runs/img/cor_top_71580a8_route.png)
+![cor_top routed, release 1.4](runs/img/cor_top_51aad6a_route.png)
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is commit `71580a8`, built and signed off by one `make signoff NUM_CORES=11 CPUS=0-10 SIDE_CPUS=11-14`
-from a clean clone with an empty `build/` ([release runs](runs/release.rst), Release 1.3), in 3 hours 34 minutes. Its RTL
-refuses a map whose code still has a word on its way to the code SRAM at its map start, the change that release 1.2
-made in the metal layers alone. Its flow reads the constraints again on the final clock tree, fits the global-route
-estimate to sign-off's extraction, aims each SRAM's clock lead at its own routed shift, keeps other nets' wires off
-every spare cell's pin while it routes, and buffers SRAM inputs short of 0.18 ns of hold in the top's timing ECO.
-Release 1.2.1's column is the run of `37f376b`.
+Release 1.4 is commit `51aad6a`, built and signed off by one `make signoff NUM_CORES=11 CPUS=0-10 SIDE_CPUS=11-14`
+from a clean clone with an empty `build/` ([release runs](runs/release.rst), Release 1.4), in 4 hours 9 minutes. Its
+RTL is release 1.3's. Its layout protects the gates behind the partitions' edges from antenna damage: each partition
+input's diode stands beside its gate (`make diode-joins` checks the metal that joins them), the partition's abstract
+carries antenna areas, the top puts a diode beside each of its gates on a net across a partition's edge before global
+routing, and `make antenna-strict` runs the kit's antenna deck without credit for late-joined diodes on the top's
+GDS ([antennas](runs/antennas.rst)). The top's timing ECO judges SRAM input hold again on its own routed wires.
 
-| Target | Specification | Release 1.3 | Release 1.2.1 |
+| Target | Specification | Release 1.4 | Release 1.3 |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS at every level | PASS, `cor_chan` 29 checks, `cor_top` 30 | PASS, 29 and 30 checks |
-| Partition setup, func, slow / typ / fast | slack >= 0 at 8.695 ns | +1.861 / +3.388 / +3.640 ns | +1.883 / +3.341 / +3.627 ns |
-| Partition hold, slow / typ / fast | slack >= 0 | +0.215 / +0.112 / +0.036 ns | +0.184 / +0.087 / +0.020 ns |
-| Top setup, func, slow / typ / fast | slack >= 0 | +0.431 / +1.713 / +2.430 ns | +0.640 / +1.832 / +2.515 ns |
-| Top hold, slow / typ / fast | slack >= 0 | +0.109 / +0.076 / +0.050 ns | +0.126 / +0.086 / +0.048 ns |
-| Top setup, shift, slow | slack >= 0 | +16.086 ns | +16.295 ns |
-| Densest 100 um bin, routed | 65% (own floorplan check) | partition 63.4%, top 87.8% | 63.4%, 90.4% |
-| SRAM clock lead, slow | 0.9 to 1.0 ns | top 0.956, 0.935, 0.971 ns; partition 0.946 ns | top 0.938, 0.909, 0.883 ns; partition 0.942 ns |
-| East bank data hold, slow / fast | no less than release 1.1 | +0.545 / +0.184 ns | +0.349 / +0.158 ns |
-| Flow against sign-off slack | within 0.2 ns at the worst 100 | top 0.145 ns, partition 0.120 ns (`make correlation`) | top 0.312 ns |
-| Spare pins under other nets' wires | none | 0 of 1,012 top, 0 of 667 partition | 117 top, 89 partition |
-| IR drop, both levels, VDD / VSS | 3% | 0.207% / 0.293% | 0.229% / 0.257% |
-| Top cells; cell area | | 34,727; 591,449 um2 | 35,043; 594,319 um2 |
+| Partition setup, func, slow / typ / fast | slack >= 0 at 8.695 ns | +1.868 / +3.312 / +3.606 ns | +1.861 / +3.388 / +3.640 ns |
+| Partition hold, slow / typ / fast | slack >= 0 | +0.211 / +0.115 / +0.039 ns | +0.215 / +0.112 / +0.036 ns |
+| Top setup, func, slow / typ / fast | slack >= 0 | +0.142 / +1.695 / +2.478 ns | +0.431 / +1.713 / +2.430 ns |
+| Top hold, slow / typ / fast | slack >= 0 | +0.099 / +0.059 / +0.050 ns | +0.109 / +0.076 / +0.050 ns |
+| Top setup, shift, slow | slack >= 0 | +15.797 ns | +16.086 ns |
+| Strict antenna deck, top GDS | no gate over 220 | none; 4 over 200 (204.8) | 3 over 220 (290.1) |
+| Diodes, partition / top | | 199 / 572 | 34 / 913 |
+| Densest 100 um bin, routed | 65% (own floorplan check) | partition 65.9%, top 88.8% | 63.4%, 87.8% |
+| SRAM clock lead, slow | 0.9 to 1.0 ns | top 0.961, 0.923, 0.959 ns; partition 0.948 ns | top 0.956, 0.935, 0.971 ns; partition 0.946 ns |
+| SRAM input hold, fast | 0.18 ns (ECO aim) | +0.181 ns or more | +0.1795 ns (code `A_ADDR[7]`) |
+| Flow against sign-off slack | within 0.2 ns at the worst 100 | top 0.420 ns (FAIL), partition 0.105 ns | top 0.145 ns, partition 0.120 ns |
+| Spare pins under other nets' wires | none | 0 of 1,012 top, 0 of 667 partition | same |
+| IR drop, both levels, VDD / VSS | 3% | 0.201% / 0.245% | 0.207% / 0.293% |
+| Hold buffers, top | 8% of cell area | 1,294, 1.99% | 1,106, 1.70% |
+| Top cells; cell area | | 34,568; 591,278 um2 | 34,727; 591,449 um2 |
 | Outline | 2:1; partition 52% | top 3,484.80 x 1,742.58 um; partition 1,623.36 x 669.06 um at 52.2% | same |
 | Map rate; latency | 16,384 cycles; at most 13 | 16,384; 11 cycles | same |
-| Coverage; mutants | | 99.756% lines, 99.422% branches; 26 of 30 caught, the rest proved in `formal/` | |
+| Coverage, top | | 99.756% lines, 99.422% branches | same |
 
 ## Earlier releases
 
-Commit `40be866` builds releases 1.1 and 1.2: `make signoff` there rebuilds release 1.1 and makes release 1.2's
-metal-only change on its routed top, from the patches and change list in its `eco/release_1_2/`. Release 1.1 alone is
-commit `c996596`.
+Release 1.3 is commit `71580a8`. Commit `40be866` builds releases 1.1 and 1.2: `make signoff` there rebuilds release
+1.1 and makes release 1.2's metal-only change on its routed top. Release 1.1 alone is commit `c996596`.
 
-## Release 1.4 changes
+## What is open
 
-Release 1.3 stays the signed-off release until the release 1.4 run. Since then the partition places a diode beside
-every gate on an input port's net, and its abstract gives each pin the gate, diffusion and metal areas of the routed
-partition, so the top's antenna check and sign-off's see the gates behind its pins. The top places a diode beside
-every one of its own gates on a net that crosses a partition's edge, before global routing. `make antenna-strict` runs
-the stricter antenna deck of `signoff help closing` on the top's GDS as a step of `make signoff`, and stands in for
-sign-off, whose antenna and drc checks do not see these antennas. The top's timing ECO judges the SRAM inputs' hold a
-second time on sign-off's extraction of its own routed wires. The trial of these changes, its figures and what it did
-not run are in [antennas](runs/antennas.rst).
+Listed in `signoff/pending`, with figures and causes:
 
-## What is closed and what is open
-
-Open in `signoff/pending`, with figures and causes: the top's densest bin (87.8% in the release 1.3 run against the
-check's 65%), and the strict antenna deck, under `tool:`. On the trial's top no gate behind a partition pin is over a
-ratio of 200 any more (release 1.3: 290.1, 249.9 and 220.9), but two top scan inputs on nets into the partitions read
-645.3 and 544.6 (220 may stand). Diodes beside such gates, added after routing, brought the deck to no gate over
-220 but cost 2 ns of setup. With them placed before global routing, as the flow now does, the routed top clears the
-scan inputs but two partition input hold buffers read 370.4 and 343.2, so the partition's input diodes must still be
-brought nearer their gates. The code SRAM's
-address hold margin is closed by the ECO's second round: every SRAM input of the trial's top holds by +0.184 ns or more
-at fast.
+- the top's densest bin, 88.8% against the floorplan check's 65%;
+- the partition's densest bin, 65.9%, in the band behind its input pins where the input diodes now stand;
+- `make correlation` at the top (largest 0.420 ns against 0.2): the ECO's hold repair put two buffers (0.487 ns) on
+  the `res_ready` path after routing, unseen by the flow's global-route slack, and took the top's setup to +0.142 ns;
+- the strict antenna deck, under `tool:`: sign-off's antenna and drc checks do not see antennas behind a hardened
+  block's pins, so `make antenna-strict` stands in for it. It passed in the release run.
 
 ## Tests
 
@@ -71,15 +61,15 @@ The test command, run by CI:
 
     make ci
 
-It runs the model's self-test, the elaboration check, the expected failures of the own checks (the spare pin check
-and `make antenna-strict` among them), `signoff run signoff/cor_top.toml --only lock,design,bench,coverage,mutants`, the partition's flow
+It runs the model's self-test, the elaboration check, the expected failures of the own checks (the spare pin check,
+`make antenna-strict` and `make diode-joins` among them), `signoff run signoff/cor_top.toml --only lock,design,bench,coverage,mutants`, the partition's flow
 through placement with the placed-design check, early sign-off of both levels and the floorplan check. From a clean
-clone with an empty HOME it passed at `6bceb9f` in 19.6 minutes with the make defaults (8 threads), beside a 14-thread
-route and a strict antenna run, and at `71580a8` in 14.3 minutes on the idle machine.
+clone with an empty HOME it passed at `3ebe195` in 23.6 minutes on 4 cores (11 to 14) beside the release 1.4 run's
+top flow, and in 14.5 minutes on the idle machine with the make defaults (8 threads).
 
 `make signoff` (hours at 11 threads, outside CI) builds both levels, signs them off and runs the own checks, the
-views and the integration tables. It ends with status 1 while the top's density item of the routed floorplan check
-fails; its step list says which step failed. `make signoff-checks` runs the sign-off and check steps again on a built tree.
+views and the integration tables. It ends with status 1 while an own check fails (in release 1.4, the routed
+floorplan check's density items and the top's correlation); its step list says which step failed. `make signoff-checks` runs the sign-off and check steps again on a built tree.
 
 ## Tools
 
