@@ -52,10 +52,62 @@ proc report_state {when} {
 }
 report_state "routed, before the ECO"
 
+# PORT BUDGETS' REFERENCE
+# With both corners loaded, the SDC's at_mean_arrival counts the port budgets from the register nearest the mean
+# clock arrival at every corner at once; sign-off, one corner a session, counts them from the register nearest that
+# corner's own mean. A path from an input port is therefore off sign-off's by the two registers' difference at its
+# corner: it put every input setup endpoint 0.010 ns below a one-corner session's at slow in the func round of the
+# release 1.4.1 run, which failed make eco-agreement. Each offset is logged, the endpoint reports take it out, and
+# an offset at the fast corner beyond ECO_INPUT_HOLD_MARGIN stops the ECO, since that margin is what keeps the
+# inputs' hold repair on sign-off's side of it.
+proc reference_offsets {} {
+  set chosen {}
+  foreach key [array names ::clock_arrival::chosen] {
+    if {![regexp {^([^,]+),(.+)$} $key -> clock label]} {
+      utl::error FLW 945 "unexpected port budget reference $key"
+    }
+    if {[dict exists $chosen $clock] && [dict get $chosen $clock label] ne $label} {
+      utl::error FLW 945 "the port budgets of $clock count from two registers, [dict get $chosen $clock label] and $label"
+    }
+    dict set chosen $clock [dict create label $label pin $::clock_arrival::chosen($key)]
+  }
+  set offsets {}
+  dict for {clock reference} $chosen {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set own [::clock_arrival::at_vertex [lindex [[dict get $reference pin] vertices] 0] rise 1]
+    set arrivals {}
+    dict for {pin corners} $pins {
+      set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+      if {[dict exists $rising $clock]} {
+        lappend arrivals [sta::get_full_name $pin] [dict get $rising $clock]
+      }
+    }
+    dict for {corner mean} $means {
+      # sign-off's pick at this corner alone, ranked as at_mean_arrival ranks it
+      set ranked {}
+      foreach {label times} $arrivals {
+        if {![dict exists $times $corner]} continue
+        set time [dict get $times $corner]
+        lappend ranked [list [expr {abs($time - $mean)}] $label $time]
+      }
+      lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label time
+      set offset [sta::time_sta_ui [expr {[dict get $own $clock $corner] - $time}]]
+      dict set offsets $clock $corner $offset
+      utl::info FLW 944 [format "%s budgets at %s count from %s, %+.4f ns from sign-off's %s" $clock $corner \
+        [dict get $reference label] $offset $label]
+      if {$corner eq "fast" && abs($offset) > $::env(ECO_INPUT_HOLD_MARGIN)} {
+        utl::error FLW 945 "the $clock reference is [format %.4f $offset] ns off sign-off's at fast, beyond the input margin"
+      }
+    }
+  }
+  return $offsets
+}
+set ::reference_offsets [reference_offsets]
+
 # ENDPOINTS AS SIGN-OFF READS THEM
 # The worst hundred hold endpoints at the fast corner and setup endpoints at the slow corner, in the layout of
 # report_checks -format end, for make eco-agreement to compare with a one-corner session. A path from an input port
-# gets its ECO_INPUT_HOLD_MARGIN back, so that each slack is in sign-off's terms.
+# gets its ECO_INPUT_HOLD_MARGIN back and its reference offset taken out, so that each slack is in sign-off's terms.
 proc write_endpoints {check corner file} {
   set inputs [lmap port [all_inputs] {get_full_name $port}]
   set side [expr {$check eq "hold" ? "min" : "max"}]
@@ -63,8 +115,18 @@ proc write_endpoints {check corner file} {
   foreach path [find_timing_paths -path_delay $side -corner $corner -group_path_count 100 -endpoint_path_count 1 \
     -sort_by_slack] {
     set slack [get_property $path slack]
-    if {$check eq "hold" && [get_full_name [get_property $path startpoint]] in $inputs} {
-      set slack [expr {$slack + $::env(ECO_INPUT_HOLD_MARGIN)}]
+    if {[get_full_name [get_property $path startpoint]] in $inputs} {
+      # a later reference makes a later input arrival: less setup slack, more hold slack
+      set clock [get_property $path startpoint_clock]
+      set offset 0.0
+      if {$clock ne "" && [dict exists $::reference_offsets [get_name $clock] $corner]} {
+        set offset [dict get $::reference_offsets [get_name $clock] $corner]
+      }
+      if {$check eq "hold"} {
+        set slack [expr {$slack + $::env(ECO_INPUT_HOLD_MARGIN) - $offset}]
+      } else {
+        set slack [expr {$slack + $offset}]
+      }
     }
     set arrival [get_property [lindex [get_property $path points] end] arrival]
     set required [expr {$check eq "hold" ? $arrival - $slack : $arrival + $slack}]
