@@ -239,3 +239,21 @@ hold buffers on the ports' own nets and their diodes. Room for the diodes reserv
 and was not adopted; holding the ports' nets during the tree step's hold repair (``6d8186d``) took the routed
 partition's densest bin to 63.6%, with ``make diode-joins`` passing, the farthest diode at 5.2 um, global-route slack
 +0.437 ns and no router violation.
+
+The port budgets' reference in two corners
+------------------------------------------
+
+The release 1.4.1 run (*Release runs*, Release 1.4.1) failed ``make eco-agreement`` on one of its five comparisons:
+the func round's setup at slow read all 100 endpoints 0.0097 to 0.0104 ns below the one-corner session, one of them
+past the 0.01 ns limit. All 100 start at input ports. The ECO loads both corners, and with several corners loaded the
+SDC helper's ``at_mean_arrival`` takes the register nearest the mean clock arrival at every corner at once, where
+sign-off, one corner a session, takes the one nearest that corner's own mean. On that round's input the ECO's
+``clk_core`` budgets counted from ``u_replica/g_velocity[3].u_prefetch/words[46]``, 0.0098 ns after sign-off's
+register at slow and 0.0098 ns before sign-off's at fast; the ``clk_pt`` references were 0.0013 and 0.0008 ns apart.
+The trial above, on release 1.4's top, read within 0.003 ns; its references' offsets were not logged.
+
+``f830590`` keeps the ECO's repair as it was and puts the offset where it belongs: the ECO logs each reference's
+offset from sign-off's one-corner pick (``FLW-0944``), takes it out of the endpoint reports for paths from input ports,
+and stops (``FLW-0945``) if the offset at fast exceeds the input hold margin of 0.05 ns, since that margin is what
+keeps the inputs' hold repair on sign-off's side of the offset. On the run's func round input, read again with the fix
+before the run resumed, the setup comparison at slow and the hold comparison at fast both read 0.001 ns at most.

@@ -477,3 +477,13 @@ unless the row says sign-off. Area is placed standard-cell area without fill.
      - 3, then 11 after the antenna rounds (the rule's spacing at the pins)
      - n/a
      - `Global-route timing against sign-off <correlation.rst>`_, Spaced control ports
+   * - make signoff from a clean clone of ``24bb692``, its timing ECO run again at ``f830590``, release 1.4.1
+     - both
+     - SIGNOFF PASS at both levels; strict antenna deck and correlation PASS; density FAIL at the top, the east bank's SRAM lead FAIL (1.001 ns)
+     - cor_chan +1.899, cor_top +0.430 (sign-off)
+     - 0
+     - cor_chan +0.047, cor_top +0.032 at fast (sign-off)
+     - 0
+     - 0
+     - cor_chan 392,331; cor_top 589,647
+     - `Release runs <release.rst>`_, Release 1.4.1
