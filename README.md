@@ -64,8 +64,8 @@ The test command, run by CI:
 It runs the model's self-test, the elaboration check, the expected failures of the own checks (the spare pin check,
 `make antenna-strict` and `make diode-joins` among them), `signoff run signoff/cor_top.toml --only lock,design,bench,coverage,mutants`, the partition's flow
 through placement with the placed-design check, early sign-off of both levels and the floorplan check. From a clean
-clone with an empty HOME it passed at `cf26511` in 15.6 minutes on 4 cores (11 to 14), beside a top global-route run
-on the other 11, and at `29c6e2d` in 13.9 minutes on 8 cores.
+clone with an empty HOME it passed at `16977d1` (release 1.4.1 with its record) in 15.3 minutes with the make
+defaults (8 threads on cores 0 to 7), and at `24bb692` in 22.4 minutes on 4 cores (11 to 14) beside the release run.
 
 `make signoff` (hours at 11 threads, outside CI) builds both levels, signs them off and runs the own checks, the
 views and the integration tables. It ends with status 1 while an own check fails (in release 1.4.1, the routed
