@@ -325,6 +325,7 @@ own-checks: flat-timing hold-share ir-map scan-shift xcheck audit
 # Each check must reject its bad input with its own message.
 own-checks-quick-test:
 	@out=$$(NETLIST=$(ROOT)/tests/cases/hold_share_heavy.v TOP=hold_share_heavy openroad -no_init -no_splash -exit $(ROOT)/scripts/hold_share.tcl 2>&1); s=$$?; echo "$$out" | grep -v ODB-0227; [ $$s -eq 1 ] && grep -q "FAIL: hold buffers take" <<<"$$out"
+	@out=$$(NETLIST=$(ROOT)/tests/cases/hold_share_sram.v TOP=hold_share_sram openroad -no_init -no_splash -exit $(ROOT)/scripts/hold_share.tcl 2>&1); s=$$?; echo "$$out" | grep -v ODB-0227; [ $$s -eq 1 ] && grep -q "(0 hold repair, 4 SRAM input hold).*FAIL: hold buffers take" <<<"$$(tr '\n' ' ' <<<"$$out")"
 	@out=$$(python3 $(ROOT)/scripts/ir_map.py map --ir $(ROOT)/tests/cases/ir_unparsed --png $(BUILD)/ir_map/unparsed.png); s=$$?; echo "$$out"; [ $$s -eq 1 ] && grep -q "not a number" <<<"$$out"
 	@out=$$(python3 $(ROOT)/scripts/ir_map.py sum --top $(ROOT)/tests/cases/ir_over_budget/top --partition $(ROOT)/tests/cases/ir_over_budget/partition); s=$$?; echo "$$out"; [ $$s -eq 1 ] && grep -q "VDD drops 3.200%" <<<"$$out"
 	@out=$$(python3 $(ROOT)/scripts/scan_shift/scan_shift.py --top scan_shift_unstitched --out $(BUILD)/scan_shift/unstitched $(ROOT)/tests/cases/scan_shift_unstitched.v); s=$$?; echo "$$out"; [ $$s -eq 1 ] && grep -q "scan_out\[1\] is tied" <<<"$$out"

@@ -467,10 +467,11 @@ class Generator:
         self.tail = [False] * 4
         self.stage_word = [None] * 4            # (map, pass, word) in stages 1 to 3
         self.weight_valid = False
+        self.weight_word = None                 # (map, pass, word) in the weight register
         self.active = 0
         self.code_active = 0
         self.code_previous = 0
-        self.previous_live = False
+        self.previous_cut = False               # the previous map was cut in its lead, before any word
         self.wanted = [[0, 0] for _ in range(VELOCITIES)]
         self.turn = 0
         self.pops = []                          # pop table of every map started
@@ -482,10 +483,16 @@ class Generator:
         return self.lead != 0 or self.run or any(self.valid[1:]) or self.weight_valid
 
     def code_busy(self):
+        # After a map start the previous map's code stays in use while that map's own words are on their way to
+        # the weight register, or through lead REP_LEAD-1 when it was cut before any word.
         busy = 0
         if self.running():
             busy |= 1 << self.code_active
-        if self.previous_live and self.lead != 0:
+        current = len(self.pops) - 1
+        words = [self.stage_word[1], self.stage_word[2], self.stage_word[3]]
+        words += [(self.run_map,) if self.run else None, self.weight_word if self.weight_valid else None]
+        previous_words = any(word is not None and word[0] != current for word in words)
+        if self.lead != 0 and (self.previous_cut or previous_words):
             busy |= 1 << self.code_previous
         return busy
 
@@ -502,7 +509,6 @@ class Generator:
         swap = self.first[3] and not map_start
         cut = REP_LEAD - 1 - self.reach <= self.lead <= REP_LEAD - 2
         hold = self.tail[3] or cut
-        running = self.running()
         if map_start and (self.first[1] or self.first[2]):
             raise ValueError(f"cycle {cycle}: a map start cuts a pass start, which the model does not follow")
 
@@ -549,11 +555,12 @@ class Generator:
             self.pops.append(pop_table(nco_settings, size))
             self.code_previous = self.code_active
             self.code_active = code_sel
-            self.previous_live = running
+            self.previous_cut = self.lead != 0
 
         # stages
         stage_0 = (self.run_map, self.pass_index, self.word) if self.run else None
         self.weight_valid = self.valid[3]
+        self.weight_word = self.stage_word[3]
         self.stage_word = [None, stage_0, self.stage_word[1], self.stage_word[2]]
         self.valid = [False, self.run, self.valid[1], self.valid[2]]
         self.tail = [False, self.run and self.word >= BANK_WORDS - self.reach, self.tail[1], self.tail[2]]

@@ -118,22 +118,42 @@ module cor_replica #(
   end
 
   // CODE IN USE
+  // A map's code is in use from its map start until its last word leaves the weight register. After the
+  // next map start the previous map's code stays in use while the previous map's own words are on their
+  // way down the stages, or through lead LEAD-1 when that map was cut in its lead, before any word.
   logic [1:0] code_active;
   logic [1:0] code_previous;
-  logic       previous_live;
+  logic       previous_cut;
+  logic       previous_front;
+  logic [4:1] previous_word;
+  logic       previous_busy;
   logic       running;
 
   assign running = (lead != 5'd0) | run | (valid != 3'd0) | weight_valid;
+
+  // previous_front: run carries the previous map's words until the new map's front start.
+  // previous_word: valid[1], valid[2], valid[3] and weight_valid carry a previous map's word.
+  assign previous_busy = (lead != 5'd0)
+                       & (previous_cut | (previous_front & run) | (previous_word != 4'd0));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       code_active <= '0;
       code_previous <= '0;
-      previous_live <= 1'b0;
-    end else if (map_start) begin
-      code_active <= code_sel;
-      code_previous <= code_active;
-      previous_live <= running;
+      previous_cut <= 1'b0;
+      previous_front <= 1'b0;
+      previous_word <= '0;
+    end else begin
+      if (map_start) begin
+        code_active <= code_sel;
+        code_previous <= code_active;
+        previous_cut <= lead != 5'd0;
+      end
+      previous_front <= map_start | (previous_front & !front_start);
+      previous_word[1] <= run & (map_start | previous_front);
+      previous_word[2] <= valid[1] & (map_start | previous_word[1]);
+      previous_word[3] <= valid[2] & (map_start | previous_word[2]);
+      previous_word[4] <= valid[3] & (map_start | previous_word[3]);
     end
   end
 
@@ -143,7 +163,7 @@ module cor_replica #(
     if (running) begin
       code_busy[code_active] = 1'b1;
     end
-    if (previous_live && lead != 5'd0) begin
+    if (previous_busy) begin
       code_busy[code_previous] = 1'b1;
     end
   end

@@ -47,13 +47,15 @@ if {$block eq "NULL"} {
 
 # CELLS
 # Fill, decap and taps are not logic, and a macro or a hardened partition counts at its own level.
-# The flow's hold repair names every buffer that it inserts hold<number>.
+# Hold repair, in the flow and in the timing ECO, names its buffers hold<number>, and the ECO's buffers in front of
+# SRAM inputs are sram_hold_<number>.
 set dbu [expr {double([$block getDefUnits])}]
 set cell_area 0.0
 set cell_count 0
 set hold_area 0.0
 set hold_count 0
 set hold_masters [dict create]
+set hold_kinds [dict create repair 0 sram 0]
 set unsized {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -67,10 +69,11 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + $area}]
   incr cell_count
-  if {[regexp {(^|/)hold\d+$} [$inst getName]]} {
+  if {[regexp {(^|/)(hold\d+|sram_hold_\d+)$} [$inst getName] - - name]} {
     set hold_area [expr {$hold_area + $area}]
     incr hold_count
     dict incr hold_masters [$master getName]
+    dict incr hold_kinds [expr {[string match sram_* $name] ? "sram" : "repair"}]
   }
 }
 
@@ -85,8 +88,9 @@ if {$cell_count == 0} {
   exit 1
 }
 set share [expr {100.0 * $hold_area / $cell_area}]
-puts [format "%s: %d hold buffers, %.1f um2 of %.1f um2 in %d cells, %.2f%% (limit %.1f%%)" \
-  [$block getName] $hold_count $hold_area $cell_area $cell_count $share $limit_pct]
+puts [format "%s: %d hold buffers (%d hold repair, %d SRAM input hold), %.1f um2 of %.1f um2 in %d cells, %.2f%% (limit %.1f%%)" \
+  [$block getName] $hold_count [dict get $hold_kinds repair] [dict get $hold_kinds sram] $hold_area $cell_area \
+  $cell_count $share $limit_pct]
 dict for {name count} $hold_masters {
   puts [format "  %-16s %d" $name $count]
 }
