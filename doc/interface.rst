@@ -232,6 +232,8 @@ The first result beats of the maps of back-to-back intervals are 16,384 cycles a
 
 The map start leads the first weights at the partitions by ``REP_LEAD`` (24) cycles, which places it 16 cycles before s_last.
 It is therefore speculative.
+The map start is decided by pair 16,365, at ``smp_*`` in cycle s_last - 18.
+An interval that has taken that pair gets its map start even when it aborts in cycle s_last - 17 or s_last - 16, and one that aborts earlier gets none.
 When the interval then aborts, the copied settings are discarded, a map that the copy would refuse is not counted, and the next interval copies again at its own map start.
 
 Packets
@@ -344,7 +346,8 @@ The decoder stalls, and handles no word, in these cases:
 
 * While it generates the beats of a ``REG_READ`` or ``STATUS`` reply.
   The header is taken at once, and the decoder then queues one beat a cycle while the four-beat reply queue has room, and stops in mid-reply while the queue is full.
-  It takes no further word until the last beat is queued.
+  The queue holds four selected beats that have not yet reached ``res_data``, the one in the select register included.
+  It handles its next word in the cycle after it selects the last beat.
 * For one cycle after the last word of each ``REG_WRITE``, so that a following ``CODE_WRITE`` header sees the new ``CODE_SEL``.
 * While it holds a code word that the replica generator cannot take yet, because the generator's one-word write buffer still holds the previous one.
   The code SRAM takes at most one word every two cycles, and fewer while the generator reads, so a ``CODE_WRITE`` payload sent one word a cycle meets back-pressure after its first few words.
@@ -448,7 +451,8 @@ A read-back or status beat carries the values of the cycle in which the decoder 
 Beat k (from 0) of a reply whose header transfers in cycle t is selected in cycle t + 2 + k when no word waits ahead of the header and the reply queue has room, and it is on ``res_*`` in cycle t + 5 + k at the earliest.
 For a read-write register that is the shadow value, not the copy that a running map uses.
 A packet word that counts in ``WORD_DROP_COUNT``, ``TRUNC_COUNT`` or ``CODE_REFUSE_COUNT`` is always seen by a ``REG_READ`` or ``STATUS`` that follows it on the stream.
-Other events (aborts, drops and refused maps) can meet a read-back in the same cycle, and the beat may then carry the value before or after that count.
+``ABORT_COUNT`` counts an abort from cycle a + 3, where a is the cycle in which the aborting ``smp_*`` values are at the ports, and ``DROP_COUNT`` counts a dropped pass from cycle w + 2, where w is the cycle of its first write.
+A beat selected in the cycle in which an abort, a drop or a refused map is first counted may carry the value before or after that count.
 
 The map sequence is the number of maps run since the last core reset, modulo 8.
 It steps when a map is accepted, at edge s_last + 3, and a map's tag carries the value from before its own step.
@@ -477,7 +481,7 @@ Chip x of code c is bit (x mod 16) of word 64c + floor(x / 16).
 
 The code copied at a map start is in use from cycle s_last - 15 until the map's last weight word reaches the partitions (section Timing at the ports).
 This holds at every map start, also for a map that is refused or has ``CTRL.run`` = 0, and when the interval aborts and the map is never correlated.
-A later map start cuts such an unused map, and its code is then free from the 24th cycle after that start.
+A later map start cuts such an unused map, and its code is then free from the 24th cycle after that start, or from the cycle after its last weight word reaches the partitions if that comes first.
 Back-to-back maps overlap, because the next map start comes 23 cycles before the previous map's last weight word.
 When the two maps use different codes, both are in use for those 23 cycles.
 The code named by the shadow ``CODE_SEL`` is also in use, since the next map will take it.
@@ -632,7 +636,8 @@ Where two requests can meet on one resource, the table gives the outcome as seen
      - the generator's reads and a packet's code write
      - The reads win. The generator's one-word write buffer holds a code word until a cycle in which no velocity asks for a read, the port takes at most one word every two cycles, and the decoder stalls while it holds the next word behind a full buffer.
        The port takes a write in cycle c, and the SRAM holds the word from edge c + 2.
-       In the last pass of a map, which has no preload, a word waits at most four cycles.
+       Within a map, which cycles the velocities read in is free, within the bounds below.
+       From the last pass's first weight word at the partitions, cycle s_last + 15,880 (s_last + 32,264 at N = 2), a word waits at most four cycles, unless a later map start comes first.
        From the cycle after a map start the port reads in every cycle until pass 0's preload is in, cycle s_last + 4 at the earliest, and pass 1's preload starts in cycle s_last + 7.
        A word still in the buffer after cycle s_last - 16 is therefore taken in cycle s_last + 5 or s_last + 6 if the port is free in one of them, and otherwise after pass 1's preload, still within pass 0.
        For the code that the map starts on, the only word that can still wait is the last code word that the decoder handled before the ``REG_WRITE`` of ``CODE_SEL`` that selected the code, and it can only wait in the generator's buffer.
@@ -663,6 +668,8 @@ Where two requests can meet on one resource, the table gives the outcome as seen
        A meeting happens whenever a read is due while a pass is written (64 cycles from its first write, 32 at N = 2) and the FIFO holds an even number of words.
        That is the case when the pass's first write finds an even count while earlier words still leave, and after ``res_ready`` has been low with ``res_valid`` high for an odd number of cycles during the writes.
        In the second case ``res_valid`` is low in the fifth cycle after the last of those cycles, if the pass is still being written two cycles after it.
+       A reply beat that takes the place of a waiting result counts as one such cycle, the cycle before the reply is on ``res_*``.
+       Such a cycle, or a stall that ends in the eight cycles before the pass's first write w, can move the idle cycle of a meeting at that write from w + 3 to w + 4 or w + 5.
    * - FIFO space
      - a pass's first write and a full FIFO
      - The whole pass is dropped and counted, at the threshold given in section Result FIFO.
@@ -685,7 +692,7 @@ Where two requests can meet on one resource, the table gives the outcome as seen
      - a ``REG_WRITE`` or ``CODE_WRITE`` and a later ``REG_READ`` or ``STATUS`` on the stream
      - The reply shows what the earlier packet wrote, including a loaded flag that a ``CODE_WRITE`` set, because the decoder takes no word in the cycle after a commit, and none while it holds a code word behind the generator's full write buffer.
    * - counters and map status
-     - a read-back or status beat and an abort, pass drop, map refusal or map acceptance in the same cycle
+     - a read-back or status beat selected in the cycle in which an abort, pass drop, map refusal or map acceptance is first counted or shown (sections Registers and Timing at the ports)
      - The order is free. The beat may show the counter, map running and map sequence from before or after the event.
 
 Resets and transfers in flight

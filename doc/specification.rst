@@ -75,7 +75,7 @@ The sequencer in the top counts intervals, repetitions and passes and drives the
 * **Results.** The top pops each partition's 4N words after every pass (partition 0 first, one word a cycle), adds an 8-bit tag and writes them into a FIFO of two 256x48 banks.
   The FIFO drains onto the 64-bit result stream with a 16-bit header per beat.
   Read-back and status replies share the stream and give way to results.
-* **Configuration.** The packet decoder takes the 32-bit stream through a two-word input buffer, stages register writes and commits each packet whole, passes code words to the replica generator and queues replies in a four-beat queue behind a registered read-back select.
+* **Configuration.** The packet decoder takes the 32-bit stream through a two-word input buffer, stages register writes and commits each packet whole, passes code words to the replica generator and queues replies in a four-beat queue whose first place is a registered read-back select.
 * **Pass-through.** ``pt_in`` reaches ``pt_out`` through exactly two register stages on ``clk_pt``, with no connection to the core logic.
 
 Pipeline and latency
@@ -387,8 +387,8 @@ Scan adds about 43,700 um\ :sup:`2` and we allow 17.5% for the clock tree and re
 Floorplan
 ---------
 
-A partition is 1,623.36 x 684.18 um.
-The top's floorplan script derives the die from the partition outline, the strip's SRAMs and the top's cell area, which gives a 2:1 rectangle of 3,500.16 x 1,750.14 um with a strip about 360 um high.
+A partition is 1,623.36 x 669.06 um.
+The top's floorplan script derives the die from the partition outline, the strip's SRAMs and the top's cell area, which gives a 2:1 rectangle of 3,484.80 x 1,742.58 um with a strip 381.78 um high.
 Dimensions are multiples of 9.12 um in x and 3.78 um in y so that mirrored copies stay on the routing tracks.
 
 .. list-table::
@@ -423,7 +423,7 @@ Dimensions are multiples of 9.12 um in x and 3.78 um in y so that mirrored copie
   One FIFO bank is in each half against the north edge, and the code SRAM is in the west half against the south edge, clear of the west FIFO bank.
   No two of them share an x range, so at least 160 um of the strip's height stays clear beside each.
 * The pass-through bus runs along the middle of the strip on Metal3 and Metal5.
-  Its two register stages sit at about a quarter and three quarters of the die width, in logic area off the SRAMs.
+  Its two register stages sit at the die's west and east ends, clear of every SRAM's x range.
   If global routing shows the corridor crowded, the strip is raised.
 
 .. list-table::
@@ -456,7 +456,7 @@ There is no divided or generated clock.
 * Each partition builds its own tree, and the top's tree is balanced to the partitions' insertion delay, so paths across the boundary see little skew.
 * Trees use ``sg13g2_buf_2`` to ``sg13g2_buf_8`` with at most eight sinks a driver, the Liberty fanout limit.
 * Every SRAM clock pin is fed from a shorter branch, 0.9 to 1.0 ns ahead of the registers at the slow corner (section SRAM read and hold).
-  The window holds on the routed layout. The tree aims each lead short of it by the level's shift from the tree's estimate to the extracted layout (``SRAM_CLOCK_LEAD_ROUTING_NS``, +0.044 ns at the partition and -0.044 ns at the top, read on the release 1.0 run).
+  The window holds on the routed layout. The tree aims each lead short of it by the level's shift from the tree's estimate to the extracted layout (``SRAM_CLOCK_LEAD_ROUTING_NS``, +0.034 ns at the partition, and at the top a shift of its own for each SRAM: -0.025 ns for the code SRAM, -0.043 ns for the west FIFO bank and -0.072 ns for the east FIFO bank).
 * In the partition, after the tree, each register branch (the tree below a clock gate, or the ungated register tree) is brought within 0.05 ns of the clock's mean arrival at slow, early branches by buffers at their top and late gates by moving them up the tree. The builder's own balance left the ungated tree 0.37 ns early, which the hold repair filled with buffer chains.
 * Every register that a port drives, or that drives a port, stays on an ungated branch at both levels, because gated branches carry 270 ps or more of extra skew.
   In the partition this includes the input registers, the bank-control registers, and the head of the unload register and ``acc_valid``, which drive the outputs.
