@@ -300,6 +300,9 @@ module cor_tb;
   // CODE_WRITE headers placed on the edges of the generator's code use
   longint      overlap_checks [$];            // cycle in which each header must be checked
   int          overlap_counts [$];            // CODE_REFUSE_COUNT after each group, as the interface gives it
+  int          overlap_steps [$];             // refusals within each group
+  string       overlap_names [$];
+  int          overlap_seen = -1;             // CODE_REFUSE_COUNT read after the previous group, -1 before the first
 
   // settings before the latest commit
   settings_t   previous_settings = '0;
@@ -816,6 +819,20 @@ module cor_tb;
       count_probe(reply.value_from);
   endfunction
 
+  // A group of headers is judged by the rise of the count since the previous group's read, so that one
+  // wrong outcome fails only its own group.
+  function automatic void check_overlap(logic [15:0] count, logic [15:0] expected);
+    logic [15:0] previous;
+    logic [15:0] step;
+    step = 16'(overlap_steps.pop_front());
+    previous = overlap_seen >= 0 ? 16'(overlap_seen) : expected - step;
+    if (count - previous != step)
+      fail("code_busy.overlap", $sformatf("%s: CODE_REFUSE_COUNT rose by %0d, not %0d", overlap_names[0],
+           16'(count - previous), step));
+    void'(overlap_names.pop_front());
+    overlap_seen = int'(count);
+  endfunction
+
   function automatic void accept_reply(logic [63:0] beat);
     reply_t reply;
     replies_received++;
@@ -865,10 +882,11 @@ module cor_tb;
       fail("replies.first_beat", $sformatf("a reply asked for in cycle %0d came out in cycle %0d, not %0d",
            reply.asked, cycle, reply.asked + REPLY_FIRST_BEAT));
 
-    if (reply.check_id == CHECK_OVERLAP && beat[15:0] != reply.value[15:0])
-      fail("code_busy.overlap", $sformatf("CODE_REFUSE_COUNT is %0d after headers checked on the edges of code use, not %0d",
-           beat[15:0], reply.value[15:0]));
-    else if (reply.check_id == CHECK_RESET_PAIR && beat[15:0] != reply.value[15:0])
+    if (reply.check_id == CHECK_OVERLAP) begin
+      check_overlap(beat[15:0], reply.value[15:0]);
+      reply.mask[15:0] = '0;
+    end
+    if (reply.check_id == CHECK_RESET_PAIR && beat[15:0] != reply.value[15:0])
       fail("reset.smp_first_cycle", $sformatf("ABORT_COUNT is %0d after a start pair in cycle e1 and an interval from e1 + 1, not %0d",
            beat[15:0], reply.value[15:0]));
     else if (reply.wrapped && (beat & reply.mask) != (reply.value & reply.mask))
@@ -1371,6 +1389,9 @@ module cor_tb;
     probe_at.delete();
     overlap_checks.delete();
     overlap_counts.delete();
+    overlap_steps.delete();
+    overlap_names.delete();
+    overlap_seen = -1;
     shadow = '0;
     foreach (wraps_by_write[i])
       wraps_by_write[i] = 0;
@@ -2010,14 +2031,63 @@ module cor_tb;
 
   // CODE_WRITE headers of count 1, one a cycle from `first_check`, each cut short by the next and the
   // last by a read of CODE_REFUSE_COUNT
-  task automatic overlap_group(int codes [$], int refused [$], longint first_check, inout int expected);
+  task automatic overlap_group(string name, int codes [$], int refused [$], longint first_check, inout int expected);
+    int step;
+    step = 0;
     foreach (codes[i]) begin
       send(header(OP_CODE_WRITE, 1, 8'(64 * codes[i])), 0, first_check - 1 + i);
       overlap_checks.push_back(first_check + i);
-      expected += refused[i];
+      step += refused[i];
     end
+    expected += step;
     overlap_counts.push_back(expected);
+    overlap_steps.push_back(step);
+    overlap_names.push_back(name);
     send(header(OP_REG_READ, 1, REG_CODE_REFUSE_COUNT), 0, first_check - 1 + codes.size());
+  endtask
+
+  // Intervals follow one another on two codes in turn, each late by its own gap, and each completes or
+  // aborts on its last pair. The previous map's code must be in use in the cycle of its last weight word
+  // and free in the cycle after, whether or not that map was correlated.
+  task automatic release_chain(longint last_pair, int code, int next_code, inout int expected);
+    int gaps [$];
+    bit aborts [$];
+    bit aborted;
+    string ending;
+    string name;
+    gaps = '{1, 23, 1, 0, 24, 24};
+    aborts = '{0, 1, 1, 1, 0, 0};
+
+    // queued behind the running interval, so that each gap counts from the end of the one before
+    aborted = 0;
+    foreach (gaps[i]) begin
+      add_plan(PLAN_INTERVAL, gaps[i] + int'(aborted), aborts[i] ? INTERVAL_PAIRS - 1 : INTERVAL_PAIRS);
+      aborted = aborts[i];
+    end
+
+    aborted = 0;
+    foreach (gaps[i]) begin
+      wait_until(last_pair + 80);
+      reg_write_at(REG_CODE_SEL, '{31'(next_code)}, last_pair + 100, 1);
+
+      wait_until(last_pair + LAST_WEIGHT - 20);
+      if (aborted ? !aborted_between(last_pair, last_pair) : interval_ends[$] != last_pair)
+        fail("bench.setup", $sformatf("the interval before cycle %0d did not end there as planned", last_pair + 1));
+      if (interval_starts[$] != last_pair + 1 + gaps[i])
+        fail("bench.setup", $sformatf("an interval started in cycle %0d, not %0d", interval_starts[$],
+             last_pair + 1 + gaps[i]));
+      if (aborted)
+        ending = "aborted on its last pair";
+      else
+        ending = "completed";
+      name = $sformatf("code %0d in s_last + %0d refused and in s_last + %0d accepted", code, LAST_WEIGHT, LAST_WEIGHT + 1);
+      name = {name, $sformatf(", its map %s in s_last, the next interval from s_last + %0d", ending, 1 + gaps[i])};
+      overlap_group(name, '{code, code}, '{1, 0}, last_pair + LAST_WEIGHT, expected);
+
+      last_pair += INTERVAL_PAIRS + gaps[i];
+      aborted = aborts[i];
+      {code, next_code} = {next_code, code};
+    end
   endtask
 
   // ERRORS
@@ -2116,21 +2186,28 @@ module cor_tb;
     wait_until(last_pair - COPY_LEAD - 40);
     reg_write_at(REG_CODE_SEL, '{31'd3}, last_pair - COPY_LEAD + 1, 2);
     refusals = code_refuse_count;
-    overlap_group('{2}, '{1}, last_pair - MAP_START_LEAD + 1, refusals);
-    overlap_group('{1, 2, 0}, '{1, 1, 0}, last_pair - 4, refusals);
-    overlap_group('{1, 1}, '{1, 0}, interval_ends[1] + LAST_WEIGHT, refusals);
+    overlap_group("code 2 in s_last - 15 refused, map 2 starting on it", '{2}, '{1}, last_pair - MAP_START_LEAD + 1,
+                  refusals);
+    overlap_group("codes 1 and 2 in s_last - 4 and - 3 refused, code 0 in s_last - 2 accepted", '{1, 2, 0}, '{1, 1, 0},
+                  last_pair - 4, refusals);
+    overlap_group("code 1 at map 1's last weight word refused and a cycle later accepted", '{1, 1}, '{1, 0},
+                  interval_ends[1] + LAST_WEIGHT, refusals);
+
+    // Six more intervals follow map 2, three of them aborted on their last pair, on codes 3 and 2 in turn.
+    release_chain(last_pair, 2, 3, refusals);
 
     wait_quiet();
     status_read();
     reg_read(REG_ABORT_COUNT, 6);
     wait_quiet();
-    if (abort_count != 5 || maps_expected != 3)
-      fail("bench.setup", $sformatf("%0d aborts and %0d maps, not 5 and 3", abort_count, maps_expected));
+    if (abort_count != 8 || maps_expected != 6)
+      fail("bench.setup", $sformatf("%0d aborts and %0d maps, not 8 and 6", abort_count, maps_expected));
 
     // The counters that can pass 65,535 in a short run do so and wrap: an abort in every cycle
-    // from smp_start held high, and beside it a refused CODE_WRITE header in every cycle, each cut
-    // short by the next, then words dropped while the decoder waits for a header.
+    // from smp_start held high, and beside it a CODE_WRITE header to the selected code in every cycle,
+    // each refused and cut short by the next, then words dropped while the decoder waits for a header.
     add_plan(PLAN_RESTARTS, 2, 65536 + 2);
+    reg_write(REG_CODE_SEL, '{31'd3});
     for (int index = 0; index < 65536 + 3; index++)
       send(header(OP_CODE_WRITE, 1, 8'd192));
     for (int index = 0; index < 65536 + 4; index++)
@@ -2314,7 +2391,10 @@ module cor_tb;
       "backpressure": run_backpressure();
       "drops": run_drops();
       "config": run_config();
-      "errors": run_errors();
+      "errors": begin
+        cycle_limit = 400000;
+        run_errors();
+      end
       "resets": run_resets();
       default: fail("bench.test", {"unknown test ", test_name});
     endcase
