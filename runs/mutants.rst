@@ -610,3 +610,69 @@ cycles and 4.8 s of Verilator's wall time, the longest of the twelve runs.
 Not checked in this round: gate simulation of the new RTL's netlist, which the CI set leaves out, and the proofs at
 ``LAGS_PER_PASS`` = 2, as before. ``python3 model/test_model.py`` and ``make model-test`` passed on this tree (27 of
 27 tests, the two of late code words among them).
+
+The code release at the last weight word
+----------------------------------------
+
+The replica's change that frees the previous map's code at that map's last weight word (``8880bf2``) adds
+registers to ``cor_replica``, so we ran the mutation step again on the work tree at ``a58ee2a``, with the bench
+whose errors run pins the release:
+``signoff run signoff/cor_top.toml --only design,bench,coverage,mutants`` on cores 11 to 14 (789 s for the mutants).
+It passed with 26 of 30 and 15 of 20 caught. The draw is the same as before, and the nine survivors are the same,
+with the same numbers (6, 16, 22, 30, 93, 94, 96, 102 and 104). No mutant was drawn in the new logic. The same step
+with the bench before the change gave the same draw and outcomes. Coverage is 99.758% of lines and 99.424% of
+branches.
+
+The proofs of 16, 102 and 104, and ``replica_map_start`` and ``prefetch_supply``, act on ``cor_replica``.
+``formal/mutate.py`` found every mutant's text exactly once, and the generated register equalities take in the new
+registers. ``make formal CPUS=11-14 -j4`` on the same tree passed every proof in 19 minutes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 20
+
+   * - Proof
+     - Result
+     - Run time
+   * - ``capture_read_bank``
+     - PASS
+     - 313 s
+   * - ``code_ram_read_data``
+     - PASS
+     - 631 s
+   * - ``prefetch_shifted``
+     - PASS
+     - 112 s
+   * - ``prefetch_supply``
+     - PASS
+     - 69 s
+   * - ``replica_map_start``
+     - PASS
+     - 0 s
+   * - ``replica_pass_next``
+     - PASS
+     - 438 s
+   * - ``result_pin_word``
+     - PASS
+     - 14 s
+   * - ``sequencer_cap_stream``
+     - PASS
+     - 0 s
+   * - ``sequencer_map_start``
+     - PASS
+     - 0 s
+   * - ``unit_acc_i``
+     - PASS
+     - 870 s
+   * - ``unit_acc_q``
+     - PASS
+     - 545 s
+   * - ``unit_load``
+     - PASS
+     - 2 s
+   * - ``unload_acc_valid``
+     - PASS
+     - 619 s
+   * - ``unload_pop``
+     - PASS
+     - 4 s
