@@ -7,10 +7,11 @@ It runs on ``clk_core`` at 115 MHz and on ``clk_pt`` at 125 MHz, which never mee
 Its function, registers and port timing are specified in *Dipladenia-COR specification* and *Dipladenia-COR interface*.
 These notes give what the chip needs to place, connect, time, test and power the macro.
 
-The macro is release 1.4.1, built and signed off by one ``make signoff`` from commit ``24bb692``, whose timing ECO ran again at the release commit ``f830590`` after a fix to its endpoint reports (run record *Release runs*, section Release 1.4.1).
-Its RTL is release 1.3's, which carries the map refusal that release 1.2 made on release 1.1's routed top in the metal layers alone; release 1.4 changed the layout's antenna protection (*Antennas across the partition's edge*), and release 1.4.1 the top's timing ECO and the partition's hold repair at its input ports.
+The macro is release 1.5, built and signed off by one ``make signoff`` from the release commit ``8880bf2`` (run record *Release runs*, section Release 1.5).
+Its RTL frees a finished map's code at the map's last weight word, so a ``CODE_WRITE`` to it is accepted from the next cycle even when the next interval starts late (*Dipladenia-COR interface*, section Codes).
+The partition's layout is release 1.4.1's, and release 1.4 gave both levels their antenna protection (*Antennas across the partition's edge*).
 Every figure from a run in the tables below is written by ``make integration-tables RUN=...`` into a generated file, and each caption names the run and the verdicts of the sign-off runs behind it.
-The tables come from the release 1.4.1 run, ``make-signoff-24bb692``, which signed off both levels and left open the routed floorplan check's density item at the top and the east result bank's clock lead (section Known limits).
+The tables come from the release 1.5 run, ``make-signoff-8880bf2``, which signed off both levels and left open the routed floorplan check's density item at the top and the top's correlation of the flow's slack with sign-off's (section Known limits).
 
 Pins
 ----
@@ -214,13 +215,13 @@ Known limits
   Flat timing across both levels (``make flat-timing``) is the reference for paths that cross the partition boundary.
 * The kit has no -40 C view of the SRAMs, and the fast corner times them with their -55 C view.
 * The SRAM clock leads are set when the clock tree is built, on placement parasitics, and the step aims each SRAM's lead at 0.95 ns less that SRAM's own shift from the tree's estimate to the routed layout, read on earlier release runs.
-  The lead table gives the routed values at slow in the release 1.4.1 run: four within 0.9 to 1.0 ns, and the top's east result bank at 1.001 ns, whose routed shift came out 0.039 ns less than the estimate.
+  The lead table gives the routed values at slow in the release 1.5 run, all five within 0.9 to 1.0 ns.
 * The top's timing ECO buffers every SRAM input with less than 0.18 ns of hold on its own timing, and judges them again on sign-off's extraction of its own routed wires.
-  On sign-off's extraction of the release 1.4.1 run, every SRAM input of the top holds by +0.183 ns or more at fast (east bank ``A_DIN``), and the least SRAM input setup is +1.799 ns at slow (west bank chip select).
+  On sign-off's extraction of the release 1.5 run, every SRAM input of the top holds by +0.179 ns or more at fast (east bank ``A_DIN``), and the least SRAM input setup is +1.917 ns at slow (west bank chip select).
 * Both levels carry spare groups for metal-only changes (a scan flop, NAND, NOR, inverter, buffer and multiplexer, inputs tied, outputs open), listed with their places in ``<level>_spares.txt`` among the views.
 * The partition's abstract gives each pin the gate area that its net reaches inside, the diffusion of its drivers and diodes, and the partition's own metal by layer; the top's abstract carries no antenna data, and the chip must rely on its full-chip antenna check at the macro's pins.
   Inside the partition every gate on an input port's net has a diode beside it, joined on a metal no higher than the one on which the gate meets its pin (``make diode-joins``), and the top puts a diode beside each of its gates on a net that crosses a partition's edge.
-  A stricter copy of the kit's antenna deck, which counts no diode that only a higher metal joins to the gate's net, finds no gate over 220 in the release 1.4.1 GDS and four at 204.0 (limit 200, 220 may stand), the partition SRAM's ``A_DIN[49]`` in each copy (``make antenna-strict``); release 1.3 had 290.1, 249.9 and 220.9 at partition input buffers.
+  A stricter copy of the kit's antenna deck, which counts no diode that only a higher metal joins to the gate's net, finds no gate over 220 in the release 1.5 GDS and five over 200 (limit 200, 220 may stand), 204.0 at the partition SRAM's ``A_DIN[49]`` in each copy and 204.1 at the west FIFO bank's ``A_ADDR[5]`` (``make antenna-strict``); release 1.3 had 290.1, 249.9 and 220.9 at partition input buffers.
 * Where the IR table says that there is no voltage file, the sign-off run that the views came from did not reach the IR check.
 
 .. include:: integration_tables.rst

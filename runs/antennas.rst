@@ -434,3 +434,56 @@ What the trials did not run
 * Full sign-off of either level on the trial's files. Only ``antenna`` and ``slack`` ran.
 * A diode inside the partition for ``clk_core``, whose net is a clock net when the diodes are placed. The top's check
   judges that pin from the abstract's gate area alone.
+
+Sign-off's antenna check without the top's edge diodes
+------------------------------------------------------
+
+With signoff 1.6d still installed, we tried its ``antenna`` check again against a top that the strict deck fails.
+The top was the release 1.5 run's routed top before its timing ECO (``6_routed.odb``), with its 469 diodes beside top
+gates on nets across the partitions' edges taken out by ``runs/antenna_trial/strip_boundary_diodes.py``. Its GDS was
+merged by the flow's ``do-gds`` in a work folder of its own, and ``scripts/antenna_strict.py`` checked it at one
+thread in 20.7 minutes. ``signoff run signoff/cor_top.toml --only antenna -D top_results=<the stripped files>``
+failed in 39 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Gate pin, net
+     - Strict deck
+     - Sign-off
+     - Diode taken out
+   * - ``u_result/_1767_/A2``, ``acc_data[2]``
+     - 381.8
+     - not listed
+     - yes
+   * - ``u_replica/active`` ``SCD``, ``rep_weight[121]``
+     - 330.5
+     - 328.04
+     - yes
+   * - ``u_result/_1635_/A2``, ``acc_data[22]``
+     - 295.5
+     - 294.91
+     - yes
+   * - ``output913/A``, partition 2 ``scan_out[2]``
+     - 281.1
+     - 280.43
+     - yes
+   * - ``output925/A``, partition 1 ``scan_out[0]``
+     - 261.5
+     - 260.79
+     - yes
+   * - ``u_result/_1886_/B``, ``u_result/pin_word[34]``
+     - 247.6
+     - 247.13
+     - no
+   * - ``u_sequencer/cap_data[38]`` ``SCD``, ``cap_data[33]``
+     - 204.1
+     - 201.64
+     - yes
+
+Sign-off now sees most of these antennas, but it still passes the worst one, 381.8 at a result-buffer gate on a net
+that partition 0 drives. Its ``antenna`` check counts the partition's driver at the pin's own layer, while the top
+joins the gate to the pin only on a higher metal. So the ``tool:`` row stays, and ``make antenna-strict`` stands in.
+``pin_word[34]`` is not a net across an edge. The flow's own ``check_antennas`` lists it on the same layout with its
+diodes in place, and the timing ECO's reroute of the layout is what sign-off judges.

@@ -487,3 +487,23 @@ unless the row says sign-off. Area is placed standard-cell area without fill.
      - 0
      - cor_chan 392,331; cor_top 589,647
      - `Release runs <release.rst>`_, Release 1.4.1
+   * - make signoff from a clean clone of ``8880bf2``, release 1.5
+     - both
+     - SIGNOFF PASS at both levels; strict antenna deck and every SRAM lead PASS; density FAIL and correlation FAIL (1.229 ns) at the top
+     - cor_chan +1.899, cor_top +0.461 (sign-off)
+     - 0
+     - cor_chan +0.047, cor_top +0.017 at fast (sign-off)
+     - 0
+     - 0
+     - cor_chan 392,331; cor_top 589,729
+     - `Release runs <release.rst>`_, Release 1.5
+   * - release 1.5's top before its ECO, the 469 edge diodes taken out
+     - cor_top
+     - sign-off's ``antenna`` FAIL on 6 nets; strict deck 6 gates over 220, the worst (381.8) passed by sign-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Antennas across the partition's edge <antennas.rst>`_, Sign-off's antenna check without the top's edge diodes

@@ -15,19 +15,19 @@ cor_chan,timed_endpoints,15464
 cor_chan,wire_length_um,1.21434e+06
 cor_top,bench_map_cycles,16384
 cor_top,bench_pass_latency,11
-cor_top,cell_area_um2,589647
+cor_top,cell_area_um2,589729
 cor_top,core_area_um2,5.92416e+06
 cor_top,die_area_um2,6.07254e+06
 cor_top,excepted_endpoints,14
 cor_top,exceptions,7
-cor_top,hold_slack_ns,0.032413
+cor_top,hold_slack_ns,0.017427
 cor_top,max_delays_ns,4
 cor_top,period_ns,8.695
-cor_top,power_mw,188.446
-cor_top,setup_slack_ns,0.429592
-cor_top,synth_cells,26632
-cor_top,timed_endpoints,23775
-cor_top,wire_length_um,3.07721e+06
+cor_top,power_mw,188.453
+cor_top,setup_slack_ns,0.460811
+cor_top,synth_cells,26741
+cor_top,timed_endpoints,23800
+cor_top,wire_length_um,3.08046e+06
 cor_top_eco,bench_map_cycles,16384
 cor_top_eco,bench_pass_latency,11
 cor_top_eco,cell_area_um2,594319
