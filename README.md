@@ -12,9 +12,8 @@ restricted cell list at 115 MHz, as a top level `cor_top` with four hardened par
 Release 1.5 is commit `8880bf2`, built and signed off by one `make signoff NUM_CORES=11 CPUS=0-10 SIDE_CPUS=11-14`
 from a clean clone with an empty `build/` in 3 hours 34 minutes ([release runs](runs/release.rst), Release 1.5). Its
 RTL frees a finished map's code at the map's last weight word, so a `CODE_WRITE` to that code is accepted from the
-next cycle even when the next interval starts late; before, the code stayed in use until the 24th cycle after the next
-map start. The hold-buffer share now counts the timing ECO's buffers in front of SRAM inputs too. The partition's
-layout is release 1.4.1's.
+next cycle even when the next interval starts late. The hold-buffer share counts every buffer inserted for hold, the
+timing ECO's in front of SRAM inputs included. The partition's layout is release 1.4.1's.
 
 | Target | Specification | Release 1.5 | Release 1.4.1 |
 |---|---|---|---|
