@@ -65,8 +65,8 @@ The test command, run by CI:
 It runs the model's self-test, the elaboration check, the expected failures of the own checks (the spare pin check,
 `make antenna-strict` and `make diode-joins` among them), `signoff run signoff/cor_top.toml --only lock,design,bench,coverage,mutants`, the partition's flow
 through placement with the placed-design check, early sign-off of both levels and the floorplan check. From a clean
-clone with an empty HOME it passed at `a58ee2a` (release 1.5 with the bench's test of the code release) in 18.4
-minutes on 4 cores (11 to 14) beside the release run.
+clone with an empty HOME it passed at `4e4e1d4` (release 1.5 with its record) in 11.9 minutes with the make defaults
+(8 threads on cores 0 to 7), and at `a58ee2a` in 18.4 minutes on 4 cores (11 to 14) beside the release run.
 
 `make signoff` (hours at 11 threads, outside CI) builds both levels, signs them off and runs the own checks, the
 views and the integration tables. It ends with status 1 while an own check fails (in release 1.5, the routed
